@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.5
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: 117.5 x 118.8 um (13,959 um2), 56% utilization
+max = 14000

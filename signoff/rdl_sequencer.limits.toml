@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeregfile_64x64 = 1.2
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: 172.8 x 92.9 um (16,050 um2), 56% utilization
+max = 16100

@@ -99,3 +99,7 @@ max = 0
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: 261.4 x 393.1 um (102,746 um2), partitions at 56%, 10 um channels
+max = 104000
