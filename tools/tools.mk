@@ -8,6 +8,7 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 # LAYOUT
 PNR_OPTIONS := -exit -no_init -no_splash
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # SIMULATION
 SIM_RUN := $(SIM) sim
