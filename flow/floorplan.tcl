@@ -4,6 +4,9 @@ source $flow_dir/scan.tcl
 
 read_verilog $::env(NETLIST)
 link_design $level
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site asap7sc7p5t
@@ -135,7 +138,7 @@ foreach group $pin_groups {
     }
   }
   if {[llength $names] == 0} {
-    continue
+    error "floorplan: pin group $patterns matches no port"
   }
   set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side [expr {$from * $length}] [expr {$to * $length}]]
 }
@@ -147,6 +150,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # SCAN FLOPS
 scan_swap $block $scan_enable
+
+# FENCES
+# They go last, because the scan swap makes each register anew.
+if {[file exists $flow_dir/levels/${level}_fences.tcl]} {
+  source $flow_dir/levels/${level}_fences.tcl
+}
 
 write_db $layout_dir/floorplan.odb
 write_def $layout_dir/floorplan.def

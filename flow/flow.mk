@@ -9,6 +9,9 @@ VIEW_CORNERS := SS TT FF
 SENSOR_LEF ?= views/droop_temp_sensor.lef
 sensor_lib = views/droop_temp_sensor_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
 
+# A trial layout can go to a folder of its own, beside the one that sign-off reads.
+LAYOUT_ROOT ?= build
+
 NETLIST_rdl_lane ?= build/rdl_lane/synth/synth.v
 NETLIST_rdl_sequencer ?= build/rdl_sequencer/synth/synth.v
 NETLIST_rdl_unit ?= build/rdl_unit/synth/synth.v
@@ -19,16 +22,16 @@ SDC_rdl_unit ?= constraints/rdl_unit_flow.sdc
 # The top reads the routed partitions' views; the placed abstracts serve only
 # a first look before the partitions are routed.
 PARTITION_STAGE ?= views
-$(foreach p,$(PARTITIONS),$(eval PARTITION_VIEWS_$(p) := build/$(p)/layout/$(PARTITION_STAGE)))
+$(foreach p,$(PARTITIONS),$(eval PARTITION_VIEWS_$(p) := $(LAYOUT_ROOT)/$(p)/layout/$(PARTITION_STAGE)))
 
 # The top reads the sensor's and the partitions' views.
 EXTRA_LEFS_rdl_unit = $(SENSOR_LEF) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p).lef)
 extra_libs = $(if $(filter rdl_unit,$(1)),$(call sensor_lib,$(2)) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p)_$(2).lib))
 
-FLOW_SCRIPTS := $(addprefix flow/,setup.tcl floorplan.tcl grid.tcl grid_partition.tcl grid_top.tcl scan.tcl)
-layout_dir = build/$(1)/layout
+FLOW_SCRIPTS := $(addprefix flow/,setup.tcl floorplan.tcl grid.tcl grid_partition.tcl grid_top.tcl scan.tcl) $(PNR_HOOKS)
+layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 stage = mkdir -p $(call layout_dir,$(1)) && \
-  LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
   CORNER=$(or $(3),SS) NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(call extra_libs,$(1),$(or $(3),SS))" \
   $(PNR) $(PNR_OPTIONS) -log $(call layout_dir,$(1))/$(2)$(3).log flow/$(2).tcl
@@ -41,13 +44,14 @@ define level_rules
 floorplan-$(1): $(call layout_dir,$(1))/grid.odb
 place-$(1): $(call layout_dir,$(1))/place.odb
 
-$(call layout_dir,$(1))/floorplan.odb: $(NETLIST_$(1)) $(FLOW_SCRIPTS) flow/levels/$(1).tcl flow/levels/$(1)_floorplan.tcl $(EXTRA_LEFS_$(1))
+$(call layout_dir,$(1))/floorplan.odb: $(NETLIST_$(1)) $(FLOW_SCRIPTS) flow/levels/$(1).tcl flow/levels/$(1)_floorplan.tcl \
+  $(wildcard flow/levels/$(1)_fences.tcl) $(EXTRA_LEFS_$(1))
 	$$(call stage,$(1),floorplan)
 
 $(call layout_dir,$(1))/grid.odb: $(call layout_dir,$(1))/floorplan.odb
 	$$(call stage,$(1),grid)
 
-$(call layout_dir,$(1))/place.odb: $(call layout_dir,$(1))/grid.odb $(SDC_$(1)) flow/place.tcl
+$(call layout_dir,$(1))/place.odb: $(call layout_dir,$(1))/grid.odb $(SDC_$(1)) flow/place.tcl flow/spares.tcl
 	$$(call stage,$(1),place)
 endef
 

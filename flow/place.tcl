@@ -24,7 +24,13 @@ global_placement -density $place_density -skip_io
 scan_stitch $block $scan_chains $synchronizer_first_stages
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -incremental -timing_driven -routability_driven -density $place_density -skip_io
+# The pins are fixed by now. With -skip_io the placer would drop its timing and
+# routability aims.
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# SPARES
+source $flow_dir/spares.tcl
+place_spares $block
 
 # CHANNELS
 # Placement blockages of the floorplan keep logic out of the channels between

@@ -17,7 +17,7 @@ if {[info exists layer_adjustments]} {
 }
 
 # Overflow beyond the level's allowance stops the stage, with the congestion
-# report written. A handful of tracks over the reserve is left to the detailed
+# report and the routed database written for a look. A handful of tracks over the reserve is left to the detailed
 # router, which takes them up.
 if {![info exists overflow_limit]} {
   set overflow_limit 20
@@ -29,6 +29,7 @@ proc check_overflow {messages} {
   }
   puts "route: global routing overflow $overflow tracks, allowance $overflow_limit"
   if {$overflow > $overflow_limit} {
+    write_db $layout_dir/groute_overflow.odb
     error "route: global routing overflow of $overflow tracks, see $layout_dir/groute_congestion.rpt"
   }
 }

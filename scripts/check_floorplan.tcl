@@ -176,6 +176,9 @@ set in_chains 0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master_name]} {
     incr scan_flops
   } elseif {[regexp {^DFF} $master_name]} {

@@ -129,6 +129,8 @@ class ChainError(Exception):
 def count_flops(modules, module_name):
     scan, plain = 0, 0
     for cell, name, connections in modules[module_name].instances:
+        if name.startswith("spare_"):
+            continue
         if cell in modules:
             inner_scan, inner_plain = count_flops(modules, cell)
             scan += inner_scan
