@@ -260,20 +260,89 @@ order input and result output registers. Every channel between partitions is
 10 um or less, which the project's own check measures.
 
 Pins follow the data flow: orders west, results east, updates and status
-north, ring and alarm south. A lane has its order pins at the west end of its
-north edge (south edge for lanes 2 and 3), its result pins at the east end and
-its broadcast and ``cfg_`` pins between them. Partitions route M2 to M6 with
-supply pins on M6. The top routes signals on M2 to M7, M7 vertical over the
-partitions, so every horizontal route of the top stays in a channel. M8 and M9
-carry power only.
+north, ring and alarm south. Partitions route M2 to M6 with supply pins on M6.
+The top routes signals on M2 to M7, M7 vertical over the partitions, so every
+horizontal route of the top stays in a channel or strip. M8 and M9 carry power
+only.
 
-The north channel carries lane 1's orders, lane 0's results, the broadcast to
-the north lanes and the ``cfg_`` bus. Its busiest cut holds about 470 wires,
-not the 290 that the first estimate gave, because the broadcast and
-configuration trees split at the north end of the central channel, where the
-other two groups also pass. The top's own cells are kept out of that channel
-while the logic is placed, so that it holds only wires and their repeaters
-(run record "North channel of the top").
+Channel traffic
+~~~~~~~~~~~~~~~
+
+A 10 um channel has 623 horizontal tracks: 259 on M2, 208 on M4 and 156 on M6.
+The top's grid takes 30 M2 tracks under the rails, 56 M4 tracks under the pads
+of the via stacks to the M5 straps and 27 M6 tracks under two strap pairs,
+which leaves 510 free. The central channel has 638 vertical tracks on M3, M5
+and M7, 598 of them free. Global routing keeps back 30% of M2, a quarter of M4
+and M6, a fifth of M3 and M5 and 15% of M7, the top's own layer, which carries
+under a twentieth of its capacity. We hold every channel between partitions to
+about half of its free horizontal tracks at its busiest cut.
+
+Four streams must cross a lane column: lane 1's orders and lane 3's orders
+from the west strip, and the results of lanes 0 and 2 to the east strip, about
+140 wires each, and the broadcast must reach all four lanes from the
+sequencer. The first floorplan put the orders, the broadcast, the ``cfg_`` bus
+and the results of every lane on its north edge, so the north channel carried
+lane 1's orders, lane 0's results, the broadcast and the bus together, 480
+nets at its busiest cut, 95% of its free tracks, and the router led wires
+round the whole channel. The lane's pins now send each stream through a
+different part of the die:
+
+=========== ================================ ======================================
+Pins        Lane edge, span                  At the top
+=========== ================================ ======================================
+orders      west, 0.76 to 0.88               lanes 0 and 2 face the west strip;
+                                             lane 1 takes its orders down the top of
+                                             the central channel from the north
+                                             channel's west half, lane 3 up its foot
+                                             from the south strip
+``cfg_``    west, 0.89 to 0.97               beside the orders
+results     east, 0.75 to 0.97               lanes 1 and 3 face the east strip; lane
+                                             0's results rise to the north channel's
+                                             east half, lane 2's fall to the south
+                                             strip
+broadcast   south (SRAM edge), 0.64 to 0.84  every lane faces the middle channel,
+                                             where lanes 0 and 2, and lanes 1 and 3,
+                                             share one column of pins
+clock,      north, 0.40 to 0.50
+reset, scan
+=========== ================================ ======================================
+
+Spans count from the lane's south-west corner in its own orientation, so lanes
+2 and 3 (MX) have their west and east pins near the south end of the die's
+lane row. The broadcast pins lie between the second pair of ways, east of the
+sensor's site. The sequencer's ``cfg_`` pins move to the west end of its south
+edge (0.01 to 0.05), where the bus arrives from the west strip.
+
+Lanes 2 and 3 stand mirrored across the middle channel, which the sensor fills
+exactly (10 um). M4 pins on the lanes' east and west edges meet the top's M4
+tracks in both rows only if the lane's own M4 grid is offset by 0.040 um, so
+the lane sets that grid and lowers its SRAM row by 0.020 um to keep the
+memories' M4 pins on it. The sensor's M4 pins then need local heights of 0.008
+um above a multiple of the pitch, and its LEF gives them so.
+
+Nets at the busiest cut of each channel, from the routed first layout and the
+routed layout with the pins moved:
+
+=================== ===================== ===================== ==========================================
+Channel             First floorplan       Pins moved            Groups at the busiest cut, pins moved
+=================== ===================== ===================== ==========================================
+North               480 (95% of free)     276 (54%)             lane 1 orders 127, broadcast 82, cfg 45
+Middle              28 (21%)              179 (35%)             broadcast 154, sensor 21
+South strip         943 (49%)             546 (29%)             lane 3 orders 129, register block 319
+Central (vertical)  394 (66%)             443 (74%)             lane 1 orders 129, lane 0 results 145,
+                                                                broadcast 86, cfg 45
+=================== ===================== ===================== ==========================================
+
+The central channel is the tightest, over its north end only, where lane 1's
+orders come down and lane 0's results go up. Its vertical traffic can also
+use M7 over the lanes. The run record "Top floorplan for channel traffic"
+gives the counts, the repeaters and the detours of each variant.
+
+We also weighed a register stage on the ``cfg_`` bus in the top, because the
+worst path of the first layout ran from the register block across about 300 um
+to lane 0 in one cycle. With the bus in the west strip and the central
+channel it runs straight, and the routed top meets setup on it, so the RTL
+stays frozen.
 
 Sensor
 ------

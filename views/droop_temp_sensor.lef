@@ -13,7 +13,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 3.312 0.240 3.336 ;
+        RECT 0.000 3.308 0.240 3.332 ;
     END
   END clk
   PIN enable
@@ -21,7 +21,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 3.792 0.240 3.816 ;
+        RECT 0.000 3.788 0.240 3.812 ;
     END
   END enable
   PIN trim[0]
@@ -29,7 +29,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 4.272 0.240 4.296 ;
+        RECT 0.000 4.268 0.240 4.292 ;
     END
   END trim[0]
   PIN trim[1]
@@ -37,7 +37,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 4.752 0.240 4.776 ;
+        RECT 0.000 4.748 0.240 4.772 ;
     END
   END trim[1]
   PIN trim[2]
@@ -45,7 +45,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 5.232 0.240 5.256 ;
+        RECT 0.000 5.228 0.240 5.252 ;
     END
   END trim[2]
   PIN trim[3]
@@ -53,7 +53,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 5.712 0.240 5.736 ;
+        RECT 0.000 5.708 0.240 5.732 ;
     END
   END trim[3]
   PIN trim[4]
@@ -61,7 +61,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 6.192 0.240 6.216 ;
+        RECT 0.000 6.188 0.240 6.212 ;
     END
   END trim[4]
   PIN trim[5]
@@ -69,7 +69,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 6.672 0.240 6.696 ;
+        RECT 0.000 6.668 0.240 6.692 ;
     END
   END trim[5]
   PIN alarm
@@ -77,7 +77,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 0.672 14.000 0.696 ;
+        RECT 13.760 0.668 14.000 0.692 ;
     END
   END alarm
   PIN droop[0]
@@ -85,7 +85,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 1.152 14.000 1.176 ;
+        RECT 13.760 1.148 14.000 1.172 ;
     END
   END droop[0]
   PIN droop[1]
@@ -93,7 +93,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 1.632 14.000 1.656 ;
+        RECT 13.760 1.628 14.000 1.652 ;
     END
   END droop[1]
   PIN droop[2]
@@ -101,7 +101,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 2.112 14.000 2.136 ;
+        RECT 13.760 2.108 14.000 2.132 ;
     END
   END droop[2]
   PIN droop[3]
@@ -109,7 +109,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 2.592 14.000 2.616 ;
+        RECT 13.760 2.588 14.000 2.612 ;
     END
   END droop[3]
   PIN droop[4]
@@ -117,7 +117,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 3.072 14.000 3.096 ;
+        RECT 13.760 3.068 14.000 3.092 ;
     END
   END droop[4]
   PIN droop[5]
@@ -125,7 +125,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 3.552 14.000 3.576 ;
+        RECT 13.760 3.548 14.000 3.572 ;
     END
   END droop[5]
   PIN droop[6]
@@ -133,7 +133,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 4.032 14.000 4.056 ;
+        RECT 13.760 4.028 14.000 4.052 ;
     END
   END droop[6]
   PIN droop[7]
@@ -141,7 +141,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 4.512 14.000 4.536 ;
+        RECT 13.760 4.508 14.000 4.532 ;
     END
   END droop[7]
   PIN temperature[0]
@@ -149,7 +149,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 4.992 14.000 5.016 ;
+        RECT 13.760 4.988 14.000 5.012 ;
     END
   END temperature[0]
   PIN temperature[1]
@@ -157,7 +157,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 5.472 14.000 5.496 ;
+        RECT 13.760 5.468 14.000 5.492 ;
     END
   END temperature[1]
   PIN temperature[2]
@@ -165,7 +165,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 5.952 14.000 5.976 ;
+        RECT 13.760 5.948 14.000 5.972 ;
     END
   END temperature[2]
   PIN temperature[3]
@@ -173,7 +173,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 6.432 14.000 6.456 ;
+        RECT 13.760 6.428 14.000 6.452 ;
     END
   END temperature[3]
   PIN temperature[4]
@@ -181,7 +181,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 6.912 14.000 6.936 ;
+        RECT 13.760 6.908 14.000 6.932 ;
     END
   END temperature[4]
   PIN temperature[5]
@@ -189,7 +189,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 7.392 14.000 7.416 ;
+        RECT 13.760 7.388 14.000 7.412 ;
     END
   END temperature[5]
   PIN temperature[6]
@@ -197,7 +197,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 7.872 14.000 7.896 ;
+        RECT 13.760 7.868 14.000 7.892 ;
     END
   END temperature[6]
   PIN temperature[7]
@@ -205,7 +205,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 8.352 14.000 8.376 ;
+        RECT 13.760 8.348 14.000 8.372 ;
     END
   END temperature[7]
   PIN temperature[8]
@@ -213,7 +213,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 8.832 14.000 8.856 ;
+        RECT 13.760 8.828 14.000 8.852 ;
     END
   END temperature[8]
   PIN temperature[9]
@@ -221,7 +221,7 @@ MACRO droop_temp_sensor
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 13.760 9.312 14.000 9.336 ;
+        RECT 13.760 9.308 14.000 9.332 ;
     END
   END temperature[9]
   PIN VDD

@@ -14,6 +14,7 @@ set macro_halo 2.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer_horizontal M4
+set m4_track_offset 0.040         ;# own M4 grid, see the floorplan
 set pin_layer_vertical M5
 set supply_pin_layer M6
 
@@ -21,13 +22,18 @@ set supply_pin_layer M6
 set grid_script grid_partition.tcl
 
 # PINS
-# Side and span as fractions of the edge, from the west or south corner.
+# Side and span as fractions of the edge, from the west or south corner. Orders
+# and the configuration bus enter by the west edge above the SRAMs, which faces
+# the west strip in lanes 0 and 2 and the central channel in lanes 1 and 3.
+# Results leave by the east edge above the SRAMs. The broadcast enters by the
+# SRAM edge, between the second pair of ways, which faces the middle channel in
+# every lane, so that lanes 0 and 2, and lanes 1 and 3, take it from one wire.
 set pin_groups {
-  {top 0.02 0.30 {order_*}}
-  {top 0.32 0.55 {broadcast_*}}
-  {top 0.55 0.60 {clk rst scan_*}}
-  {top 0.60 0.70 {cfg_*}}
-  {top 0.72 0.98 {result_*}}
+  {left 0.76 0.88 {order_*}}
+  {left 0.89 0.97 {cfg_*}}
+  {top 0.40 0.50 {clk rst scan_*}}
+  {bottom 0.64 0.84 {broadcast_*}}
+  {right 0.75 0.97 {result_*}}
 }
 
 # SCAN

@@ -25,13 +25,15 @@ set grid_script grid_partition.tcl
 # PINS
 # Side and span as fractions of the edge, from the west or south corner. The
 # broadcast leaves straight down into the top's central channel, which lies
-# under the middle of the south edge, so its pins keep to that span.
+# under the middle of the south edge, so its pins keep to that span. The
+# configuration bus comes up the top's west strip, so it reaches the sequencer
+# at the west end of the edge.
 set pin_groups {
   {top 0.05 0.62 {update_*}}
   {top 0.64 0.85 {status_*}}
+  {bottom 0.01 0.05 {cfg_*}}
   {bottom 0.15 0.27 {clk rst scan_*}}
   {bottom 0.44 0.56 {broadcast_*}}
-  {bottom 0.72 0.90 {cfg_*}}
 }
 
 # SCAN

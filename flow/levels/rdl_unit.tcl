@@ -13,6 +13,10 @@ set sensor_master droop_temp_sensor
 set sensor_keepout 4.0
 set sensor_site 0.5               ;# along lane 0, over its back-to-back SRAM pair
 set sensor_blocked_layers {M1 M2 M3 M4 M5}
+set sensor_register_room 10.0     ;# beside the keep-out, for the sensor's registers
+set broadcast_stage_room 25.0     ;# north end of the central channel
+set foot_room 10.0                ;# free of cells beside the foot of the central channel
+set foot_height 16.0
 
 # MACROS
 set macro_halo 1.0
@@ -24,27 +28,30 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M9
 # The partitions block M2 to M6, so the top routes its horizontal wires only in
-# the channels and strips. There the global router keeps 5% of the M4 and M6
-# tracks back instead of 25%, because the north channel needs about 470 of
-# them, and 10% of M2, whose tracks also serve the pins of the repeaters.
-set layer_adjustments {M2 0.10 M4 0.05 M6 0.05}
-set overflow_limit 1000           ;# tracks into the reserve, none beyond the real tracks
+# the channels and strips. Global routing keeps the stock quarter of M4 and M6
+# back, and more of M2, whose tracks also serve the repeaters' pins, so that a
+# placement that routes globally leaves the detailed router room. M7 carries
+# only the top's own vertical wires, under a twentieth of its tracks, so less of
+# it is kept back where it rises over the lanes beside the central channel.
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.25 M5 0.20 M6 0.25 M7 0.15}
+set overflow_limit 100
 
 # POWER
 set grid_script grid_top.tcl
 
 # PINS
-# Order and result pins face the lane whose registers they feed: lanes 1 and 3
-# are reached through the north channel and the south strip.
+# Order and result pins face the registers that serve their lane. Lane 1's
+# orders and lane 0's results share the north channel, one in each half, and
+# lane 3's orders and lane 2's results share the south strip.
 set pin_groups {
-  {left 0.02 0.10 {order3_*}}
-  {left 0.13 0.38 {order2_*}}
-  {left 0.45 0.70 {order0_*}}
-  {left 0.74 0.97 {order1_*}}
-  {right 0.02 0.10 {result2_*}}
-  {right 0.13 0.38 {result3_*}}
-  {right 0.45 0.70 {result1_*}}
-  {right 0.74 0.97 {result0_*}}
+  {left 0.02 0.08 {order3_*}}
+  {left 0.12 0.18 {order2_*}}
+  {left 0.63 0.70 {order0_*}}
+  {left 0.74 0.81 {order1_*}}
+  {right 0.02 0.08 {result2_*}}
+  {right 0.11 0.17 {result3_*}}
+  {right 0.65 0.72 {result1_*}}
+  {right 0.74 0.81 {result0_*}}
   {top 0.20 0.65 {update_*}}
   {top 0.67 0.80 {status_*}}
   {bottom 0.08 0.36 {ring_in_* ring_out_*}}

@@ -13,18 +13,37 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # SENSOR AND PARTITIONS
 # The sensor fills the middle channel under lane 0, where the SRAMs of lanes 0
-# and 2 meet. It goes first, because its M4 pins pull it onto the track grid,
-# and the lanes are stacked on its edges. Columns go on the site and track grid,
-# so the channel between them comes out at or just under its width.
+# and 2 meet, and the lanes are stacked on its edges. The lanes' M4 pins must
+# meet the top's M4 tracks both in lanes 0 and 1 and, mirrored, in lanes 2 and
+# 3, which fixes the sensor's height to a few nanometres. Columns go on the site
+# and track grid, so the channel between them comes out at or just under its
+# width.
 set west_x [snap_up $side_strip $grid_x]
 set east_x [expr {floor(($west_x + $lane_width + $channel) / $grid_x) * $grid_x}]
 set sensor_x [snap [expr {$west_x + $sensor_site * $lane_width - $sensor_width / 2}] $grid_x]
+
+set m4_pitch 0.048
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_offset [expr {double([lindex [$m4_grid getGridY] 0]) / $dbu}]
+set lane_pin_offset ""
+foreach mterm [[[ord::get_db] findMaster $lane_master] getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M4"} {
+        set lane_pin_offset [expr {fmod(([$shape yMin] + [$shape yMax]) / 2.0 / $dbu, $m4_pitch)}]
+      }
+    }
+  }
+}
+if {$lane_pin_offset eq ""} {
+  error "floorplan: the lane has no M4 pin to align"
+}
 set sensor_y [expr {$die_height - $north_strip - $sequencer_height - $channel - $lane_height - $sensor_height}]
-place_macro -macro_name u_sensor -location [list $sensor_x $sensor_y] -orientation R0
+set sensor_y [expr {$sensor_y - fmod($sensor_y - $m4_offset - $lane_pin_offset + 10 * $m4_pitch, $m4_pitch)}]
 set sensor [[ord::get_db_block] findInst u_sensor]
-set sensor_box [$sensor getBBox]
-set sensor_x [expr {double([$sensor_box xMin]) / $dbu}]
-set sensor_y [expr {double([$sensor_box yMin]) / $dbu}]
+$sensor setOrient R0
+$sensor setLocation [expr {round($sensor_x * $dbu)}] [expr {round($sensor_y * $dbu)}]
+$sensor setPlacementStatus FIRM
 
 set north_lane_y [expr {$sensor_y + $sensor_height}]
 set south_lane_y [expr {$sensor_y - $lane_height}]
@@ -38,16 +57,37 @@ set locations [dict create \
   u_lane0 [list $west_x $north_lane_y] u_lane1 [list $east_x $north_lane_y] \
   u_lane2 [list $west_x $south_lane_y] u_lane3 [list $east_x $south_lane_y]]
 foreach {name orientation} $partition_orientations {
-  place_macro -macro_name $name -location [dict get $locations $name] -orientation $orientation
+  lassign [dict get $locations $name] x y
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  if {abs([$box xMin] - round($x * $dbu)) > 0 || abs([$box yMin] - round($y * $dbu)) > 0} {
+    error [format "floorplan: %s moved to (%.3f, %.3f) from (%.3f, %.3f)" $name \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $x $y]
+  }
 }
-puts [format "floorplan: die %.3f x %.3f um, south strip %.2f um" $die_width $die_height $south_lane_y]
+puts [format "floorplan: die %.3f x %.3f um, sensor at %.3f um, south strip %.3f um" \
+  $die_width $die_height $sensor_y $south_lane_y]
 
-# NORTH CHANNEL
-# The channel under the sequencer carries lane 1's orders, lane 0's results,
-# the broadcast and the configuration bus to the north lanes. It is blocked
-# while the logic is placed and opened again for the repeaters of its wires.
+# CHANNELS
+# The channels stay free of logic while it is placed, and open again for the
+# repeaters of their wires. The north channel carries lane 1's orders in its
+# west half and lane 0's results in its east half, and the middle channel the
+# broadcast to all four lanes. The central channel keeps its north end for the
+# broadcast stages, the middle channel keeps room beside the sensor for its
+# registers, and the strip under the foot of the central channel stays free for
+# the wires that enter it.
 create_blockage -region [list $sequencer_x [expr {$north_lane_y + $lane_height}] \
   [expr {$sequencer_x + $sequencer_width}] $sequencer_y]
+create_blockage -region [list $east_x $sensor_y [expr {$east_x + $lane_width}] $north_lane_y]
+set central_x [expr {$west_x + $lane_width}]
+create_blockage -region [list $central_x [expr {$south_lane_y + $lane_height}] $east_x \
+  [expr {$north_lane_y + $lane_height - $broadcast_stage_room}]]
+create_blockage -region [list $central_x $south_lane_y $east_x [expr {$south_lane_y + $lane_height}]]
+create_blockage -region [list [expr {$central_x - $foot_room}] [expr {$south_lane_y - $foot_height}] \
+  [expr {$east_x + $foot_room}] $south_lane_y]
+create_blockage -region [list $west_x $sensor_y [expr {$sensor_x - $sensor_keepout - $sensor_register_room}] $north_lane_y]
+create_blockage -region [list [expr {$sensor_x + $sensor_width + $sensor_keepout + $sensor_register_room}] $sensor_y \
+  $central_x $north_lane_y]
 
 # SENSOR KEEP-OUT
 # Cells keep their distance because rows around the sensor are cut back, and
