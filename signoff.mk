@@ -154,3 +154,78 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),final-$(level) gds-$(level) views-$(l
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF AND OWN CHECKS PASSED"
+
+# TIMING VIEWS
+# Every partition port is timed in the top twice, with the partitions linked
+# flat from their netlists and with their views in their place, and the unit's
+# model is timed against all levels flat at the unit's ports. Both sides read
+# the parasitics that the views were written from, and a view may be
+# pessimistic by VIEW_TOLERANCE_PS at most and never optimistic.
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+# Each view carries 3 ps of margin, and the unit's scan chains cross a partition
+# view inside the unit's model, so they carry it twice, with up to 3 ps of
+# interpolation on top.
+VIEW_TOLERANCE_PS := 10
+VIEW_RESET_PORTS := rst_n ring_rst_n
+CHECKED_VIEWS_rdl_lane ?= $(call views_dir,rdl_lane)
+CHECKED_VIEWS_rdl_sequencer ?= $(call views_dir,rdl_sequencer)
+CHECKED_VIEWS_rdl_unit ?= $(call views_dir,rdl_unit)
+view_netlist = $(call layout_dir,$(1))/$(call views_stage,$(1)).v
+view_parasitics = $$(cat $(1)/$(2).parasitics)
+
+# $(call partition_ports,SOURCE,MODE,CORNER,FOLDER,LANE_VIEWS) times every port
+# of the five partition instances.
+partition_ports = mkdir -p $(4) && SOURCE=$(1) MODE=$(2) CORNER=$(3) SDC=$(FLAT_SDC_$(2)) OUT_DIR=$(4) \
+  TOP_NETLIST=$(call view_netlist,rdl_unit) TOP_SPEF=$(call layout_dir,rdl_unit)/$(call views_stage,rdl_unit).spef \
+  LANE_NETLIST=$(call view_netlist,rdl_lane) LANE_SPEF=$(call view_parasitics,$(5),rdl_lane_$(3)) LANE_VIEWS=$(5) \
+  SEQUENCER_NETLIST=$(call view_netlist,rdl_sequencer) SEQUENCER_VIEWS=$(CHECKED_VIEWS_rdl_sequencer) \
+  SEQUENCER_SPEF=$(call view_parasitics,$(CHECKED_VIEWS_rdl_sequencer),rdl_sequencer_$(3)) \
+  $(layout_session) scripts/partition_ports.tcl > $(4)/session.log 2>&1 || tail -3 $(4)/session.log
+
+# $(call unit_ports,SOURCE,MODE,CORNER,FOLDER,UNIT_VIEWS) times every port of
+# the unit, on its model or flat.
+unit_ports = mkdir -p $(4) && SOURCE=$(1) MODE=$(2) CORNER=$(3) SDC=$(FLAT_SDC_$(2)) OUT_DIR=$(4) \
+  UNIT_VIEWS=$(5) UNIT_LIBRARY=$(5)/rdl_unit_$(2)_$(3).lib RESET_PORTS="$(VIEW_RESET_PORTS)" \
+  TOP_NETLIST=$(call view_netlist,rdl_unit) TOP_SPEF=$(call view_parasitics,$(5),rdl_unit_$(2)_$(3)) \
+  LANE_NETLIST=$(call view_netlist,rdl_lane) LANE_SPEF=$(call view_parasitics,$(CHECKED_VIEWS_rdl_lane),rdl_lane_$(3)) \
+  SEQUENCER_NETLIST=$(call view_netlist,rdl_sequencer) \
+  SEQUENCER_SPEF=$(call view_parasitics,$(CHECKED_VIEWS_rdl_sequencer),rdl_sequencer_$(3)) \
+  $(layout_session) scripts/unit_ports.tcl > $(4)/session.log 2>&1 || tail -3 $(4)/session.log
+
+# $(call view_check,NAME,SESSION,FOLDER,VIEWS,MODES,CORNERS) runs both sides in
+# each mode and corner and judges them.
+view_check = rm -rf $(3) && \
+  $(foreach mode,$(5),$(foreach corner,$(6),$(foreach source,flat $(if $(filter unit,$(2)),model,views),\
+    $(call $(2)_ports,$(source),$(mode),$(corner),$(3)/$(source)_$(mode)_$(corner),$(4)); ))) \
+  python3 scripts/view_error.py --name "$(1)" --tolerance $(VIEW_TOLERANCE_PS) \
+    $(foreach mode,$(5),$(foreach corner,$(6),--pair $(3)/flat_$(mode)_$(corner)/ports.txt \
+      $(3)/$(if $(filter unit,$(2)),model,views)_$(mode)_$(corner)/ports.txt))
+
+.PHONY: partition-views unit-model check-fault-partition-views check-fault-unit-model
+
+partition-views: views-rdl_lane views-rdl_sequencer
+	@sed 's/^/views: /' $(CHECKED_VIEWS_rdl_lane)/rdl_lane.parasitics $(CHECKED_VIEWS_rdl_sequencer)/rdl_sequencer.parasitics && \
+	  $(call view_check,PARTITION VIEWS,partition,$(VIEWS_CHECK_DIR)/partitions,$(CHECKED_VIEWS_rdl_lane),$(FLAT_MODES),$(FLAT_CORNERS))
+
+unit-model: views-rdl_unit
+	@sed 's/^/views: /' $(CHECKED_VIEWS_rdl_unit)/rdl_unit.parasitics && \
+	  $(call view_check,UNIT MODEL,unit,$(VIEWS_CHECK_DIR)/unit,$(CHECKED_VIEWS_rdl_unit),$(FLAT_MODES),$(FLAT_CORNERS))
+
+# The views are written with the derates taken out, so that every setup and
+# hold arc is short by about 5% of its paths.
+check-fault-partition-views: views-rdl_lane views-rdl_sequencer
+	@$(call views_session,rdl_lane,SS,,$(FAULTS_DIR)/views/rdl_lane,tests/cases/views_without_derates.sdc) \
+	  || { echo "partition views: the faulty views were not written"; exit 1; } && \
+	  $(call expect_failure,( $(call view_check,PARTITION VIEWS,partition,$(FAULTS_DIR)/views/partitions,$(FAULTS_DIR)/views/rdl_lane,func,SS) ),partition views)
+
+check-fault-unit-model: views-rdl_unit
+	@$(call views_session,rdl_unit,SS,func,$(FAULTS_DIR)/views/rdl_unit,tests/cases/views_without_derates.sdc) \
+	  || { echo "unit model: the faulty model was not written"; exit 1; } && \
+	  $(call expect_failure,( $(call view_check,UNIT MODEL,unit,$(FAULTS_DIR)/views/unit,$(FAULTS_DIR)/views/rdl_unit,func,SS) ),unit model)
+
+# The partitions' views are checked after the last partition's sign-off, so
+# that they are first written again from its extraction and the top's sign-off
+# reads them. The unit's model follows the top's sign-off.
+own_checks_rdl_sequencer += partition-views
+own_checks_rdl_unit += unit-model
+check-faults: check-fault-partition-views check-fault-unit-model

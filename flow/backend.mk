@@ -17,14 +17,38 @@ merge_gds = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd top=$(1) -rd out=$
   -rd gds="$(CELL_GDS) $(GDS_PARTS_$(1))" -rd empty='$(GDS_EMPTY)' > $(call layout_dir,$(1))/$(2).log 2>&1 \
   || { tail -20 $(call layout_dir,$(1))/$(2).log; exit 1; }
 
-.PHONY: $(foreach s,cts route final gds,$(addprefix $(s)-,$(LEVELS))) $(addprefix views-,$(PARTITIONS))
+.PHONY: $(foreach s,cts route final gds,$(addprefix $(s)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
+
+# VIEWS
+# A level's views come from its last stage, which is the ECO stage at the top,
+# and the unit's model is written for each mode. They are written again when
+# the level's sign-off extracts it anew, and the top's when a partition's
+# views change.
+views_stage = $(if $(filter rdl_unit,$(1)),eco,final)
+views_dir = $(call layout_dir,$(1))/views
+VIEWS_MODES_rdl_unit := func shift
+VIEWS_INPUTS_rdl_unit = $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),$(PARTITION_VIEWS_$(p))/$(p)_$(c).lib))
+# Only the layout that the sign-off reads can take its extraction.
+views_signoff_parasitics = $(if $(filter build/$(1)/layout,$(call layout_dir,$(1))),build/signoff/$(1)/parasitics)
+views_names = $(foreach c,$(VIEW_CORNERS),$(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),$(1)_$(m)_$(c)),$(1)_$(c)))
+
+# $(call views_session,LEVEL,CORNER,MODE[,FOLDER,SDC]) writes the views of one
+# corner, and of one mode at the top, in a session of its own.
+views_session = { mkdir -p $(or $(4),$(call views_dir,$(1))) && \
+  LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) \
+  VIEWS_STAGE=$(call views_stage,$(1)) VIEWS_MODE=$(3) VIEWS_DIR=$(or $(4),$(call views_dir,$(1))) \
+  FLOW_SDC=$(or $(5),$(if $(3),constraints/$(1)_$(3).sdc,$(SDC_$(1)))) SIGNOFF_PARASITICS=$(call views_signoff_parasitics,$(1)) \
+  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(call extra_libs,$(1),$(2))" \
+  $(PNR) $(PNR_OPTIONS) -log $(call views_log,$(1),$(2),$(3),$(4)) flow/views.tcl > /dev/null \
+  || { tail -5 $(call views_log,$(1),$(2),$(3),$(4)); false; }; }
+views_log = $(or $(4),$(call views_dir,$(1)))/$(1)$(if $(3),_$(3))_$(2).log
 
 define backend_rules
 cts-$(1): $(call layout_dir,$(1))/cts.odb
 route-$(1): $(call layout_dir,$(1))/route.odb
 final-$(1): $(call layout_dir,$(1))/final.odb
 gds-$(1): $(call layout_dir,$(1))/final.gds
-views-$(1): $(call layout_dir,$(1))/views/$(1).lef
+views-$(1): $(call views_dir,$(1))/$(1).parasitics
 
 $(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_$(1))
 	$$(call stage,$(1),cts)
@@ -41,8 +65,16 @@ $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v $(call layout_
 $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/gds.py $(GDS_PARTS_$(1))
 	$$(call merge_gds,$(1),gds)
 
-$(call layout_dir,$(1))/views/$(1).lef: $(call layout_dir,$(1))/final.spef flow/views.tcl
-	$(foreach c,$(VIEW_CORNERS),$$(call stage,$(1),views,$(c)) && ) true
+# The record of the parasitics that each view was written from stands for
+# them all, because the abstract is not rewritten for a new extraction.
+$(call views_dir,$(1))/$(1).parasitics: $(call layout_dir,$(1))/$(call views_stage,$(1)).spef flow/views.tcl \
+  scripts/view_margin.py $(if $(call views_signoff_parasitics,$(1)),$(wildcard $(call views_signoff_parasitics,$(1))/*.spef)) \
+  $(VIEWS_INPUTS_$(1))
+	$(foreach c,$(VIEW_CORNERS),$(foreach m,$(or $(VIEWS_MODES_$(1)),-),$$(call views_session,$(1),$(c),$(filter-out -,$(m))) && )) \
+	  cat $(foreach n,$(call views_names,$(1)),$(call views_dir,$(1))/$(n).parasitics) > $$@
+
+$(call views_dir,$(1))/$(1).lef $(foreach n,$(call views_names,$(1)),$(call views_dir,$(1))/$(n).lib): \
+  $(call views_dir,$(1))/$(1).parasitics ;
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call backend_rules,$(l))))

@@ -1,8 +1,19 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
-read_db $layout_dir/final.odb
-set views_dir $layout_dir/views
+set stage $::env(VIEWS_STAGE)
+set database $layout_dir/$stage.odb
+read_db $database
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
+
+# The partitions' views serve both modes. The unit's model is written for
+# each mode, from that mode's constraints.
+set mode $::env(VIEWS_MODE)
+if {$mode eq ""} {
+  set name ${level}_$corner
+} else {
+  set name ${level}_${mode}_$corner
+}
 
 # CONSTRAINTS
 # Each corner is written from a session of its own, because with several
@@ -11,17 +22,48 @@ file mkdir $views_dir
 set ::clock_tree_built 1
 set ::timing_views 1
 read_sdc $::env(FLOW_SDC)
-write_sdc -no_timestamp $views_dir/$level.sdc
-set stream [open $views_dir/$level.sdc]
+write_sdc -no_timestamp $views_dir/$name.sdc
+set stream [open $views_dir/$name.sdc]
 set written [read $stream]
 close $stream
 if {[string match *set_driving_cell* $written]} {
   error "views: the constraints still set input drivers"
 }
-read_spef $layout_dir/final.spef
 
-# VIEWS
-write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+# PARASITICS
+# The sign-off extracts a level with other via resistances and coupling than
+# the flow, which moved partition ports by up to 21 ps. The views take the
+# sign-off's extraction when it is newer than the database, so that the next
+# level is timed on the parasitics that this one was signed off with.
+set parasitics $layout_dir/$stage.spef
+set signoff_parasitics $::env(SIGNOFF_PARASITICS)/$corner.spef
+if {$::env(SIGNOFF_PARASITICS) ne "" && [file exists $signoff_parasitics]
+    && [file mtime $signoff_parasitics] > [file mtime $database]} {
+  set parasitics $signoff_parasitics
+}
+read_spef $parasitics
+set stream [open $views_dir/$name.parasitics w]
+puts $stream $parasitics
+close $stream
+puts "views: $name from $stage.odb and $parasitics"
+
+# TIMING MODEL
+# Every arc takes 3 ps of margin toward pessimism. Against flat timing the
+# written tables were up to 2.2 ps optimistic, from interpolation and from the
+# lumped load that stands for the wire at each port.
+set library $views_dir/$name.lib
+write_timing_model -library_name $name -cell_name $level $library
+puts [exec python3 scripts/view_margin.py --margin 3 $library]
+
+# ABSTRACT
+# The abstract is replaced when the layout is newer or its text changes. A new
+# extraction alone leaves it, because the next level's floorplan depends on it.
+if {$corner eq "SS" && $mode in {"" func}} {
+  set lef $views_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $lef.new
+  if {[file exists $lef] && [file mtime $lef] > [file mtime $database] && ![catch {exec cmp -s $lef $lef.new}]} {
+    file delete $lef.new
+  } else {
+    file rename -force $lef.new $lef
+  }
 }
