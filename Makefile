@@ -103,20 +103,9 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call equiv_rule,$(l))))
 
 # HAND-OFF
-# What chip assembly needs to place the unit unopened, for every level: GDS,
-# netlist, parasitics, LEF abstract, Liberty at each corner and the constraints
-# by mode, with the sensor's views.
-HANDOFF_DIR := build/handoff
-handoff_stage = $(if $(filter rdl_unit,$(1)),eco,final)
-handoff_files = $(addprefix build/$(1)/layout/,$(addprefix $(call handoff_stage,$(1)),.gds .v .spef) views/$(1).lef \
-  $(foreach c,SS TT FF,views/$(1)_$(c).lib)) $(wildcard constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_common.sdc)
-
-.PHONY: handoff
-handoff: $(foreach l,$(LEVELS),final-$(l) gds-$(l) views-$(l)) eco-rdl_unit
-	rm -rf $(HANDOFF_DIR)
-	$(foreach l,$(LEVELS),mkdir -p $(HANDOFF_DIR)/$(l) && cp $(call handoff_files,$(l)) $(HANDOFF_DIR)/$(l)/ && ) true
-	mkdir -p $(HANDOFF_DIR)/droop_temp_sensor && cp views/droop_temp_sensor* $(HANDOFF_DIR)/droop_temp_sensor/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+# What chip assembly needs to place the unit unopened, built into
+# build/handoff with a manifest of checksums.
+include handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The placed netlist, without taps and fill, for the equivalence proof.

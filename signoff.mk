@@ -155,6 +155,28 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),final-$(level) gds-$(level) views-$(l
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF AND OWN CHECKS PASSED"
 
+# ABSTRACT
+# The unit's abstract, as the hand-off gives it, against the database of its
+# last stage: outline, blocked layers, and every pin's name, direction, layer,
+# side, track and place.
+ABSTRACT_CHECK_DIR := $(CHECKS_DIR)/abstract
+
+# $(call check_abstract,LEF,FOLDER)
+check_abstract = mkdir -p $(2) && LEF=$(1) DATABASE=$(UNIT_DATABASE) REPORT=$(2)/pins.txt \
+  BLOCKED_LAYERS="$(ABSTRACT_BLOCKED_LAYERS)" $(layout_session) scripts/check_abstract.tcl > $(2)/session.log 2>&1; \
+  status=$$?; grep -E '^abstract|^ABSTRACT' $(2)/session.log || tail -5 $(2)/session.log; exit $$status
+
+.PHONY: check-abstract check-fault-abstract
+
+check-abstract: $$(UNIT_ABSTRACT)
+	@$(call check_abstract,$(UNIT_ABSTRACT),$(ABSTRACT_CHECK_DIR))
+
+# The clk pin of the abstract is moved one M5 track along the south edge.
+check-fault-abstract: $$(UNIT_ABSTRACT)
+	@mkdir -p $(FAULTS_DIR)/abstract && \
+	  awk -f tests/cases/abstract_clock_pin_moved.awk $(UNIT_ABSTRACT) > $(FAULTS_DIR)/abstract/rdl_unit.lef && \
+	  $(call expect_failure,( $(call check_abstract,$(FAULTS_DIR)/abstract/rdl_unit.lef,$(FAULTS_DIR)/abstract) ),abstract)
+
 # TIMING VIEWS
 # Every partition port is timed in the top twice, with the partitions linked
 # flat from their netlists and with their views in their place, and the unit's

@@ -1,0 +1,420 @@
+Reference-data unit: integration notes
+======================================
+
+The unit ``rdl_unit`` is a hard block of 261.36 x 393.12 um in ASAP7. Chip
+assembly places it eight times, once for each matching-engine partition, and
+never opens it. It holds four lanes (``rdl_lane``), the sequencer
+(``rdl_sequencer``), the top's own port registers, ring controller and register
+block, and the analog team's droop and temperature sensor. Its function, ports
+and registers are given in the interface specification (Interface of the
+reference-data unit), and its structure and budgets in the plan (Reference-data
+unit: plan).
+
+Unless a figure names another run, it comes from the ECO layout of the top
+(run ``top_eco`` in the run table) with the partitions of run
+``backend_rebuild``, and from the whole sign-off of that layout.
+
+Hand-off set
+------------
+
+``make handoff`` builds the set at one commit into build/handoff/, one folder
+for each level and one for the sensor. Every file but the sensor's committed
+views comes from the database of its level's last stage, which is the ECO
+stage for the top and the finished layout for each partition. The set is
+built, never committed. Its manifest
+names the commit, says whether the tree held uncommitted changes, and gives a
+SHA-256 checksum of every file, so ``sha256sum -c MANIFEST`` in that folder
+checks a copy.
+
+=========================================== ===============================================================
+File                                        Content
+=========================================== ===============================================================
+``rdl_unit/rdl_unit.gds``                   the unit with both partitions' layouts merged
+``rdl_unit/rdl_unit.lef``                   abstract: outline, every pin, obstructions, supply pins on M9
+``rdl_unit/rdl_unit_MODE_CORNER.lib``       timing model for mode func and shift at SS, TT and FF
+``rdl_unit/rdl_unit.v``                     netlist of the top, partitions, memories and sensor as instances
+``rdl_unit/rdl_unit_power.v``               the same with every supply connection, for LVS
+``rdl_unit/rdl_unit_CORNER.spef``           parasitics of the top at SS, TT and FF
+``rdl_unit/rdl_unit_MODE.sdc``              constraints for mode func and shift
+``rdl_unit/rdl_unit_clock_latency.rpt``     insertion delay of both clocks to every register, by corner
+``rdl_lane/``, ``rdl_sequencer/``           each partition's GDS, netlists, parasitics and constraints in
+                                            the same forms, and the LEF and Liberty views that the top was
+                                            built against
+``droop_temp_sensor/``                      the sensor's LEF, Liberty at SS, TT and FF, and behavioural
+                                            model
+``MANIFEST``                                commit, tree state, stage of each level, checksums
+=========================================== ===============================================================
+
+Assembly needs the power-aware netlists for LVS of the chip. The plain
+netlists hold every instance, taps, fill and decap included, but no supply
+connection, because the supplies exist only as the grid in the layout. The
+plain ones serve simulation and timing, with the kit's cell models and the
+models of the memories and the sensor.
+
+The parasitics are the sign-off's own extraction of each level, taken only
+when the sign-off run read the same DEF, and extracted again otherwise. ASAP7
+has one set of extraction rules, so the three corners hold the same values.
+For flat timing of the unit, the top's SPEF is read as it is and each
+partition's SPEF under its instance (``u_lane0`` to ``u_lane3``,
+``u_sequencer``).
+
+The constraints are written out from each level's database. Every port budget
+names the register whose clock arrival stands for the mean, so the files stand
+alone.
+
+Outline and orientation
+-----------------------
+
+The outline is 261.36 x 393.12 um (102,746 um2), fixed at RTL freeze. Its
+origin is the south-west corner, and the abstract has ``SYMMETRY X Y``.
+
+* R0 and MX keep the M9 supply straps at the same x positions, so all eight
+  copies meet one chip grid in either orientation.
+* MY and R180 are allowed as well, but move the west edges of the VDD straps
+  to 17.28 um from the unit's west edge (modulo 21.6 um) instead of 4.88 um,
+  and those of the VSS straps to 19.88 um instead of 2.28 um. A chip that
+  mixes them with R0 or MX needs its M9 straps at both positions.
+* R90, R270 and their mirrors are not allowed, because they turn the unit's
+  horizontal rows and pin layers across the kit's fixed routing directions.
+
+The unit's signal pins lie on the kit's tracks (M4 at y = 0.012 + 0.048 k um,
+M5 at x = 0.012 + 0.048 k um from the unit's origin). On a chip whose tracks
+keep the kit's offsets, they stay on track when the origin lies on a multiple
+of 0.048 um in x and y in R0. A mirrored axis needs an origin at 0.024 um
+modulo 0.048 um on that axis.
+
+The memories and the sensor are empty cells in the GDS, because the kit has no
+layout for its fake memories and the sensor comes from the analog team. Before
+DRC and LVS of the chip, assembly must merge by cell name:
+
+================== ====== ========================================================
+Cell               Count  Where
+================== ====== ========================================================
+droop_temp_sensor  1      ``u_sensor``, R0 at (60.048, 157.152) um, 14 x 10 um
+fakeram_256x128    20     four in each lane, four in the sequencer
+fakeregfile_64x64  3      the sequencer's update queue
+================== ====== ========================================================
+
+The sensor's layout must match its LEF in the hand-off set: signal pins on M4
+at its west and east edges, supply pins on M5, which the unit's M6 straps
+join, and nothing of its own above M5.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.084 um deep, on M4 at the west and
+east edges and on M5 at the north and south edges. Spans are measured along
+the edge from the unit's south-west corner, as the abstract check reports them
+for the ECO layout. The check lists every bus separately.
+
+====== ===== ==================================================== ===== ================
+Side   Layer Pins                                                 Count Span (um)
+====== ===== ==================================================== ===== ================
+west   M4    ``order3_valid``, ``order3_ready``, ``order3_data``  130   26.892 to 39.276
+west   M4    ``order2_*``                                         130   51.180 to 115.596
+west   M4    ``order0_*``                                         130   261.420 to 275.148
+west   M4    ``order1_*``                                         130   290.988 to 303.372
+north  M5    ``update_valid``, ``update_ready``, ``update_data``  194   52.332 to 99.276
+north  M5    ``status_valid``, ``status_data``                    33    175.116 to 178.188
+east   M4    ``result2_valid``, ``result2_data``,                 145   25.452 to 39.276
+             ``result2_verdict``
+east   M4    ``result3_*``                                        145   51.180 to 65.004
+east   M4    ``result1_*``                                        145   211.116 to 275.148
+east   M4    ``result0_*``                                        145   290.988 to 304.812
+south  M5    ``ring_in_*``, ``ring_out_*``                        98    83.724 to 93.996
+south  M5    ``sensor_alarm``                                     1     96.780
+south  M5    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,    37    109.836 to 161.964
+             ``scan_en``, ``scan_in``, ``scan_out``
+====== ===== ==================================================== ===== ================
+
+That is 1,463 signal pins, with ``VDD`` and ``VSS`` on M9 as below. Every
+``make signoff`` compares the abstract with the database: the outline, the
+blocked layers, and every pin's name, direction, layer, side, track and place,
+each within 0.001 um.
+
+Routing and power over the unit
+-------------------------------
+
+The unit routes its own signals on M2 to M7 and blocks M1 to M7 over its whole
+outline in the abstract. M8 and M9 hold its supply straps:
+
+* M8: horizontal straps 1.6 um wide, VSS at y = 2.28 + 21.6 k um (19 straps)
+  and VDD at y = 4.88 + 21.6 k um (18 straps). The abstract blocks them as
+  drawn.
+* M9: vertical straps 1.6 um wide, VSS at x = 2.28 + 21.6 k um and VDD at
+  x = 4.88 + 21.6 k um, twelve of each, from y = 1.071 to 392.049 um. They
+  are the unit's supply pins.
+
+Assembly may put power over the unit on M8 and M9 between these straps, and
+its own M9 straps of the same net over the unit's. It must not route signals
+over the unit. The unit's M7 wires were timed with nothing above them but its
+own grid, and a signal on M8 would couple into them unchecked.
+
+Supplies and current
+--------------------
+
+The unit has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT) and
+0.77 V (FF). It draws 168.9 mW at TT on the bench's sustained workload at
+1.0 GHz, which is 241 mA from VDD:
+
+=================== ============ ============================
+Part                Power (mW)   Source
+=================== ============ ============================
+four lanes          111.5        27.9 each, own sign-off
+sequencer           50.6         own sign-off
+sensor              0.3          specification
+top's own cells     6.5          the rest of the unit's 168.9
+unit                168.9        whole sign-off of the top
+=================== ============ ============================
+
+The sign-off feeds each supply net over the whole length of its M9 pins. The
+chip's grid must do the same, by running its own M9 straps over every strap of
+the unit or by landing bumps on every one of them. Because the straps stop
+1.07 um inside the north and south edges, a chip strap that only reaches the
+edge joins nothing. Our own analysis of the sensor's pins takes, for each
+rail, 16 um bumps on a square grid of 50 um pitch, each on the rail's nearest
+M9 strap, and reads 0.66% of drop there against the sensor's 2%.
+
+The specification's 3% of drop for each rail is shared between the unit's top
+(2%) and its partitions (1%), with the unit fed as the sign-off feeds it. The
+top drops 2.95% on VDD and 2.45% on VSS (see Not signed off), and the
+partitions' own grids 0.53% (lane) and 0.66% (sequencer). Drop in the chip's
+grid comes on top of these.
+
+Clocks
+------
+
+``clk`` is the core clock, 1.0 GHz in mode func and 100 MHz in mode shift.
+``ring_clk`` is the register ring's clock, 200 MHz in func and 100 MHz in
+shift. The two are asynchronous. Every crossing between them lies inside the
+unit's ring bridge, so the chip needs no phase relation between them, and no
+port of one clock is timed against the other.
+
+The insertion delay from each clock pin to every register of the unit, the
+partitions' included, comes from flat timing of all levels in mode func with
+the sign-off's 5% derates (early for the minimum, late for the maximum), in
+the hand-off build. The mean is the sign-off's, over the top's own registers,
+and every port budget counts from it.
+
+====== =============== ========= =============== =============
+Corner ``clk`` (ps)    ``clk``   ``ring_clk``    ``ring_clk``
+       min to max      mean      (ps) min to max mean
+====== =============== ========= =============== =============
+SS     389.5 to 520.6  491       81.8 to 99.8    90.0
+TT     277.0 to 373.2  355       56.7 to 68.6    62.1
+FF     212.8 to 289.6  277       42.4 to 51.2    46.4
+====== =============== ========= =============== =============
+
+What the chip's clock tree must deliver:
+
+* Each clock pin is driven at least as hard as by a ``BUFx2_ASAP7_75t_R``, the
+  driver that the budgets and the sign-off assume on every input.
+* Each unit's clock pins are sinks whose insertion delay is the mean above, so
+  that the chip's registers on the unit's ports are clocked with the unit's
+  own. A chip register clocked late or early by some amount takes that amount
+  from the budget of its port.
+* ``ring_clk`` reaches neighbouring units on the ring within the skew that the
+  hop between them leaves (see Register ring).
+
+No bound holds on the skew between the eight units' ``clk`` pins, since they
+exchange no data on ``clk``.
+
+Port budgets
+------------
+
+The unit meets these budgets, counted from the mean clock arrival at its port
+registers, with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every
+output. The chip's path outside the unit, from its register to the unit's pin
+or back, must fit in the budget. Every budget has a minimum of 0, so the unit
+meets hold at its pins by itself.
+
+========================================= ====== ========== ========== ==========
+Ports                                     Side   Clock      Func (ps)  Shift (ps)
+========================================= ====== ========== ========== ==========
+``order<n>_valid``, ``order<n>_data``     west   clk        400 in     400 in
+``order<n>_ready``                        west   clk        400 out    400 out
+``result<n>_*``                           east   clk        450 out    450 out
+``update_valid``, ``update_data``         north  clk        550 in     550 in
+``update_ready``, ``status_*``            north  clk        550 out    550 out
+``ring_in_*``                             south  ring_clk   2,250 in   2,250 in
+``ring_out_*``                            south  ring_clk   2,250 out  2,250 out
+``sensor_alarm``                          south  clk        500 out    500 out
+``scan_en``, ``scan_in[14:0]``,           south  clk        100        4,000
+``scan_out[14:0]``
+``scan_in[15]``, ``scan_out[15]``         south  ring_clk   500        4,000
+========================================= ====== ========== ========== ==========
+
+The scan ports take 40% of the 10 ns shift period outside the unit. In func
+the tester samples nothing on them, so they keep 10% of their clock's period.
+``rst_n`` and ``ring_rst_n`` carry no budget. The unit bounds them at 1 ns from
+the pin to the first stage of its synchronizers, with no hold check, so the
+chip may assert and release them at any time.
+
+Each partition keeps 400 ps outside at every port in func, for the top's
+register on the other side, about 200 ps of channel and up to 60 ps of skew
+between the trees. The plan derives these figures (section Budgets). They
+concern assembly only where it times the unit flat.
+
+============== ================================================ ========== ==========
+Partition      Ports                                            Func (ps)  Shift (ps)
+============== ================================================ ========== ==========
+rdl_lane       ``rst``, ``order_*``, ``broadcast_*``, ``cfg_*`` 400 in     400 in
+rdl_lane       ``result_*``                                     400 out    400 out
+rdl_sequencer  ``rst``, ``update_valid``, ``update_data``,      400 in     400 in
+               ``cfg_*``
+rdl_sequencer  ``update_ready``, ``status_*``, ``broadcast_*``  400 out    400 out
+both           ``scan_en``, ``scan_in``, ``scan_out``           400        4,500
+============== ================================================ ========== ==========
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous and active low, and each passes a two-register synchronizer in
+every clock domain that it resets. Each must stay low for at least 4 ``clk``
+periods and 4 ``ring_clk`` periods, which is 20 ns at the functional clocks
+and 40 ns in mode shift. The clocks must run during the reset.
+
+After a core reset the sequencer clears the table with 256 broadcasts, and
+``order<n>_ready`` and ``update_ready`` stay low until the clear ends, about
+270 cycles later. A ring reset alone leaves lookups and updates running, and a
+core reset alone leaves the ring forwarding words. What each reset does alone
+is given in the interface specification (section Resets).
+
+Scan
+----
+
+Every register is a scan register, and the unit has 16 chains, none of which
+changes clock. They shift at 100 MHz while ``scan_en`` is 1. ``scan_en``
+reaches every scan flop and the test enable of every clock gate through a
+buffer tree, so gated registers shift with their gates open. It must be 0 in
+mode func, and it may change only between shift and capture, at least one
+shift period before the next edge. Capture runs in mode func.
+
+ASAP7's scan flop has only an inverted output, so every stage inverts and a
+chain of odd length returns the complement of what was shifted in. The lengths
+are those of the scan check's trace of the ECO netlists:
+
+============= ============ ============================== ======= =========
+Chains        Clock        Registers                      Length  Inverts
+============= ============ ============================== ======= =========
+0, 2, 4, 6    clk          lanes 0 to 3, first chain      1,762   no
+1, 3, 5, 7    clk          lanes 0 to 3, second chain     1,763   yes
+8             clk          sequencer                      1,798   no
+9             clk          sequencer                      1,799   yes
+10            clk          top                            651     yes
+11 to 14      clk          top                            652     no
+15            ring_clk     ring controller and bridge     147     yes
+============= ============ ============================== ======= =========
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,103
+registers, and the longest takes 18.0 us to load at 100 MHz.
+
+Register ring
+-------------
+
+The eight units of the chip share one register ring on ``ring_clk``. Each
+unit's ``ring_out`` drives the next unit's ``ring_in``, and the last one
+returns to the ring master. A word is 48 bits with a 3-bit hop count in bits
+[2:0], and the ring moves one word a cycle through one register in every
+unit. The word and the registers are given in the interface specification
+(sections Ring and Registers).
+
+* A request with hop count 0 is for the unit that receives it. Any other
+  request is forwarded with its count decreased by one. A request sent with
+  count k therefore reaches the unit at position k after the master, counting
+  from 0, so the order of the units on the ring is their address.
+* A response leaves its unit with count 0, and every later unit decreases it
+  modulo 8. The count that reaches the master names the sender: (k + 1)
+  modulo 8 for the unit at position k of eight.
+* The master must keep at most one request outstanding for each unit. A
+  request that finds its unit busy with another, or its core domain in reset,
+  is answered at once with an error response in its own slot.
+* A response waits in its unit for the first empty slot, so the master must
+  leave empty slots in the stream of words.
+
+Where the chip wires neighbours directly, a hop from one unit to the next
+takes one ``ring_clk`` period. It holds the first unit's clock to output on
+``ring_out``, the chip's wire, the second unit's setup on ``ring_in`` and the
+skew between the two units' ``ring_clk`` pins, within 5 ns less 30 ps of
+uncertainty. The budgets of 2.25 ns outside each unit assume a register of the
+chip between neighbours, so a direct hop must be timed with the two units'
+timing models, whose arcs are far shorter than the budgets.
+
+Sensor
+------
+
+The sensor runs on ``clk``. Its outputs are valid 420 ps after its clock pin
+and are registered beside it. The alarm is registered once more near the south
+edge, so ``sensor_alarm`` is a register output on ``clk``, two cycles after the
+sensor raises its alarm, with 500 ps budgeted outside the unit. It stays high
+for as long as the sensor's alarm does. Logic of the chip on another clock
+must synchronize it. The sticky ALARM register and the readings are reached
+over the ring.
+
+The sensor dissipates 0.3 mW, and its supply pins must see no more than 2% of
+drop. No cell of the unit lies within 4 um of it and no signal wire on M1 to
+M5 passes over it, so the merged layout of the sensor may use M1 to M5 inside
+its outline freely.
+
+Spare cells
+-----------
+
+Every level holds spare cells for metal-only changes, instances whose names
+begin with ``spare_``. They are placed in small clusters among the logic that
+they can serve, their inputs are tied, and their flops hang on ``clk`` with the
+registers around them. They are part of the netlists, the GDS and the supply
+connections like any other cell, and do nothing until a change wires them in.
+The plan gives their kinds and counts for each level (section Spare cells).
+
+Timing model
+------------
+
+The model is one Liberty cell ``rdl_unit`` for each mode and corner, written
+from the ECO database with the sign-off's extraction and without input
+drivers, one corner to a session. Its clock pins carry the insertion delay as
+the unit sees it. Every port is timed against its own clock, and the ring
+bridge's crossings appear as they are, inside the unit behind its
+synchronizers, so no arc joins a ``clk`` port to a ``ring_clk`` port. Mode
+shift has a model of its own because ``scan_en`` and ``scan_in`` have no arcs
+while ``scan_en`` is held at 0.
+
+The project's own check compares the model with flat timing of the unit's
+netlists and parasitics at SS and FF in both modes: the setup and hold of
+every input and the clock to output of every output. It fails where the model
+is optimistic, or pessimistic beyond its tolerance.
+
+The model leaves out crosstalk, which no check of the project measures, and
+the effect of supply drop on delay. The memories have only a typical view,
+which every corner derates by 10%, so figures that rest on them are estimates.
+
+Not signed off
+--------------
+
+The partitions pass their whole sign-off. The top's whole sign-off on the ECO
+layout is open on three items, each in the pending list with its figure:
+
+============================== ========================== ==============================================
+Item                           Figure                     Cause
+============================== ========================== ==============================================
+setup at SS in mode func       -6.3 ps on one path        ``u_register_block.cfg_address[0]`` to
+                                                          ``u_lane0``, a configuration wire led round the
+                                                          north channel
+slew at SS                     2 pins over 0.32 ns,       the same detours
+                               worst 0.352 ns
+static IR drop                 2.95% on VDD, 2.45% on     the top's M7, M8 and M9 straps over the
+                               VSS, against 2%            sequencer
+============================== ========================== ==============================================
+
+The project's flat timing of all levels meets setup by 15.6 ps and hold by
+9.3 ps on the same layout. The sign-off times the partitions by their views
+instead, and the two differ by about 20 ps on the failing path. Both the
+channel and the grid need a new top layout.
+
+Some checks do not exist for this kit or this block:
+
+* ASAP7 has no antenna rules and no DRC deck beyond the flow's, so antennas on
+  the chip's wires into the unit's pins are for assembly to check.
+* The kit gives no current density limits, so electromigration is unchecked.
+* DRC and LVS of the unit ran with the memories and the sensor as empty cells.
+  Their own layouts are checked once assembly merges them.

@@ -1,0 +1,106 @@
+# SETTINGS
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+handoff_stage = $(if $(filter rdl_unit,$(1)),eco,final)
+handoff_layout = $(call layout_dir,$(1))/$(call handoff_stage,$(1))
+handoff_libs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p)_SS.lib))
+
+# $(call handoff_run,SCRIPT,LOG,VARIABLES) runs a script in a layout session and
+# shows the end of its log when it fails.
+handoff_run = $(3) $(PNR) $(PNR_OPTIONS) $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+
+# NETLISTS, PARASITICS AND CONSTRAINTS
+# The constraints are written out from the level's database, so that the port
+# budgets name the register that stands for the mean clock arrival and need no
+# helper at assembly.
+define handoff_rules
+$(HANDOFF_WORK)/$(1)/$(1)_power.v: $(call handoff_layout,$(1)).odb scripts/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	@$$(call handoff_run,scripts/handoff_netlist.tcl,$$(@D)/netlist.log,DATABASE=$$< NETLIST=$$@)
+
+$(HANDOFF_WORK)/$(1)/parasitics.txt: $(call handoff_layout,$(1)).def scripts/handoff_parasitics.sh
+	@mkdir -p $$(@D) && scripts/handoff_parasitics.sh $(1) $$< $$(@D) > $$@.new && mv $$@.new $$@
+
+$(HANDOFF_WORK)/$(1)/$(1)_%.sdc: $(call handoff_layout,$(1)).odb $(HANDOFF_WORK)/$(1)/parasitics.txt \
+  constraints/$(1)_%.sdc constraints/$(1)_common.sdc $(call handoff_libs,$(1)) scripts/handoff_constraints.tcl
+	@$$(call handoff_run,scripts/handoff_constraints.tcl,$$(@D)/constraints_$$*.log,DATABASE=$$< \
+	  SPEF=$$(@D)/$(1)_SS.spef SDC=constraints/$(1)_$$*.sdc OUT=$$@ CORNER=SS \
+	  PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBS="$(call handoff_libs,$(1))")
+endef
+$(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(l))))
+
+handoff_work_files = $(HANDOFF_WORK)/$(1)/$(1)_power.v $(HANDOFF_WORK)/$(1)/parasitics.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1)_$(mode).sdc)
+
+# ABSTRACT
+# The unit's cells and signals take M1 to M7, which are blocked over its whole
+# outline. M8 and M9 hold only its supply straps.
+ABSTRACT_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+UNIT_DATABASE := $(call handoff_layout,rdl_unit).odb
+UNIT_ABSTRACT := $(HANDOFF_WORK)/rdl_unit/rdl_unit.lef
+
+$(UNIT_ABSTRACT): $(UNIT_DATABASE) scripts/handoff_abstract.tcl
+	@mkdir -p $(@D)
+	@$(call handoff_run,scripts/handoff_abstract.tcl,$(@D)/abstract.log,DATABASE=$< LEF=$@ \
+	  BLOCKED_LAYERS="$(ABSTRACT_BLOCKED_LAYERS)")
+
+# CLOCK LATENCY
+# The insertion delay of clk and ring_clk to every register, the partitions'
+# included, from flat timing of all levels in mode func at each corner.
+UNIT_LATENCY := $(HANDOFF_WORK)/rdl_unit/rdl_unit_clock_latency.rpt
+
+$(UNIT_LATENCY): $(foreach l,$(LEVELS),$(call handoff_layout,$(l)).spef) $(FLAT_SDC_func) scripts/flat_timing.tcl
+	@mkdir -p $(@D) && rm -rf $(HANDOFF_WORK)/flat && $(flat_inputs) && \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call flat_session,func,$(corner),$(FLAT_SDC_func),$(HANDOFF_WORK)/flat/$(corner)); ) \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "Corner $$corner, mode func"; cat $(HANDOFF_WORK)/flat/$$corner/latency.rpt || exit 1; \
+	  done > $@.new && mv $@.new $@
+
+# TIMING MODEL
+# The views stage writes the unit's model for each mode and corner.
+UNIT_VIEWS_TARGET ?= views-rdl_unit
+UNIT_MODELS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call layout_dir,rdl_unit)/views/rdl_unit_$(mode)_$(corner).lib))
+partition_views = $(call layout_dir,$(1))/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/views/$(1)_$(corner).lib)
+SENSOR_VIEWS := views/droop_temp_sensor.lef $(foreach corner,ss tt ff,views/droop_temp_sensor_$(corner).lib) \
+  models/droop_temp_sensor.sv
+
+# HAND-OFF SET
+# $(call require_newer,FILES,DATABASE) fails on a view that is missing or
+# older than the database that it must come from.
+require_newer = for file in $(1); do \
+  [ $$file -nt $(2) ] || { echo "handoff: $$file is missing or older than $(2)"; exit 1; }; done
+
+# $(call handoff_copy,LEVEL) gathers what every level hands over.
+handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
+  cp $(call handoff_layout,$(1)).gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
+  cp $(call handoff_layout,$(1)).v $(HANDOFF_DIR)/$(1)/$(1).v && \
+  cp $(HANDOFF_WORK)/$(1)/$(1)_power.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1)_$(mode).sdc) \
+    $(HANDOFF_DIR)/$(1)/ && \
+  for corner in $$(cut -d' ' -f2 $(HANDOFF_WORK)/$(1)/parasitics.txt); do \
+    cp $(HANDOFF_WORK)/$(1)/$(1)_$$corner.spef $(HANDOFF_DIR)/$(1)/ || exit 1; done
+
+.PHONY: handoff
+handoff: $(foreach p,$(PARTITIONS),final-$(p) gds-$(p) views-$(p)) eco-rdl_unit $(UNIT_VIEWS_TARGET) \
+  $(foreach l,$(LEVELS),$(call handoff_work_files,$(l))) $(UNIT_ABSTRACT) $(UNIT_LATENCY)
+	@$(foreach p,$(PARTITIONS),$(call require_newer,$(call partition_views,$(p)),$(call handoff_layout,$(p)).odb) && ) \
+	  $(call require_newer,$(UNIT_MODELS),$(UNIT_DATABASE))
+	@rm -rf $(HANDOFF_DIR)
+	@$(foreach l,$(LEVELS),$(call handoff_copy,$(l)) && ) true
+	@$(foreach p,$(PARTITIONS),cp $(call partition_views,$(p)) $(HANDOFF_DIR)/$(p)/ && ) \
+	  cp $(UNIT_ABSTRACT) $(UNIT_LATENCY) $(HANDOFF_DIR)/rdl_unit/ && \
+	  for model in $(UNIT_MODELS); do cp $$model $(HANDOFF_DIR)/rdl_unit/ || exit 1; done && \
+	  mkdir -p $(HANDOFF_DIR)/droop_temp_sensor && cp $(SENSOR_VIEWS) $(HANDOFF_DIR)/droop_temp_sensor/
+
+# The manifest names the commit, and whether the tree held changes that it
+# does not have.
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain | wc -l) && \
+	  if [ $$changes = 0 ]; then tree="clean"; else tree="dirty, $$changes paths differ from the commit"; fi && \
+	  cd $(HANDOFF_DIR) && { \
+	    echo "# commit $$commit"; echo "# tree $$tree"; \
+	    $(foreach l,$(LEVELS),echo "# $(l) from its $(call handoff_stage,$(l)) database";) \
+	    find * -type f ! -name MANIFEST | sort | xargs sha256sum; \
+	  } > MANIFEST && \
+	  echo "handoff: $$(grep -vc '^#' MANIFEST) files in $(HANDOFF_DIR) at commit $$commit, tree $$tree"
