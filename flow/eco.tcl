@@ -9,22 +9,94 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# Each scene takes the sign-off extraction of its corner where it exists, so
-# that the ECO sees the slack and slew that sign-off reports.
+# Each scene takes the sign-off extraction of its corner where it was made from
+# this layout, so that the ECO sees the slack and slew that sign-off reports.
+# An older one belongs to an earlier layout.
+set signoff_spefs {}
 foreach scene {SS FF} {
   set spef $::env(PARASITICS_DIR)/$scene.spef
-  if {![file exists $spef]} {
+  if {[file exists $spef] && [file mtime $spef] >= [file mtime $layout_dir/final.odb]} {
+    dict set signoff_spefs $scene $spef
+  } else {
     set spef $layout_dir/final.spef
   }
   puts "eco: $scene parasitics from $spef"
   read_spef -corner $scene $spef
 }
 
+# The flow's extraction reads the top's long M6 and M7 wires and its clock
+# trunk up to 28% lighter than the sign-off's does, and the top's worst paths
+# up to 34 ps faster. A later round therefore keeps the sign-off's parasitics
+# on every net whose own extracted capacitance has moved by less than 2% since
+# the finished layout, and takes the flow's only for the others.
+set changed_share 0.02
+
+proc extracted_capacitances {spef} {
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {- key name} [regexp -all -inline -line {^(\*\d+) (\S+)$} $text] {
+    dict set names $key $name
+  }
+  set capacitances {}
+  foreach {- key value} [regexp -all -inline -line {^\*D_NET (\S+) (\S+)$} $text] {
+    if {[dict exists $names $key]} {
+      set key [dict get $names $key]
+    }
+    dict set capacitances [string map {\\ {}} $key] $value
+  }
+  return $capacitances
+}
+
+proc read_extraction {} {
+  global layout_dir platform_dir signoff_spefs finished_capacitances changed_share
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/eco.spef
+  if {![dict size $signoff_spefs]} {
+    read_spef $layout_dir/eco.spef
+    return
+  }
+
+  set changed {}
+  dict for {net value} [extracted_capacitances $layout_dir/eco.spef] {
+    if {![dict exists $finished_capacitances $net]} {
+      lappend changed $net
+      continue
+    }
+    set before [dict get $finished_capacitances $net]
+    if {abs($value - $before) > $changed_share * $before} {
+      lappend changed $net
+    }
+  }
+  dict for {scene spef} $signoff_spefs {
+    read_spef -corner $scene $spef
+  }
+  # An empty list would write every net.
+  if {[llength $changed]} {
+    write_spef -nets $changed $layout_dir/eco_changed.spef
+    read_spef $layout_dir/eco_changed.spef
+  }
+  puts "eco: [llength $changed] nets timed on the flow's extraction, the others on the sign-off's"
+}
+
+if {[dict size $signoff_spefs]} {
+  set finished_capacitances [extracted_capacitances $layout_dir/final.spef]
+}
+
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set vt_limit 0.35
-set hold_floor 0.0
-set setup_target 5.0              ;# rerouting the resized cells' nets moves slack by a few ps
+set hold_floor 1.0                ;# the flow's extraction reads hold at FF up to 1 ps better
+set signoff_target 5.0            ;# rerouting the resized cells' nets moves slack by a few ps
+
+# The nets that take the flow's extraction still leave paths up to 10.6 ps
+# better than sign-off reads them, so rounds judged on them aim 11 ps higher.
+# Without the sign-off's extraction every net takes the flow's, which reads
+# the top's worst paths up to 34 ps faster.
+set extraction_margin [expr {[dict size $signoff_spefs] ? 11.0 : 34.0}]
+set setup_target [expr {$signoff_target + ([dict size $signoff_spefs] ? 0 : $extraction_margin)}]
 
 # CELL CHOICES
 proc cell_parts {name} {
@@ -436,12 +508,11 @@ foreach round {1 2 3} {
   puts "eco: round $round, [llength $touched_nets] nets routed again"
 
   # EXTRACTION FOR THE NEXT ROUND
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $layout_dir/eco.spef
-  read_spef $layout_dir/eco.spef
+  read_extraction
+  set setup_target [expr {$signoff_target + $extraction_margin}]
   puts [format "eco: round %d, setup %.1f ps at SS, hold %.1f ps at FF, %d pins over the slew limit" \
     $round [setup_worst] [hold_worst] [llength [slew_violators]]]
-  if {[setup_worst] >= 0 && [hold_worst] >= 0 && [llength [slew_violators]] == 0} {
+  if {[setup_worst] >= $extraction_margin && [hold_worst] >= $hold_floor && [llength [slew_violators]] == 0} {
     break
   }
 }
@@ -462,9 +533,9 @@ write_def $layout_dir/eco.def
 write_verilog $layout_dir/eco.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/eco.spef
-read_spef $layout_dir/eco.spef
+# The stage's figures are read as the rounds read them. eco.spef keeps the
+# flow's whole extraction.
+read_extraction
 report_stage eco
 puts [format "eco: after, setup %.1f ps at SS and %.1f ps at FF, hold %.1f ps at SS and %.1f ps at FF, %d pins over the slew limit, SLVT %.1f%%" \
   [setup_worst] [sta::worst_slack -max -scene FF] [sta::worst_slack -min -scene SS] [hold_worst] \
