@@ -389,9 +389,53 @@ power.
 Each partition has rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch
 (M5 at 2.7 um over the SRAMs and register files, whose supply pins are on M4)
 and its supply pins on M6. The top has the same rails and straps in its own
-rows, and straps on M7 (10.8 um pitch), M8 and M9 (21.6 um pitch, 1.6 um wide)
-over the whole die. It joins the partitions' M6 pins by a macro grid on M7,
-and the sensor's M5 supply pins by M6 straps over its body.
+rows, and M7, M8 and M9 over the whole die, with its supply pins on M9.
+
+The top's grid is sized from the currents that the sign-off counts at the
+typical corner (0.70 V), which are each partition's own sign-off power with
+the memories at the specification's figures on top of the workload. The
+sequencer draws 50.6 mW (72.3 mA, 3.2 W/mm2), each lane 27.9 mW (39.8 mA), the
+top's own cells in the strips and channels 6.1 mW (8.8 mA) and the sensor
+0.6 mW, 241 mA per rail in all. The top's share of 2.0% is 14 mV. The
+sign-off's analysis joins a partition to each of its M6 supply pins at the
+middle of the pin only, so the sequencer's 72.3 mA enters its 17 pins of each
+net at its midline (x = 130.9 um), and the grid has to bring the current to
+that column. With the sheet resistances of the sign-off (M6 0.38, M7 to M9
+0.40 ohm a square) a 0.288 um pin costs 1.32 ohm/um, a 0.544 um M7 strap
+0.74 ohm/um and a 1.6 um M8 or M9 strap 0.25 ohm/um, and the via arrays at a
+crossing 0.29 ohm (V6, 28 cuts), 0.06 ohm (V7, 140 cuts) and 0.03 ohm (V8,
+196 cuts).
+
+In the old grid the nearest M7 straps crossed the sequencer's pins 1.46 um
+(VDD) and 0.78 um (VSS) from the midline, and M8 crossed them only every
+21.6 um, so the four VDD pins under an M8 strap carried about 6 mA each through
+1.9 ohm of pin (about 12 mV), and M8 carried about 10 mA a crossing over the
+2.9 um from the nearest M9 strap. The grid study on the ECO layout read 2.95%
+and 2.45%, as the sign-off did, and 0.64% with the pins' resistance taken out.
+We therefore centre a VSS and VDD pair of M7 straps (0.544 um, 0.128 um apart,
+every 10.8 um) on every partition's midline, the sequencer's through the
+phase of the core's M7 and each lane's by straps of its own, which puts a V6
+array within 0.1 um of each pin's middle. M8 and M9 carry only power, so they
+take the pins' pitch: 1.6 um straps every 5.4 um for each net, 1.1 um apart.
+The M8 pair straddles a VSS and a VDD pin row of the sequencer, 1.16 um from
+each, and the M9 pair its midline, 1.35 um from it. A pin then reaches M8
+through about 1.0 ohm (V6, 1.16 um of M7 in parallel with 4.24 um to the far
+strap, V7), 17 pins in parallel 0.06 ohm or 4.3 mV, and the 17 M8 crossings on
+the midline add 0.02 ohm or 1.4 mV, about 5.7 mV (0.8%) in all. The grid study
+read 4.8 mV (0.68%) on VDD and 5.1 mV (0.73%) on VSS at the sequencer, and at
+most 2.8 mV at a lane.
+
+A pair of M7 straps takes 1.39 um with the wide-wire spacing, 22 of the 169
+tracks in 10.8 um, so the mesh leaves 3,541 of the 4,084 M7 tracks (86.7%)
+across the lanes and 135 of 156 in the central channel for the top's 600 to
+900 vertical wires, against the floor of 60%. Fed by 16 um bumps on a 50 um
+grid instead of over every M9 strap, the same grid read 1.31% on VDD and 1.95%
+on VSS, and 0.69% on both with each partition pin cut into 10.8 um pieces,
+which shows that the excess comes from the join at the pins' middle.
+
+The figures above come from a study of the grid on the layout of run
+``top_eco`` in the sign-off's own resistances; the whole sign-off of the new
+top gives the figure that counts (README, targets).
 
 RTL freeze
 ----------
