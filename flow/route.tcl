@@ -16,14 +16,18 @@ if {[info exists layer_adjustments]} {
   }
 }
 
-# Overflow beyond the level's allowance stops the stage, with the congestion
-# report and the routed database written for a look. A handful of tracks over the reserve is left to the detailed
-# router, which takes them up.
+# Each global routing may leave the level's allowance of overflow, which the
+# detailed router takes up. A level can allow less in the second, after repair,
+# which is where detailed routing starts. Beyond the allowance the stage stops,
+# with the congestion report and the routed database written for a look.
 if {![info exists overflow_limit]} {
   set overflow_limit 20
 }
-proc check_overflow {messages} {
-  global overflow_limit layout_dir
+if {![info exists routed_overflow_limit]} {
+  set routed_overflow_limit $overflow_limit
+}
+proc check_overflow {messages overflow_limit} {
+  global layout_dir
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
     error "route: no congestion total in the global router's report"
   }
@@ -37,7 +41,7 @@ proc check_overflow {messages} {
 # GLOBAL ROUTE
 utl::teeStringBegin
 global_route -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt
-check_overflow [utl::teeStringEnd]
+check_overflow [utl::teeStringEnd] $overflow_limit
 
 # REPAIR ON GLOBAL ROUTES
 set setup_margin 5
@@ -51,7 +55,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt
-check_overflow [utl::teeStringEnd]
+check_overflow [utl::teeStringEnd] $routed_overflow_limit
 check_placement -verbose
 
 write_db $layout_dir/groute.odb

@@ -23,14 +23,15 @@ set grid_script grid_partition.tcl
 
 # PINS
 # Side and span as fractions of the edge, from the west or south corner. Orders
-# and the configuration bus enter by the west edge above the SRAMs, which faces
-# the west strip in lanes 0 and 2 and the central channel in lanes 1 and 3.
-# Results leave by the east edge above the SRAMs. The broadcast enters by the
-# SRAM edge, between the second pair of ways, which faces the middle channel in
-# every lane, so that lanes 0 and 2, and lanes 1 and 3, take it from one wire.
+# enter by the west edge above the SRAMs, and the configuration bus by the same
+# edge below them, over the first way. That edge faces the west strip in lanes
+# 0 and 2 and the central channel in lanes 1 and 3. Results leave by the east
+# edge above the SRAMs. The broadcast enters by the SRAM edge, between the
+# second pair of ways, which faces the middle channel in every lane, so that
+# lanes 0 and 2, and lanes 1 and 3, take it from one wire.
 set pin_groups {
+  {left 0.62 0.70 {cfg_*}}
   {left 0.76 0.88 {order_*}}
-  {left 0.89 0.97 {cfg_*}}
   {top 0.40 0.50 {clk rst scan_*}}
   {bottom 0.64 0.84 {broadcast_*}}
   {right 0.75 0.97 {result_*}}

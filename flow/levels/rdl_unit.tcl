@@ -34,7 +34,8 @@ set supply_pin_layer M9
 # only the top's own vertical wires, under a twentieth of its tracks, so less of
 # it is kept back where it rises over the lanes beside the central channel.
 set layer_adjustments {M2 0.30 M3 0.20 M4 0.25 M5 0.20 M6 0.25 M7 0.15}
-set overflow_limit 100
+set overflow_limit 30            ;# before repair
+set routed_overflow_limit 0      ;# where detailed routing starts
 
 # POWER
 set grid_script grid_top.tcl
