@@ -24,7 +24,7 @@ def follower(cell):
     """Inversion of a one-input cell that a chain may pass through, else None."""
     if re.match(r"(BUF|HB)", cell):
         return 0
-    if cell.startswith("INV"):
+    if cell.startswith(("INV", "CKINV")):
         return 1
     return None
 
