@@ -177,6 +177,9 @@ check-fault-abstract: $$(UNIT_ABSTRACT)
 	  awk -f tests/cases/abstract_clock_pin_moved.awk $(UNIT_ABSTRACT) > $(FAULTS_DIR)/abstract/rdl_unit.lef && \
 	  $(call expect_failure,( $(call check_abstract,$(FAULTS_DIR)/abstract/rdl_unit.lef,$(FAULTS_DIR)/abstract) ),abstract)
 
+own_checks_rdl_unit += check-abstract
+check-faults: check-fault-abstract
+
 # TIMING VIEWS
 # Every partition port is timed in the top twice, with the partitions linked
 # flat from their netlists and with their views in their place, and the unit's

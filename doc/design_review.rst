@@ -135,6 +135,110 @@ Second review
      - ``ring``
      - passes
 
+Review of the floorplan for channel traffic
+-------------------------------------------
+
+The new floorplan of the top was reviewed before its layout by working cases
+through the requirements and the plan, on a trial placement of an earlier pin
+plan (orders and the broadcast on the lanes' north edges, results on their
+east edges at the SRAM end). The fixes below went into the pin plan of the
+plan's section Floorplan, and the status column gives the routed layout and
+its whole sign-off (README, targets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A 10 um channel has about 370 usable horizontal tracks, not 410,
+       because the via stacks to the M5 straps close 56 of the 208 M4 tracks.
+       The trial's north channel carried 341 nets at its busiest cut, the
+       middle channel 310 and the central channel 399, and global routing
+       left 18 to 21 edges over capacity.
+     - serious
+     - The broadcast moves to the lanes' SRAM edges and the middle channel,
+       lane 1's orders and lane 0's results take the two halves of the north
+       channel, lane 3's orders and lane 2's results the south strip. The plan
+       states the capacity as measured.
+     - run record "Top floorplan for channel traffic"; ``channel_cuts.tcl``
+     - fixed: north 51%, middle 32%, central 71% (vertical), no overflow before detailed routing
+   * - All three broadcast stages stand at the north end of the central
+       channel, so the last hop to lanes 2 and 3 runs 272 to 315 um, 678 to
+       748 ps outside those partitions against their 400 ps budget.
+     - moderate
+     - The broadcast pins of all four lanes face the middle channel, and lanes
+       0 and 2, and lanes 1 and 3, share one column of pins, so the last hop
+       is about 130 um to every lane.
+     - top sign-off timing through the views; flat timing
+     - passes: setup +15.8 ps, hold +9.2 ps
+   * - The sensor's registers are not beside it: enable and trim stand in the
+       central channel and the first alarm register about 125 um away, and 15
+       nets cross the sensor's body on M6.
+     - serious
+     - Enable and trim are fenced west of the keep-out, the readings and the
+       first alarm register east of it.
+     - keep-out check; sensor IR; top sign-off timing
+     - passes
+   * - The ``cfg_`` bus reaches lane 0, lane 1 and the sequencer 569 to 614 ps
+       outside them, over the 400 ps that the partitions are signed off with.
+     - moderate
+     - The bus enters the lanes by their west edges, from the west strip and
+       the central channel, and the sequencer at the west end of its south
+       edge. A register stage in the top was weighed and not needed.
+     - top sign-off timing through the views; flat timing
+     - passes: setup +15.8 ps, hold +9.2 ps
+   * - Half of the result registers of lanes 0 and 2 stand in the central
+       channel, and their ports' slack falls to 53 and 73 ps.
+     - moderate
+     - Lane 0's results reach the east strip by the north channel and lane
+       2's by the south strip, beside their ports.
+     - top sign-off timing
+     - passes: setup +15.8 ps, hold +9.2 ps
+   * - The sensor's M4 pins lie 4 nm off the top's tracks once the lanes'
+       pins are on them, and ASAP7's M4 takes on-grid wires only.
+     - moderate
+     - The sensor's LEF gives its M4 pins local heights 0.008 um above a
+       multiple of the pitch, which puts them on the tracks.
+     - DRC and LVS of the top
+     - passes
+   * - The plan's budget has the channel wire in two buffer stages on M7,
+       which runs only vertically, and ten port groups see more than 400 ps
+       outside their partition.
+     - serious
+     - The budget section counts horizontal wires on M2, M4 and M6 with their
+       repeaters. The top is signed off through the partitions' views, which
+       carry each port's real inside delay, and flat timing checks it.
+     - top sign-off timing; flat timing
+     - passes: setup +15.8 ps, hold +9.2 ps
+   * - The ``order2_valid`` and ``order2_ready`` ports stand about 75 um from
+       ``order2_data``.
+     - minor
+     - Each order and result group spans 0.06 to 0.07 of its edge.
+     - own floorplan check
+     - passes
+   * - The plan's text gave pin spans that the trial did not have and left
+       groups out of the south strip's count.
+     - minor
+     - The plan's tables come from the routed layout.
+     - the plan's section Floorplan
+     - fixed
+   * - About 1,500 hold buffers after the clock tree do not appear in the
+       placement-stage channel counts.
+     - minor
+     - Channels are counted on the routed database.
+     - ``channel_cuts.tcl`` on the routed top
+     - fixed
+   * - The floorplan stage skips a pin group that matches no port without a
+       word.
+     - minor
+     - Such a group now stops the stage.
+     - floorplan stage
+     - fixed
+
 Found in layout
 ---------------
 
@@ -157,5 +261,7 @@ Found in layout
        router keeps back less of M2, M4 and M6 there. The top then routes
        with no violation. A floorplan that moves part of the traffic to the
        middle channel is still to be reviewed.
-     - run records "North channel of the top" and "Routing the top"
-     - open: detours cost 15.3 ps of setup and 20 slew misses
+     - run records "North channel of the top", "Routing the top" and "Top
+       floorplan for channel traffic"
+     - fixed by the floorplan for channel traffic: 261 nets at the north
+       channel's busiest cut, setup +15.8 ps, no slew miss

@@ -290,14 +290,16 @@ different part of the die:
 =========== ================================ ======================================
 Pins        Lane edge, span                  At the top
 =========== ================================ ======================================
-orders      west, 0.76 to 0.88               lanes 0 and 2 face the west strip;
-                                             lane 1 takes its orders down the top of
-                                             the central channel from the north
-                                             channel's west half, lane 3 up its foot
-                                             from the south strip
-``cfg_``    west, 0.89 to 0.97               beside the orders
-results     east, 0.75 to 0.97               lanes 1 and 3 face the east strip; lane
-                                             0's results rise to the north channel's
+orders      west, 0.76 to 0.88 (above the    lanes 0 and 2 face the west strip;
+            SRAMs)                           lane 1 takes its orders down the north
+                                             end of the central channel from the
+                                             north channel's west half, lane 3 up
+                                             the channel's foot from the south strip
+``cfg_``    west, 0.62 to 0.70 (over the     the west strip for lanes 0 and 2, the
+            first way)                       central channel below its north end
+                                             for lanes 1 and 3
+results     east, 0.75 to 0.97 (above the    lanes 1 and 3 face the east strip; lane
+            SRAMs)                           0's results rise to the north channel's
                                              east half, lane 2's fall to the south
                                              strip
 broadcast   south (SRAM edge), 0.64 to 0.84  every lane faces the middle channel,
@@ -321,28 +323,29 @@ memories' M4 pins on it. The sensor's M4 pins then need local heights of 0.008
 um above a multiple of the pitch, and its LEF gives them so.
 
 Nets at the busiest cut of each channel, from the routed first layout and the
-routed layout with the pins moved:
+routed layout with the pins moved (run record "Top floorplan for channel
+traffic", commit 0b71ea2):
 
 =================== ===================== ===================== ==========================================
 Channel             First floorplan       Pins moved            Groups at the busiest cut, pins moved
 =================== ===================== ===================== ==========================================
-North               480 (95% of free)     276 (54%)             lane 1 orders 127, broadcast 82, cfg 45
-Middle              28 (21%)              179 (35%)             broadcast 154, sensor 21
-South strip         943 (49%)             546 (29%)             lane 3 orders 129, register block 319
-Central (vertical)  394 (66%)             443 (74%)             lane 1 orders 129, lane 0 results 145,
-                                                                broadcast 86, cfg 45
+North               480 (95% of free)     261 (51%)             lane 1 orders 129, broadcast 76, cfg 41
+Middle              28 (21%)              166 (32%)             broadcast 144, sensor 16
+South strip         943 (49%)             582 (31%)             lane 3 orders 129, register block 346
+Central (vertical)  394 (66%)             425 (71%)             lane 1 orders 129, lane 0 results 145,
+                                                                broadcast 95
 =================== ===================== ===================== ==========================================
 
 The central channel is the tightest, over its north end only, where lane 1's
-orders come down and lane 0's results go up. Its vertical traffic can also
-use M7 over the lanes. The run record "Top floorplan for channel traffic"
-gives the counts, the repeaters and the detours of each variant.
+orders come down and lane 0's results go up. Its vertical traffic can also use
+M7 over the lanes, and global routing leaves no overflow where detailed
+routing starts.
 
 We also weighed a register stage on the ``cfg_`` bus in the top, because the
 worst path of the first layout ran from the register block across about 300 um
 to lane 0 in one cycle. With the bus in the west strip and the central
-channel it runs straight, and the routed top meets setup on it, so the RTL
-stays frozen.
+channel it runs straight, and the routed top meets setup at SS by 15.8 ps in
+the sign-off's timing, so the RTL stays frozen.
 
 Sensor
 ------
@@ -364,12 +367,19 @@ Budgets
 
 Every partition port meets a register of the top on the other side, across at
 most 250 um of channel. The outside of that path costs about 325 ps: the top
-register's clock-to-output or setup (65 or 36 ps for DFFHQNx1 at SS), the
-channel wire in two buffer stages on M7 (about 200 ps) and 60 ps of skew
-between the top's tree and the partition's. The partitions therefore hold
-400 ps of outside delay at every input and output, which leaves 570 ps inside
-after 30 ps of uncertainty. In mode shift the scan ports of a partition hold
+register's clock-to-output or setup (65 or 36 ps for DFFHQNx1 at SS), the wire
+(horizontal runs on M2, M4 or M6 in a channel with a repeater every 50 to
+80 um, vertical runs on M7, about 200 ps in all) and 60 ps of skew between the
+top's tree and the partition's. The partitions therefore hold 400 ps of
+outside delay at every input and output, which leaves 570 ps inside after
+30 ps of uncertainty. In mode shift the scan ports of a partition hold
 4,500 ps: the top's 4,000 ps scan budget and up to 500 ps of top wiring.
+
+The budget is a planning figure. The top is signed off through the
+partitions' views, which carry each port's own inside delay, so a top path
+that takes more than 400 ps outside a partition still closes where the
+partition's inside is shorter than its 570 ps, and flat timing of all levels
+checks the same paths through the partitions' netlists.
 
 The unit's port budgets are the specification's: 400 ps on the order lanes,
 450 ps on the results, 550 ps on updates and status, 2.25 ns on the ring and
@@ -436,6 +446,56 @@ which shows that the excess comes from the join at the pins' middle.
 The figures above come from a study of the grid on the layout of run
 ``top_eco`` in the sign-off's own resistances; the whole sign-off of the new
 top gives the figure that counts (README, targets).
+
+Spare cells
+-----------
+
+Every level carries spare cells for metal-only fixes after release. The place
+stage creates them after timing-driven global placement, so that they take
+part in repair, in the clock tree and in the utilization. A cluster holds one
+cell of each kind beside a tie cell:
+
+========== ===================== ==========================================
+Kind       Cell                  Use in a fix
+========== ===================== ==========================================
+flop       SDFHx1_ASAP7_75t_R    register, clocked by ``clk``
+nand       NAND2x1_ASAP7_75t_R   gate
+nor        NOR2x1_ASAP7_75t_R    gate
+xor        XOR2x1_ASAP7_75t_R    compare, or invert on a condition
+andor      AO22x1_ASAP7_75t_R    mux, with the inverter for the select
+inverter   INVx2_ASAP7_75t_R     inversion or select
+buffer     BUFx2_ASAP7_75t_R     repeater or delay
+tie        TIELOx1_ASAP7_75t_R   holds the cluster's inputs low
+========== ===================== ==========================================
+
+ASAP7 has no mux cell, so the AND-OR gate takes that role. The number of
+clusters is 1% of the level's placed standard cells (taps and fill left out)
+divided by the seven kinds. A level can set ``spare_count`` in its settings to
+override it.
+
+============== ============= ======== ====== =========
+Level          Placed cells  Clusters Spares With ties
+============== ============= ======== ====== =========
+rdl_lane       8,312         12       84     96
+rdl_sequencer  14,155        20       140    160
+rdl_unit       10,101        14       98     112
+============== ============= ======== ====== =========
+
+The placed cells are those that the place stage counts when it adds the
+spares, in the layouts of the final sign-off runs. Every input of a spare is
+tied to its cluster's TIELO, the flops' D, SI and SE included, and the flops
+are not stitched into the scan chains, which the own scan checks allow for.
+The flops' clock pins are on ``clk`` before the tree is built, so each has a
+leaf buffer like any register. The gates and the tie nets are dont_touch, which
+keeps repair from resizing or buffering them, and the flops are not, because
+the tree builder cannot connect a held cell. Cluster sites are spaced evenly
+along a serpentine through the placed logic, so busy areas get more of them,
+and at the top they fall in the strips and channels where its own cells stand.
+
+An ECO finds the spares by name: ``spare_<kind>_<n>``, with the tie cell
+``spare_tie_<n>`` and its net ``spare_low_<n>`` for cluster n. A fix
+disconnects the pins that it uses from the tie net and routes only the nets
+that changed.
 
 RTL freeze
 ----------

@@ -26,3 +26,17 @@ backend_rebuild,6a759f2,rdl_unit,place,94.3,0.0,-8.1,704,,9119,74000,73.0
 backend_rebuild,6a759f2,rdl_unit,cts,34.5,0.0,10.0,,,12462,74286,73.3
 backend_rebuild,6a759f2,rdl_unit,final,-8.1,-8.1,10.2,724,0,19109,74799,73.8
 top_eco,f0e0a16,rdl_unit,eco,7.3,0.0,10.2,,0,19112,74801,73.8
+top_floorplan,0b71ea2,rdl_unit,place,-40.4,-53.2,-7.4,,,10299,,73.1
+top_floorplan,0b71ea2,rdl_unit,cts,-53.4,-101.7,10.0,,,14038,,73.4
+top_floorplan,0b71ea2,rdl_unit,route,10.6,0.0,10.2,0,0,16168,,73.5
+top_floorplan,0b71ea2,rdl_unit,eco,9.6,0.0,7.9,,0,16168,,73.5
+top_floorplan,0b71ea2,rdl_lane,final,106.6,0.0,7.4,,0,10127,,56.8
+top_floorplan,0b71ea2,rdl_sequencer,final,63.7,0.0,9.5,17,0,16421,,58.2
+floorplan_variant_a,313cb87,rdl_unit,place,20.3,0.0,-8.1,21,,9877,,73.1
+floorplan_variant_b,313cb87,rdl_unit,place,19.2,0.0,-8.2,5,,11424,,73.2
+floorplan_variant_b,313cb87,rdl_unit,final,28.7,0.0,9.0,57,0,21821,,74.0
+floorplan_variant_c,a13d5d5,rdl_unit,final,56.0,0.0,8.5,22,0,15926,,73.5
+floorplan_variant_c_orders_north,a13d5d5,rdl_unit,route,,,,2,,,,
+floorplan_stage_fence_north,a13d5d5,rdl_unit,route,-275.3,-614.3,-7.9,10069,,10193,,73.1
+floorplan_stage_fence_central,a13d5d5,rdl_unit,route,-50.0,-113.5,-6.2,5642,,10069,,73.1
+floorplan_stage_fence_middle,a13d5d5,rdl_unit,route,-19.0,-30.0,-9.0,15956,,10003,,73.0

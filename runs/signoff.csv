@@ -8,18 +8,18 @@ rdl_lane,bench_stash_waiting_lookups_per_cycle,3.5
 rdl_lane,bench_update_latency_cycles,11
 rdl_lane,bench_workload_end_ns,6518
 rdl_lane,bench_workload_start_ns,2677
-rdl_lane,cell_area_um2,1948.54
+rdl_lane,cell_area_um2,1979.05
 rdl_lane,core_area_um2,13111.2
 rdl_lane,die_area_um2,13959.5
 rdl_lane,excepted_endpoints,0
 rdl_lane,exceptions,2
-rdl_lane,hold_slack_ns,0.008876
+rdl_lane,hold_slack_ns,0.007161
 rdl_lane,period_ns,1
-rdl_lane,power_mw,27.8851
-rdl_lane,setup_slack_ns,0.113525
+rdl_lane,power_mw,28.0663
+rdl_lane,setup_slack_ns,0.111936
 rdl_lane,synth_cells,7670
 rdl_lane,timed_endpoints,15620
-rdl_lane,wire_length_um,109274
+rdl_lane,wire_length_um,121602
 rdl_sequencer,bench_cycles,3840
 rdl_sequencer,bench_lookup_latency_cycles,6
 rdl_sequencer,bench_lookup_latency_spread_cycles,0
@@ -29,18 +29,18 @@ rdl_sequencer,bench_stash_waiting_lookups_per_cycle,3.5
 rdl_sequencer,bench_update_latency_cycles,11
 rdl_sequencer,bench_workload_end_ns,6518
 rdl_sequencer,bench_workload_start_ns,2677
-rdl_sequencer,cell_area_um2,2541.94
+rdl_sequencer,cell_area_um2,2609.43
 rdl_sequencer,core_area_um2,15480.5
 rdl_sequencer,die_area_um2,16049.7
 rdl_sequencer,excepted_endpoints,0
 rdl_sequencer,exceptions,2
-rdl_sequencer,hold_slack_ns,0.010017
+rdl_sequencer,hold_slack_ns,0.009118
 rdl_sequencer,period_ns,1
-rdl_sequencer,power_mw,50.6377
-rdl_sequencer,setup_slack_ns,0.063853
+rdl_sequencer,power_mw,50.5527
+rdl_sequencer,setup_slack_ns,0.074098
 rdl_sequencer,synth_cells,12780
 rdl_sequencer,timed_endpoints,16398
-rdl_sequencer,wire_length_um,175083
+rdl_sequencer,wire_length_um,180071
 rdl_unit,bench_cycles,3840
 rdl_unit,bench_lookup_latency_cycles,6
 rdl_unit,bench_lookup_latency_spread_cycles,0
@@ -50,16 +50,16 @@ rdl_unit,bench_stash_waiting_lookups_per_cycle,3.5
 rdl_unit,bench_update_latency_cycles,11
 rdl_unit,bench_workload_end_ns,6518
 rdl_unit,bench_workload_start_ns,2677
-rdl_unit,cell_area_um2,2520.12
+rdl_unit,cell_area_um2,2247
 rdl_unit,core_area_um2,101337
 rdl_unit,die_area_um2,102746
 rdl_unit,excepted_endpoints,332
 rdl_unit,exceptions,8
-rdl_unit,hold_slack_ns,0.009686
+rdl_unit,hold_slack_ns,0.009153
 rdl_unit,max_delays_ns,1
 rdl_unit,period_ns,1
-rdl_unit,power_mw,168.926
-rdl_unit,setup_slack_ns,-0.015348
-rdl_unit,synth_cells,7116
+rdl_unit,power_mw,169.308
+rdl_unit,setup_slack_ns,0.015835
+rdl_unit,synth_cells,6989
 rdl_unit,timed_endpoints,18080
-rdl_unit,wire_length_um,335720
+rdl_unit,wire_length_um,271941
