@@ -23,7 +23,6 @@ SDC_HELPER_DIR := /opt/signoff
 # MACROS
 MACRO_LIBS := $(CELL_LIB_DIR)/fakeram_256x128.lib $(CELL_LIB_DIR)/fakeregfile_64x64.lib views/droop_temp_sensor_ss.lib
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef views/droop_temp_sensor.lef
-PARTITION_LIB = build/$(1)/layout/views/$(1)_SS.lib
 
 # LEVELS
 # The file lists, clocks and resets come from designs/LEVEL.json where it
@@ -52,12 +51,12 @@ $(foreach l,$(PARTITIONS),$(eval RESETS_$(l) := $(if $(wildcard designs/$(l).jso
 CLOCKS_rdl_unit := $(if $(wildcard designs/rdl_unit.json),$(call design_clocks,rdl_unit),clk ring_clk)
 RESETS_rdl_unit := $(if $(wildcard designs/rdl_unit.json),$(call design_resets,rdl_unit),rst_n ring_rst_n)
 
-# The partitions stay boxes at the top, timed by their own views once layout
-# has written them.
+# The partitions stay black boxes in the top's synthesis. Their views come from
+# layout, and later from their sign-off's extraction, so reading them would
+# make the top's netlist depend on what happened to be built before it.
 $(foreach l,$(PARTITIONS),$(eval BLACKBOXES_$(l) := droop_temp_sensor))
 BLACKBOXES_rdl_unit := droop_temp_sensor $(PARTITIONS)
-$(foreach l,$(PARTITIONS),$(eval MACRO_LIBS_$(l) := $(MACRO_LIBS)))
-MACRO_LIBS_rdl_unit := $(MACRO_LIBS) $(wildcard $(foreach p,$(PARTITIONS),$(call PARTITION_LIB,$(p))))
+$(foreach l,$(LEVELS),$(eval MACRO_LIBS_$(l) := $(MACRO_LIBS)))
 
 # Each level is synthesized against its flow constraints, or against a bare
 # 1000 ps clock until those exist.
