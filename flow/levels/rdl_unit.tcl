@@ -28,12 +28,13 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M9
 # The partitions block M2 to M6, so the top routes its horizontal wires only in
-# the channels and strips. Global routing keeps the stock quarter of M4 and M6
-# back, and more of M2, whose tracks also serve the repeaters' pins, so that a
-# placement that routes globally leaves the detailed router room. M7 carries
-# only the top's own vertical wires, under a twentieth of its tracks, so less of
-# it is kept back where it rises over the lanes beside the central channel.
-set layer_adjustments {M2 0.30 M3 0.20 M4 0.25 M5 0.20 M6 0.25 M7 0.15}
+# the channels and strips. Global routing keeps a quarter of M4 and a fifth of
+# M6 back, and more of M2, whose tracks also serve the repeaters' pins, so that
+# a placement that routes globally leaves the detailed router room. M5 and M7
+# serve no cell's pins in the top's rows and carry straight vertical runs, M5
+# at 6% and M7 at 2% of their tracks, so a tenth of them is kept back, which
+# the north end of the central channel needs.
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.25 M5 0.10 M6 0.20 M7 0.10}
 set overflow_limit 30            ;# before repair
 set routed_overflow_limit 0      ;# where detailed routing starts
 
