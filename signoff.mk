@@ -3,6 +3,7 @@ CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
 CHECK_PLATFORM_DIR = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 SIGNOFF_LEVELS := rdl_lane rdl_sequencer rdl_unit
+SIGNOFF_THREADS ?= 12
 LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
 CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECK_PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHECK_PLATFORM_DIR)/lef/fakeregfile_64x64.lef views/droop_temp_sensor.lef
@@ -131,17 +132,29 @@ check-fault-sensor-ir:
 check-faults: check-fault-scan check-fault-flat-timing check-fault-boundary-skew check-fault-sensor-ir
 
 # SIGN-OFF
-# Every level is built to GDS and views first. Then each level in turn gets the
-# sign-off command's whole run and the project's own checks, and every check
-# runs even after another has failed.
+# Each level in turn is built to GDS and views, then gets the sign-off
+# command's whole run and the project's own checks, and every check runs even
+# after another has failed. The top is laid out only after the partitions'
+# sign-off, so that it is built against the views that their sign-off's
+# extraction gives, as it is signed off with them.
 own_checks_rdl_lane := check-rdl_lane scan-shift-rdl_lane
 own_checks_rdl_sequencer := check-rdl_sequencer scan-shift-rdl_sequencer
 own_checks_rdl_unit := check-rdl_unit scan-shift-rdl_unit four-state flat-timing boundary-skew sensor-ir
 
-signoff: $(foreach level,$(SIGNOFF_LEVELS),final-$(level) gds-$(level) views-$(level)) eco-rdl_unit
+signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
+signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
+signoff_layout_rdl_unit := eco-rdl_unit views-rdl_unit
+
+signoff:
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed="$$failed signoff:$$level"; \
+	  case $$level in \
+	    rdl_lane) layout="$(signoff_layout_rdl_lane)";; \
+	    rdl_sequencer) layout="$(signoff_layout_rdl_sequencer)";; \
+	    rdl_unit) layout="$(signoff_layout_rdl_unit)";; \
+	  esac; \
+	  $(MAKE) --no-print-directory $$layout || exit 1; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$$level"; \
 	  case $$level in \
 	    rdl_lane) checks="$(own_checks_rdl_lane)"; stage=final;; \
 	    rdl_sequencer) checks="$(own_checks_rdl_sequencer)"; stage=final;; \
