@@ -160,7 +160,7 @@ proc next_stage {net} {
       set master_name [[$inst getMaster] getName]
       if {$pin eq "SI" && [string match SDF* $master_name]} {
         lappend found [list flop $inst]
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master_name]} {
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend frontier [$output getNet]
