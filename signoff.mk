@@ -261,9 +261,8 @@ check-fault-unit-model: views-rdl_unit
 	  || { echo "unit model: the faulty model was not written"; exit 1; } && \
 	  $(call expect_failure,( $(call view_check,UNIT MODEL,unit,$(FAULTS_DIR)/views/unit,$(FAULTS_DIR)/views/rdl_unit,func,SS) ),unit model)
 
-# The partitions' views are checked after the last partition's sign-off, so
-# that they are first written again from its extraction and the top's sign-off
-# reads them. The unit's model follows the top's sign-off.
-own_checks_rdl_sequencer += partition-views
-own_checks_rdl_unit += unit-model
+# Both checks time the partitions in the top, so they follow the top's layout
+# and sign-off. The partitions' views have been written again from their
+# sign-off's extraction before the top was laid out.
+own_checks_rdl_unit += partition-views unit-model
 check-faults: check-fault-partition-views check-fault-unit-model
