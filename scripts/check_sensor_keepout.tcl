@@ -105,14 +105,19 @@ proc crosses {body x1 y1 x2 y2} {
 }
 
 # Wires are walked point by point. A path, a junction or a short starts a new
-# run, and a via keeps its point for the next layer.
+# run, and a via keeps its point for the next layer. The sensor's own M4 pins
+# reach 0.24 um into its body from its west and east edges, so the wires that
+# end on them are judged against the body less that depth.
+set pin_depth [expr {round(0.24 * $dbu)}]
+set inner [odb::Rect]
+$inner init [expr {[$body xMin] + $pin_depth}] [$body yMin] [expr {[$body xMax] - $pin_depth}] [$body yMax]
 set crossings 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire eq "NULL" || ![crosses $body {*}[[$wire getBBox] ll] {*}[[$wire getBBox] ur]]} {
+  if {$wire eq "NULL"} {
     continue
   }
   set decoder [odb::dbWireDecoder]
@@ -125,7 +130,7 @@ foreach net [$block getNets] {
     if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
       set point [lrange [$decoder getPoint] 0 1]
       set layer [[$decoder getLayer] getName]
-      if {[llength $previous] == 2 && $layer in $sensor_blocked_layers && [crosses $body {*}$previous {*}$point]} {
+      if {[llength $previous] == 2 && $layer in $sensor_blocked_layers && [crosses $inner {*}$previous {*}$point]} {
         incr crossings
         puts "keep-out: [$net getName] crosses the sensor on $layer"
       }
