@@ -10,9 +10,13 @@ and registers are given in the interface specification (Interface of the
 reference-data unit), and its structure and budgets in the plan (Reference-data
 unit: plan).
 
-Unless a figure names another run, it comes from the ECO layout of the top
-(run ``top_eco`` in the run table) with the partitions of run
-``backend_rebuild``, and from the whole sign-off of that layout.
+Unless a figure names another run, it comes from the final sign-off runs of
+the three levels, the whole sign-off of a clean checkout at commit d9e72e8
+(the partitions from their finished layouts, the top from its ECO stage), or
+from the project's own checks on the same layouts. Pins, straps and clock
+insertion were measured on the layout of commit 0b71ea2, which has the same
+floorplan, partitions and grid; its top differs only in a netlist synthesized
+against the partitions' views.
 
 Hand-off set
 ------------
@@ -68,12 +72,17 @@ Outline and orientation
 The outline is 261.36 x 393.12 um (102,746 um2), fixed at RTL freeze. Its
 origin is the south-west corner, and the abstract has ``SYMMETRY X Y``.
 
-* R0 and MX keep the M9 supply straps at the same x positions, so all eight
-  copies meet one chip grid in either orientation.
-* MY and R180 are allowed as well, but move the west edges of the VDD straps
-  to 17.28 um from the unit's west edge (modulo 21.6 um) instead of 4.88 um,
-  and those of the VSS straps to 19.88 um instead of 2.28 um. A chip that
-  mixes them with R0 or MX needs its M9 straps at both positions.
+* R0 and MX keep the M9 supply straps at the same x positions (see Routing
+  and power over the unit), so all eight copies meet one chip grid in either
+  orientation.
+* MY and R180 are allowed as well, but move the strap centres to
+  2.214 + 5.4 k um (VSS) and 4.914 + 5.4 k um (VDD) from the unit's west edge
+  after mirroring. Both sets keep the nets 2.7 um apart, so each fits a chip
+  grid of 5.4 um pitch by the choice of origin. They cannot share one grid
+  with R0 or MX while the pins stay on track. Their origins would have to
+  differ by 3.132 um modulo 5.4 um, and the track rule below wants them to
+  differ by 0.024 um modulo 0.048 um, which no pair of origins meets. A chip
+  that mixes them needs its M9 straps at both phases.
 * R90, R270 and their mirrors are not allowed, because they turn the unit's
   horizontal rows and pin layers across the kit's fixed routing directions.
 
@@ -90,7 +99,7 @@ DRC and LVS of the chip, assembly must merge by cell name:
 ================== ====== ========================================================
 Cell               Count  Where
 ================== ====== ========================================================
-droop_temp_sensor  1      ``u_sensor``, R0 at (60.048, 157.152) um, 14 x 10 um
+droop_temp_sensor  1      ``u_sensor``, R0 at (60.048, 157.108) um, 14 x 10 um
 fakeram_256x128    20     four in each lane, four in the sequencer
 fakeregfile_64x64  3      the sequencer's update queue
 ================== ====== ========================================================
@@ -105,23 +114,23 @@ Pins
 Every signal pin is 0.024 um wide and 0.084 um deep, on M4 at the west and
 east edges and on M5 at the north and south edges. Spans are measured along
 the edge from the unit's south-west corner, as the abstract check reports them
-for the ECO layout. The check lists every bus separately.
+for the top's final layout. The check lists every bus separately.
 
 ====== ===== ==================================================== ===== ================
 Side   Layer Pins                                                 Count Span (um)
 ====== ===== ==================================================== ===== ================
-west   M4    ``order3_valid``, ``order3_ready``, ``order3_data``  130   26.892 to 39.276
-west   M4    ``order2_*``                                         130   51.180 to 115.596
-west   M4    ``order0_*``                                         130   261.420 to 275.148
+west   M4    ``order3_valid``, ``order3_ready``, ``order3_data``  130   19.020 to 31.404
+west   M4    ``order2_*``                                         130   54.156 to 67.308
+west   M4    ``order0_*``                                         130   249.324 to 270.060
 west   M4    ``order1_*``                                         130   290.988 to 303.372
-north  M5    ``update_valid``, ``update_ready``, ``update_data``  194   52.332 to 99.276
+north  M5    ``update_valid``, ``update_ready``, ``update_data``  194   52.332 to 97.068
 north  M5    ``status_valid``, ``status_data``                    33    175.116 to 178.188
-east   M4    ``result2_valid``, ``result2_data``,                 145   25.452 to 39.276
+east   M4    ``result2_valid``, ``result2_data``,                 145   17.580 to 31.404
              ``result2_verdict``
-east   M4    ``result3_*``                                        145   51.180 to 65.004
-east   M4    ``result1_*``                                        145   211.116 to 275.148
+east   M4    ``result3_*``                                        145   52.140 to 66.828
+east   M4    ``result1_*``                                        145   255.948 to 270.444
 east   M4    ``result0_*``                                        145   290.988 to 304.812
-south  M5    ``ring_in_*``, ``ring_out_*``                        98    83.724 to 93.996
+south  M5    ``ring_in_*``, ``ring_out_*``                        98    82.572 to 93.996
 south  M5    ``sensor_alarm``                                     1     96.780
 south  M5    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,    37    109.836 to 161.964
              ``scan_en``, ``scan_in``, ``scan_out``
@@ -130,56 +139,77 @@ south  M5    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,    37    109.836 
 That is 1,463 signal pins, with ``VDD`` and ``VSS`` on M9 as below. Every
 ``make signoff`` compares the abstract with the database: the outline, the
 blocked layers, and every pin's name, direction, layer, side, track and place,
-each within 0.001 um.
+each within 0.001 um. On the final layout it passes with 1,465 pins and the
+144 M8 straps blocked above M7.
 
 Routing and power over the unit
 -------------------------------
 
 The unit routes its own signals on M2 to M7 and blocks M1 to M7 over its whole
-outline in the abstract. M8 and M9 hold its supply straps:
+outline in the abstract. Its grid above the partitions' M6 supply pins has
+three layers:
 
-* M8: horizontal straps 1.6 um wide, VSS at y = 2.28 + 21.6 k um (19 straps)
-  and VDD at y = 4.88 + 21.6 k um (18 straps). The abstract blocks them as
-  drawn.
-* M9: vertical straps 1.6 um wide, VSS at x = 2.28 + 21.6 k um and VDD at
-  x = 4.88 + 21.6 k um, twelve of each, from y = 1.071 to 392.049 um. They
-  are the unit's supply pins.
+* M7: pairs of VSS and VDD straps, 0.544 um wide and 0.128 um apart, every
+  10.8 um, with one pair centred on the midline of each partition.
+* M8: horizontal straps 1.6 um wide, every 5.4 um for each net, across the
+  core. VSS is centred at y = 4.743 + 5.4 k um and VDD at y = 7.443 + 5.4 k um,
+  72 straps of each. The abstract blocks them as drawn.
+* M9: vertical straps 1.6 um wide, every 5.4 um for each net, from y = 1.071
+  to 392.049 um. VSS is centred at x = 5.346 + 5.4 k um (48 straps) and VDD at
+  x = 8.046 + 5.4 k um (47 straps). They are the unit's supply pins.
 
-Assembly may put power over the unit on M8 and M9 between these straps, and
-its own M9 straps of the same net over the unit's. It must not route signals
-over the unit. The unit's M7 wires were timed with nothing above them but its
-own grid, and a signal on M8 would couple into them unchecked.
+Neighbouring straps of the two nets are 1.1 um apart on M8 and M9. Assembly
+therefore adds nothing of its own on M8 over the unit, and joins it on M9
+with straps of the same net laid over the unit's straps, each centred on a
+strap of the unit and no wider than it. It must not route signals over the
+unit. The unit's M7 wires were timed with nothing above them but its own grid,
+and a signal on M8 or M9 would couple into them unchecked.
 
 Supplies and current
 --------------------
 
 The unit has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT) and
-0.77 V (FF). It draws 168.9 mW at TT on the bench's sustained workload at
-1.0 GHz, which is 241 mA from VDD:
+0.77 V (FF). On the bench's sustained workload at 1.0 GHz it draws 169.5 mW at
+TT in the top's final sign-off run, which is 242 mA from VDD. The memories
+count the specification's 3.5 and 1.2 mW and the sensor 0.3 mW, so the power
+and the drop below are estimates.
 
-=================== ============ ============================
+=================== ============ =======================================
 Part                Power (mW)   Source
-=================== ============ ============================
-four lanes          111.5        27.9 each, own sign-off
-sequencer           50.6         own sign-off
-sensor              0.3          specification
-top's own cells     6.5          the rest of the unit's 168.9
-unit                168.9        whole sign-off of the top
-=================== ============ ============================
+=================== ============ =======================================
+four lanes          112.3        28.07 each, lane's final sign-off
+sequencer           50.6         sequencer's final sign-off
+top's cells and     6.7          the rest of the unit's 169.5
+the sensor
+unit                169.5        top's final sign-off
+=================== ============ =======================================
 
 The sign-off feeds each supply net over the whole length of its M9 pins. The
 chip's grid must do the same, by running its own M9 straps over every strap of
 the unit or by landing bumps on every one of them. Because the straps stop
-1.07 um inside the north and south edges, a chip strap that only reaches the
-edge joins nothing. Our own analysis of the sensor's pins takes, for each
-rail, 16 um bumps on a square grid of 50 um pitch, each on the rail's nearest
-M9 strap, and reads 0.66% of drop there against the sensor's 2%.
+1.071 um inside the north and south edges, a chip strap that only reaches the
+edge joins nothing.
 
-The specification's 3% of drop for each rail is shared between the unit's top
-(2%) and its partitions (1%), with the unit fed as the sign-off feeds it. The
-top drops 2.95% on VDD and 2.45% on VSS (see Not signed off), and the
-partitions' own grids 0.53% (lane) and 0.66% (sequencer). Drop in the chip's
-grid comes on top of these.
+The specification's 3% of static drop for each rail is shared between the
+unit's top (2%) and its partitions (1%), and the sensor's pins may see 2%.
+Each level's figure is its worst point:
+
+=============== ========== ========== ======= ===================================
+Grid            VDD        VSS        Limit   Run
+=============== ========== ========== ======= ===================================
+top             0.68%      0.73%      2%      top's final sign-off, worst at the
+                (4.77 mV)  (5.12 mV)          sequencer's midline
+sequencer       0.62%      0.66%      1%      sequencer's final sign-off
+lane            0.56%      0.46%      1%      lane's final sign-off
+sensor's pins   0.23%      0.21%      2%      own analysis of the top's final
+                (1.60 mV)  (1.48 mV)          layout
+=============== ========== ========== ======= ===================================
+
+The drops of the levels add, so the worst rail of the unit reaches
+0.73% + 0.66% = 1.39% before the chip's own grid. The sensor's figures come
+from our own analysis, which feeds each rail from 16 um bumps on a square
+grid of 50 um pitch, each on the rail's nearest M9 strap. Drop in the chip's
+grid comes on top of all of these.
 
 Clocks
 ------
@@ -192,18 +222,23 @@ port of one clock is timed against the other.
 
 The insertion delay from each clock pin to every register of the unit, the
 partitions' included, comes from flat timing of all levels in mode func with
-the sign-off's 5% derates (early for the minimum, late for the maximum), in
-the hand-off build. The mean is the sign-off's, over the top's own registers,
-and every port budget counts from it.
+the sign-off's 5% derates (early for the minimum, late for the maximum), the
+top read with the sign-off's extraction. The hand-off's latency report
+comes from the same script with the flow's extraction of the top. The mean is
+the one that the top's final sign-off takes over the top's port registers, and
+every port budget counts from it.
 
 ====== =============== ========= =============== =============
 Corner ``clk`` (ps)    ``clk``   ``ring_clk``    ``ring_clk``
        min to max      mean      (ps) min to max mean
 ====== =============== ========= =============== =============
-SS     389.5 to 520.6  491       81.8 to 99.8    90.0
-TT     277.0 to 373.2  355       56.7 to 68.6    62.1
-FF     212.8 to 289.6  277       42.4 to 51.2    46.4
+SS     437.6 to 563.9  512       86.4 to 104.3   95.3
+TT     322.1 to 412.3  371       59.1 to 71.4    65.2
+FF     253.6 to 326.2  290       43.9 to 53.3    48.6
 ====== =============== ========= =============== =============
+
+Across the top's 1,332 ``clk`` port registers the sign-off reads at most
+15.1 ps from the mean at SS.
 
 What the chip's clock tree must deliver:
 
@@ -284,16 +319,20 @@ is given in the interface specification (section Resets).
 Scan
 ----
 
-Every register is a scan register, and the unit has 16 chains, none of which
-changes clock. They shift at 100 MHz while ``scan_en`` is 1. ``scan_en``
+Every register of the design is a scan register, and the unit has 16 chains,
+none of which changes clock. The spare flops are left off the chains (see
+Spare cells). The chains shift at 100 MHz while ``scan_en`` is 1. ``scan_en``
 reaches every scan flop and the test enable of every clock gate through a
 buffer tree, so gated registers shift with their gates open. It must be 0 in
 mode func, and it may change only between shift and capture, at least one
 shift period before the next edge. Capture runs in mode func.
 
-ASAP7's scan flop has only an inverted output, so every stage inverts and a
-chain of odd length returns the complement of what was shifted in. The lengths
-are those of the scan check's trace of the ECO netlists:
+ASAP7's scan flop has only an inverted output, and repair puts inverters on
+some scan nets as repeaters, so the last column gives whether a chain returns
+the complement of what was shifted in. The lengths and inversions come from
+our own scan check on the final netlists (``make scan-shift-rdl_unit``), which
+traces every chain and shifts a pattern through all of them without a wrong
+bit:
 
 ============= ============ ============================== ======= =========
 Chains        Clock        Registers                      Length  Inverts
@@ -360,12 +399,29 @@ its outline freely.
 Spare cells
 -----------
 
-Every level holds spare cells for metal-only changes, instances whose names
-begin with ``spare_``. They are placed in small clusters among the logic that
-they can serve, their inputs are tied, and their flops hang on ``clk`` with the
-registers around them. They are part of the netlists, the GDS and the supply
-connections like any other cell, and do nothing until a change wires them in.
-The plan gives their kinds and counts for each level (section Spare cells).
+Every level holds spare cells for metal-only changes. A cluster holds one
+cell of each of seven kinds and one ``TIELOx1_ASAP7_75t_R`` that ties all
+their inputs low. The clusters are placed among the logic that they can serve,
+and the plan gives their cells and how their number is set (section Spare
+cells).
+
+============== ========= ========== ======== ==========
+Level          Instances Clusters   Spares   Tie cells
+============== ========= ========== ======== ==========
+rdl_lane       4         12 each    84 each  12 each
+rdl_sequencer  1         20         140      20
+rdl_unit, top  1         14         98       14
+============== ========= ========== ======== ==========
+
+The unit therefore holds 574 spares and 82 tie cells. A spare is named
+``spare_<kind>_<n>``, with the kinds ``flop``, ``nand``, ``nor``, ``xor``,
+``andor``, ``inverter`` and ``buffer`` and n the cluster, counted from 0. Each
+cluster's tie cell is ``spare_tie_<n>`` and drives the net ``spare_low_<n>``.
+Inside a partition the names carry the instance path (``u_lane2/spare_xor_5``).
+The flops (``SDFHx1_ASAP7_75t_R``) hang on ``clk`` with a leaf buffer like any
+register and are not on a scan chain. The spares are part of the netlists,
+the GDS and the supply connections like any other cell, and do nothing until
+a change wires them in.
 
 Timing model
 ------------
@@ -379,42 +435,52 @@ synchronizers, so no arc joins a ``clk`` port to a ``ring_clk`` port. Mode
 shift has a model of its own because ``scan_en`` and ``scan_in`` have no arcs
 while ``scan_en`` is held at 0.
 
-The project's own check compares the model with flat timing of the unit's
-netlists and parasitics at SS and FF in both modes: the setup and hold of
-every input and the clock to output of every output. It fails where the model
-is optimistic, or pessimistic beyond its tolerance.
+Every arc carries 3 ps of margin toward pessimism. Setup and hold grow by
+3 ps, late clock to output grows by 3 ps and early clock to output shrinks by
+3 ps. The project's own check (``make unit-model``) compares the model with
+flat timing of all levels at SS and FF in both modes: the setup and hold of
+every input and the clock to output of every output. The model must never be
+optimistic, and at most 10 ps pessimistic. The scan chains cross a partition
+view inside the model, so they carry the margin twice.
+
+On the final layouts the check passes over 776 inputs and 684 outputs. The
+error (model slack less flat slack) lies between -7.73 ps (``scan_out[2]``,
+late clock to output at SS) and -1.16 ps (``scan_in[12]``, hold at SS). At the
+ports other than scan it lies between -3.95 and -2.37 ps. Func and shift give
+the same figures.
+
+The check times ``rst_n`` and ``ring_rst_n`` as inputs of each clock. Their
+bound of 1 ns from the pin (see Port budgets) leaves out the clock latency,
+which no Liberty arc can carry, so assembly must apply that bound from these
+notes and not from the model.
 
 The model leaves out crosstalk, which no check of the project measures, and
 the effect of supply drop on delay. The memories have only a typical view,
 which every corner derates by 10%, so figures that rest on them are estimates.
+The TT models are written but not compared.
 
-Not signed off
---------------
+Sign-off and open items
+-----------------------
 
-The partitions pass their whole sign-off. The top's whole sign-off on the ECO
-layout is open on three items, each in the pending list with its figure:
+Every level passes its final sign-off run (SIGNOFF PASS), and so does its
+release run (README, status). The top meets setup by 12.9 ps at SS and hold by
+7.7 ps at FF, with no slew or capacitance over its limit, and its drop, DRC
+and LVS pass. The project's own checks pass on the same layouts but one: at SS
+in mode func a register of the third broadcast stage is clocked 50.2 ps from
+the mean arrival of the registers on the partitions' port paths, against the
+50 ps that the plan allows, which flat timing of the same paths covers with
+30.9 ps of setup and 7.4 ps of hold.
 
-============================== ========================== ==============================================
-Item                           Figure                     Cause
-============================== ========================== ==============================================
-setup at SS in mode func       -6.3 ps on one path        ``u_register_block.cfg_address[0]`` to
-                                                          ``u_lane0``, a configuration wire led round the
-                                                          north channel
-slew at SS                     2 pins over 0.32 ns,       the same detours
-                               worst 0.352 ns
-static IR drop                 2.95% on VDD, 2.45% on     the top's M7, M8 and M9 straps over the
-                               VSS, against 2%            sequencer
-============================== ========================== ==============================================
-
-The project's flat timing of all levels meets setup by 15.6 ps and hold by
-9.3 ps on the same layout. The sign-off times the partitions by their views
-instead, and the two differ by about 20 ps on the failing path. Both the
-channel and the grid need a new top layout.
-
-Some checks do not exist for this kit or this block:
+Some checks do not exist for this kit or this block, or cover only part of
+it:
 
 * ASAP7 has no antenna rules and no DRC deck beyond the flow's, so antennas on
   the chip's wires into the unit's pins are for assembly to check.
 * The kit gives no current density limits, so electromigration is unchecked.
+* The sign-off runs the DRC deck on a sample of each layout's windows: 216 of
+  1,080 at the top, 36 of 144 in the lane and 36 of 180 in the sequencer.
+* ASAP7 has no LVS deck. The sign-off traces the metal and vias of the GDS to
+  the cells' pins and extracts no device, and at the top it traces the
+  partitions to their pins only.
 * DRC and LVS of the unit ran with the memories and the sensor as empty cells.
   Their own layouts are checked once assembly merges them.

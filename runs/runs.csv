@@ -40,3 +40,8 @@ floorplan_variant_c_orders_north,a13d5d5,rdl_unit,route,,,,2,,,,
 floorplan_stage_fence_north,a13d5d5,rdl_unit,route,-275.3,-614.3,-7.9,10069,,10193,,73.1
 floorplan_stage_fence_central,a13d5d5,rdl_unit,route,-50.0,-113.5,-6.2,5642,,10069,,73.1
 floorplan_stage_fence_middle,a13d5d5,rdl_unit,route,-19.0,-30.0,-9.0,15956,,10003,,73.0
+clean_signoff_first,5fd0ca7,rdl_unit,route,,,,4,,,,
+clean_signoff,d9e72e8,rdl_lane,final,106.6,0.0,7.4,0,0,10127,,56.8
+clean_signoff,d9e72e8,rdl_sequencer,final,63.7,0.0,9.5,17,0,16421,,58.2
+clean_signoff,d9e72e8,rdl_unit,eco,10.6,0.0,9.2,0,0,16198,,73.6
+release_1_0,0be816d,rdl_unit,eco,10.6,0.0,9.2,0,0,16198,,73.6
