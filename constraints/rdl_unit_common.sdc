@@ -74,8 +74,9 @@ set_output_delay {*}$core -min 0 [get_ports sensor_alarm]
 # Scan, south
 # Scan ports take 40% of their clock's period outside the unit in shift. In
 # func the tester samples nothing on them, so they keep 10% and the chain ends,
-# which cross the die from the sequencer to the south pins, get the rest. The
-# layout keeps the 40% of shift, which is the harder of the two.
+# which cross the die from the lanes and the sequencer to the south pins, get
+# the rest. The layout times them at 1 GHz with the 10% of func, which leaves
+# them 900 ps against the 6 ns of shift, so it is the harder of the two modes.
 # Chain 15 is the ring_clk chain, the others run on clk.
 set core_scan_in {}
 set core_scan_out {}
@@ -83,7 +84,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in [format {scan_in[%d]} $chain]
   lappend core_scan_out [format {scan_out[%d]} $chain]
 }
-set scan_share [expr {$sdc_mode eq "func" ? 0.1 : 0.4}]
+set scan_share [expr {$sdc_mode eq "shift" ? 0.4 : 0.1}]
 set core_scan_budget [expr {$scan_share * $core_period}]
 set ring_scan_budget [expr {$scan_share * $ring_period}]
 
