@@ -50,7 +50,7 @@ final-$(1): $(call layout_dir,$(1))/final.odb
 gds-$(1): $(call layout_dir,$(1))/final.gds
 views-$(1): $(call views_dir,$(1))/$(1).parasitics
 
-$(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_$(1))
+$(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_$(1)) $(CTS_LIBS_$(1))
 	$$(call stage,$(1),cts)
 
 $(call layout_dir,$(1))/route.odb: $(call layout_dir,$(1))/cts.odb flow/route.tcl
@@ -76,6 +76,21 @@ $(call views_dir,$(1))/$(1).parasitics: $(call layout_dir,$(1))/$(call views_sta
 $(call views_dir,$(1))/$(1).lef $(foreach n,$(call views_names,$(1)),$(call views_dir,$(1))/$(n).lib): \
   $(call views_dir,$(1))/$(1).parasitics ;
 endef
+
+# TREE VIEWS
+# The top's tree takes each partition's insertion delay as the middle of the
+# partition's own tree, where its port registers lie, and not as its latest
+# register, which the view's max_clock_tree_path gives. Only the clock tree
+# stage reads these copies; their timing arcs are the views' own.
+TREE_VIEWS_DIR = $(call layout_dir,rdl_unit)/tree_views
+CTS_LIBS_rdl_unit = $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(TREE_VIEWS_DIR)/$(p)_$(c).lib))
+STAGE_LIBS_rdl_unit_cts = $(call sensor_lib,SS) $(foreach p,$(PARTITIONS),$(TREE_VIEWS_DIR)/$(p)_SS.lib)
+
+define tree_view_rule
+$(TREE_VIEWS_DIR)/$(1)_$(2).lib: $(PARTITION_VIEWS_$(1))/$(1)_$(2).lib scripts/tree_views.py
+	@mkdir -p $$(@D) && python3 scripts/tree_views.py $$< $$@
+endef
+$(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(eval $(call tree_view_rule,$(p),$(c)))))
 
 $(foreach l,$(LEVELS),$(eval $(call backend_rules,$(l))))
 

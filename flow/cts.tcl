@@ -219,6 +219,70 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# PARTITION BALANCE
+# The tree reads the partitions' views with the middle of their own trees as
+# their insertion delay, since that is where their port registers lie (make
+# file, tree views). Each partition's port registers, at its pin's arrival
+# plus that middle, are compared here with the mean arrival of the top's
+# registers that talk to them, at SS.
+proc slow_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc tree_middle {master} {
+  foreach library $::env(EXTRA_LIBS) {
+    if {[file tail $library] ne "${master}_SS.lib"} {
+      continue
+    }
+    set stream [open $library]
+    set text [read $stream]
+    close $stream
+    foreach kind {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s+cell_rise\(\w+\) \x7b\s+values\("([0-9.]+)} $kind]
+      if {![regexp $pattern $text -> value($kind)]} {
+        error "$library gives no ${kind}_clock_tree_path"
+      }
+    }
+    return [expr {($value(min) + $value(max)) / 2.0}]
+  }
+  error "no SS view of $master among the libraries read"
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {rdl_lane rdl_sequencer}} {
+    continue
+  }
+  set name [$inst getName]
+  set registers {}
+  foreach pin [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property $pin is_register_clock] && ![string match "u_lane*" $cell] && ![string match "u_sequencer*" $cell]} {
+      lappend registers [get_full_name $pin]
+    }
+  }
+  foreach pin [get_fanout -from [get_pins $name/* -filter "direction == output"] -endpoints_only] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set clock [get_pins -quiet $cell/CLK]
+    if {$clock ne "" && ![string match "u_lane*" $cell] && ![string match "u_sequencer*" $cell]} {
+      lappend registers [get_full_name $clock]
+    }
+  }
+  set registers [lsort -unique $registers]
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [slow_arrival [get_pins $register]]}]
+  }
+  set top_mean [expr {$sum / [llength $registers]}]
+  set middle [expr {[slow_arrival [get_pins $name/clk]] + [tree_middle $master]}]
+  puts [format "cts: %s, %d top registers at %.1f ps, its port registers at %.1f ps, %+.1f ps apart at SS" \
+    $name [llength $registers] $top_mean $middle [expr {$middle - $top_mean}]]
+}
+
 # The margin on hold covers what a partition loses against flat timing at the
 # top. The platform bars the HB delay cells with every other xp cell, but they
 # cut the hold buffers by a third, so hold repair may use them.

@@ -33,7 +33,7 @@ layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 stage = mkdir -p $(call layout_dir,$(1)) && \
   LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
   CORNER=$(or $(3),SS) NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
-  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(call extra_libs,$(1),$(or $(3),SS))" \
+  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(or $(STAGE_LIBS_$(1)_$(2)),$(call extra_libs,$(1),$(or $(3),SS)))" \
   $(PNR) $(PNR_OPTIONS) -log $(call layout_dir,$(1))/$(2)$(3).log flow/$(2).tcl
 
 .PHONY: place $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
