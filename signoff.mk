@@ -54,7 +54,11 @@ flat_session = mkdir -p $(4) && rm -f $(4)/slack.txt $(4)/arrivals.txt && \
   $(layout_session) scripts/flat_timing.tcl > $(4)/session.log 2>&1; echo $$? > $(4)/status; \
   grep '^flat timing:' $(4)/session.log | grep -v FAIL || tail -5 $(4)/session.log
 
-flat_inputs = $(call level_files,rdl_unit,) && $(call level_files,rdl_lane,LANE_) && \
+# TOP_STAGE times the top at an earlier stage (cts, route) against the
+# partitions' finished layouts.
+TOP_STAGE ?=
+flat_inputs = export TIMED_STAGE=$(TOP_STAGE) && $(call level_files,rdl_unit,) && unset TIMED_STAGE && \
+  $(call level_files,rdl_lane,LANE_) && \
   $(call level_files,rdl_sequencer,SEQUENCER_) && mkdir -p $(CHECKS_DIR)/flat && \
   python3 scripts/boundary_skew.py list --top-netlist $$NETLIST --partition-netlist $$LANE_NETLIST \
   --partition-netlist $$SEQUENCER_NETLIST $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \

@@ -7,19 +7,21 @@ layout=build/$level/layout
 mkdir -p "$folder"
 
 # The finished layout, after its ECO where there is one, unless the flow has
-# placed the level again since.
-if [ -f $layout/eco.v ] && [ -f $layout/eco.spef ] && [ ! $layout/eco.odb -ot $layout/final.odb ] \
+# placed the level again since. TIMED_STAGE names an earlier stage to time
+# instead, such as the clock tree before routing.
+timed=${TIMED_STAGE:-}
+if [ -z "$timed" ] && [ -f $layout/eco.v ] && [ -f $layout/eco.spef ] && [ ! $layout/eco.odb -ot $layout/final.odb ] \
   && [ ! $layout/final.odb -ot $layout/place.odb ]; then
   stage=eco
   netlist=$layout/eco.v
   spef=$layout/eco.spef
-elif [ -f $layout/final.v ] && [ -f $layout/final.spef ] && [ ! $layout/final.odb -ot $layout/place.odb ]; then
+elif [ -z "$timed" ] && [ -f $layout/final.v ] && [ -f $layout/final.spef ] && [ ! $layout/final.odb -ot $layout/place.odb ]; then
   stage=final
   netlist=$layout/final.v
   spef=$layout/final.spef
 else
   stage=""
-  for candidate in route cts place; do
+  for candidate in ${timed:-route cts place}; do
     if [ -f $layout/$candidate.odb ] && [ ! $layout/$candidate.odb -ot $layout/place.odb ]; then
       stage=$candidate
       break
