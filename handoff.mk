@@ -104,3 +104,30 @@ handoff: $(foreach p,$(PARTITIONS),final-$(p) gds-$(p) views-$(p)) eco-rdl_unit 
 	    find * -type f ! -name MANIFEST | sort | xargs sha256sum; \
 	  } > MANIFEST && \
 	  echo "handoff: $$(grep -vc '^#' MANIFEST) files in $(HANDOFF_DIR) at commit $$commit, tree $$tree"
+
+# INTEGRATION TABLES
+# The pins, supply straps and clock insertion of the integration notes are
+# written from the hand-off set that make handoff left in its folder.
+INTEGRATION_TABLES := doc/integration_tables.rst
+integration_tables = python3 scripts/integration_tables.py --handoff $(1) --corners "$(HANDOFF_CORNERS)" --output $(2)
+
+.PHONY: integration-tables check-fault-integration-tables
+
+integration-tables:
+	@$(call integration_tables,$(HANDOFF_DIR),$(INTEGRATION_TABLES))
+
+# The first summary line of the latency report is cut short. The rest of the
+# set is linked from the hand-off folder, which must pass first.
+INTEGRATION_FAULT_DIR = $(FAULTS_DIR)/integration
+
+check-fault-integration-tables:
+	@mkdir -p $(INTEGRATION_FAULT_DIR)/handoff/rdl_unit && \
+	  $(call integration_tables,$(HANDOFF_DIR),$(INTEGRATION_FAULT_DIR)/tables.rst) && \
+	  cp $(HANDOFF_DIR)/MANIFEST $(INTEGRATION_FAULT_DIR)/handoff/ && \
+	  ln -sf $(abspath $(HANDOFF_DIR))/rdl_unit/rdl_unit.lef $(abspath $(HANDOFF_DIR))/rdl_unit/rdl_unit_func.sdc \
+	    $(INTEGRATION_FAULT_DIR)/handoff/rdl_unit/ && \
+	  sed -f tests/cases/clock_latency_cut.sed $(HANDOFF_DIR)/rdl_unit/rdl_unit_clock_latency.rpt \
+	    > $(INTEGRATION_FAULT_DIR)/handoff/rdl_unit/rdl_unit_clock_latency.rpt && \
+	  $(call expect_failure,$(call integration_tables,$(INTEGRATION_FAULT_DIR)/handoff,$(INTEGRATION_FAULT_DIR)/cut.rst),integration tables)
+
+check-faults: check-fault-integration-tables
