@@ -13,10 +13,16 @@ unit: plan).
 Unless a figure names another run, it comes from the final sign-off runs of
 the three levels, the whole sign-off of a clean checkout at commit d9e72e8
 (the partitions from their finished layouts, the top from its ECO stage), or
-from the project's own checks on the same layouts. Pins, straps and clock
-insertion were measured on the layout of commit 0b71ea2, which has the same
-floorplan, partitions and grid; its top differs only in a netlist synthesized
-against the partitions' views.
+from the project's own checks on the same layouts.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+``make integration-tables`` writes these tables with
+scripts/integration_tables.py after ``make handoff``, so they describe the
+views that assembly receives. They must be written again with every new
+hand-off set.
 
 Hand-off set
 ------------
@@ -111,36 +117,19 @@ join, and nothing of its own above M5.
 Pins
 ----
 
-Every signal pin is 0.024 um wide and 0.084 um deep, on M4 at the west and
-east edges and on M5 at the north and south edges. Spans are measured along
-the edge from the unit's south-west corner, as the abstract check reports them
-for the top's final layout. The check lists every bus separately.
+Signal pins are on M4 at the west and east edges and on M5 at the north and
+south edges. The table groups them by side and by interface. A span runs from
+the centre of the group's first pin to the centre of its last, measured along
+the edge from the unit's south-west corner.
 
-====== ===== ==================================================== ===== ================
-Side   Layer Pins                                                 Count Span (um)
-====== ===== ==================================================== ===== ================
-west   M4    ``order3_valid``, ``order3_ready``, ``order3_data``  130   19.020 to 31.404
-west   M4    ``order2_*``                                         130   54.156 to 67.308
-west   M4    ``order0_*``                                         130   249.324 to 270.060
-west   M4    ``order1_*``                                         130   290.988 to 303.372
-north  M5    ``update_valid``, ``update_ready``, ``update_data``  194   52.332 to 97.068
-north  M5    ``status_valid``, ``status_data``                    33    175.116 to 178.188
-east   M4    ``result2_valid``, ``result2_data``,                 145   17.580 to 31.404
-             ``result2_verdict``
-east   M4    ``result3_*``                                        145   52.140 to 66.828
-east   M4    ``result1_*``                                        145   255.948 to 270.444
-east   M4    ``result0_*``                                        145   290.988 to 304.812
-south  M5    ``ring_in_*``, ``ring_out_*``                        98    82.572 to 93.996
-south  M5    ``sensor_alarm``                                     1     96.780
-south  M5    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,    37    109.836 to 161.964
-             ``scan_en``, ``scan_in``, ``scan_out``
-====== ===== ==================================================== ===== ================
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
-That is 1,463 signal pins, with ``VDD`` and ``VSS`` on M9 as below. Every
-``make signoff`` compares the abstract with the database: the outline, the
-blocked layers, and every pin's name, direction, layer, side, track and place,
-each within 0.001 um. On the final layout it passes with 1,465 pins and the
-144 M8 straps blocked above M7.
+``VDD`` and ``VSS`` are the M9 straps below. Every ``make signoff`` compares the
+abstract with the database: the outline, the blocked layers, and every pin's
+name, direction, layer, side, track and place, each within 0.001 um. It passes
+on the final layout.
 
 Routing and power over the unit
 -------------------------------
@@ -149,21 +138,25 @@ The unit routes its own signals on M2 to M7 and blocks M1 to M7 over its whole
 outline in the abstract. Its grid above the partitions' M6 supply pins has
 three layers:
 
-* M7: pairs of VSS and VDD straps, 0.544 um wide and 0.128 um apart, every
-  10.8 um, with one pair centred on the midline of each partition.
-* M8: horizontal straps 1.6 um wide, every 5.4 um for each net, across the
-  core. VSS is centred at y = 4.743 + 5.4 k um and VDD at y = 7.443 + 5.4 k um,
-  72 straps of each. The abstract blocks them as drawn.
-* M9: vertical straps 1.6 um wide, every 5.4 um for each net, from y = 1.071
-  to 392.049 um. VSS is centred at x = 5.346 + 5.4 k um (48 straps) and VDD at
-  x = 8.046 + 5.4 k um (47 straps). They are the unit's supply pins.
+* M7 carries pairs of VSS and VDD straps, with one pair centred on the midline
+  of each partition.
+* M8 carries horizontal straps across the core, which the abstract blocks as
+  drawn.
+* M9 carries vertical straps, which are the unit's supply pins.
 
-Neighbouring straps of the two nets are 1.1 um apart on M8 and M9. Assembly
-therefore adds nothing of its own on M8 over the unit, and joins it on M9
-with straps of the same net laid over the unit's straps, each centred on a
-strap of the unit and no wider than it. It must not route signals over the
-unit. The unit's M7 wires were timed with nothing above them but its own grid,
-and a signal on M8 or M9 would couple into them unchecked.
+A first centre is measured from the unit's origin, and every further strap of
+the net follows at the pitch.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+With the two nets this close, assembly adds nothing of its own on M8 over the
+unit, and joins it on M9 with straps of the same net laid over the unit's
+straps, each centred on a strap of the unit and no wider than it. It must not
+route signals over the unit. The unit's M7 wires were timed with nothing above
+them but its own grid, and a signal on M8 or M9 would couple into them
+unchecked.
 
 Supplies and current
 --------------------
@@ -187,8 +180,8 @@ unit                169.5        top's final sign-off
 The sign-off feeds each supply net over the whole length of its M9 pins. The
 chip's grid must do the same, by running its own M9 straps over every strap of
 the unit or by landing bumps on every one of them. Because the straps stop
-1.071 um inside the north and south edges, a chip strap that only reaches the
-edge joins nothing.
+short of the north and south edges (see their extent in Routing and power over
+the unit), a chip strap that only reaches the edge joins nothing.
 
 The specification's 3% of static drop for each rail is shared between the
 unit's top (2%) and its partitions (1%), and the sensor's pins may see 2%.
@@ -220,34 +213,33 @@ shift. The two are asynchronous. Every crossing between them lies inside the
 unit's ring bridge, so the chip needs no phase relation between them, and no
 port of one clock is timed against the other.
 
-The insertion delay from each clock pin to every register of the unit, the
-partitions' included, comes from flat timing of all levels in mode func with
-the sign-off's 5% derates (early for the minimum, late for the maximum), the
-top read with the sign-off's extraction. The hand-off's latency report
-comes from the same script with the flow's extraction of the top. The mean is
-the one that the top's final sign-off takes over the top's port registers, and
-every port budget counts from it.
+The table gives the insertion delay from each clock pin to every sink of the
+unit, the partitions' included, as the hand-off's latency report holds it. The
+report comes from flat timing of all levels in mode func, on each level's
+extraction from the flow, with the sign-off's 5% derates (early for the
+earliest arrival, late for the latest).
 
-====== =============== ========= =============== =============
-Corner ``clk`` (ps)    ``clk``   ``ring_clk``    ``ring_clk``
-       min to max      mean      (ps) min to max mean
-====== =============== ========= =============== =============
-SS     437.6 to 563.9  512       86.4 to 104.3   95.3
-TT     322.1 to 412.3  371       59.1 to 71.4    65.2
-FF     253.6 to 326.2  290       43.9 to 53.3    48.6
-====== =============== ========= =============== =============
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
-Across the top's 1,332 ``clk`` port registers the sign-off reads at most
-15.1 ps from the mean at SS.
+The report holds only the earliest and latest arrival of each edge. Every port
+budget counts from the mean arrival that the top's final sign-off takes over
+the top's port registers, and that mean is not in the report. The constraints
+name the register whose arrival stands for it:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin references
+   :end-before: .. end references
 
 What the chip's clock tree must deliver:
 
 * Each clock pin is driven at least as hard as by a ``BUFx2_ASAP7_75t_R``, the
   driver that the budgets and the sign-off assume on every input.
-* Each unit's clock pins are sinks whose insertion delay is the mean above, so
-  that the chip's registers on the unit's ports are clocked with the unit's
-  own. A chip register clocked late or early by some amount takes that amount
-  from the budget of its port.
+* Each unit's clock pins are sinks whose insertion delay is the arrival at
+  the register named above for that clock, so that the chip's registers on
+  the unit's ports are clocked with the unit's own. A chip register clocked
+  late or early by some amount takes that amount from the budget of its port.
 * ``ring_clk`` reaches neighbouring units on the ring within the skew that the
   hop between them leaves (see Register ring).
 
