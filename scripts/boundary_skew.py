@@ -203,6 +203,39 @@ def judge(arguments):
     return 1 if failed else 0
 
 
+# GROUPS
+# Each register once, by the top's module or the partition that holds it.
+def group_of(boundary, side, name):
+    if side == "partition":
+        return boundary
+    parts = re.sub(r"\[\d+\]", "", name).split(".")
+    return parts[1] if parts[0] == "g_lane" and len(parts) > 2 else (parts[0] if len(parts) > 1 else "resets")
+
+
+def groups(arguments):
+    for path in arguments.arrivals:
+        mode, corner = re.search(r"(\w+)_(SS|FF|TT)/arrivals\.txt$", path).groups()
+        found = {}
+        with open(path) as stream:
+            for line in stream:
+                boundary, side, name, value = line.split()
+                if value != "unclocked":
+                    found[(side, name)] = (group_of(boundary, side, name), float(value))
+        if not found:
+            print(f"register groups: {path} holds no clocked register")
+            return 1
+        table = defaultdict(list)
+        for group, value in found.values():
+            table[group].append(value)
+        mean = sum(value for _, value in found.values()) / len(found)
+        print(f"register groups: {mode} {corner}, mean {mean:.1f} ps over {len(found)} registers")
+        for group in sorted(table):
+            values = table[group]
+            print(f"  {group:18s} {len(values):5d}  mean {sum(values) / len(values):6.1f}  "
+                  f"from {min(values):6.1f} to {max(values):6.1f} ps")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -216,7 +249,11 @@ def main():
     judging = commands.add_parser("judge")
     judging.add_argument("--period", action="append", required=True, help="MODE=PS")
     judging.add_argument("arrivals", nargs="+")
+    grouping = commands.add_parser("groups")
+    grouping.add_argument("arrivals", nargs="+")
     arguments = parser.parse_args()
+    if arguments.command == "groups":
+        return groups(arguments)
     if arguments.command == "list":
         return list_registers(arguments)
     return judge(arguments)
