@@ -4,7 +4,27 @@ PARTITIONS := rdl_lane rdl_sequencer
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PRECIOUS: build/%/synth/inputs.sha256 build/%/synth/clock.sdc
+.PRECIOUS: build/%/synth/clock.sdc
+
+# INPUT RECORDS
+# The build folder outlives checkouts, and a fresh checkout gives every
+# committed file a new date. A stage is therefore redone when the content of its
+# committed inputs or its settings changes. Its record holds their hash and is
+# written only once the stage has passed. Make hashes the inputs while it reads
+# the rules, and a stage whose record is missing or differs depends on FORCE,
+# so make -n still shows what would be redone. Results inside the build folder
+# stay prerequisites by date.
+
+# $(call inputs_hash,FILES,SETTINGS)
+inputs_hash = $(firstword $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum))
+
+# $(call inputs_changed,RECORD,FILES,SETTINGS) gives FORCE unless the record
+# holds the hash of the files and settings.
+inputs_changed = $(eval HASH_$(1) := $(call inputs_hash,$(2),$(3)))$(if \
+  $(filter $(HASH_$(1)),$(firstword $(shell cat $(1) 2>/dev/null))),,FORCE)
+
+# $(call record_inputs,RECORD) is the last step of a stage's recipe.
+record_inputs = echo $(HASH_$(1)) > $(1)
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -63,8 +83,6 @@ $(foreach l,$(LEVELS),$(eval MACRO_LIBS_$(l) := $(MACRO_LIBS)))
 $(foreach l,$(LEVELS),$(eval SDC_$(l) := $(or $(wildcard constraints/$(l)_flow.sdc),build/$(l)/synth/clock.sdc)))
 
 # SYNTHESIS
-# The build folder outlives checkouts, so a stage reruns when the content of
-# its inputs changes, not their dates. The stamp is rewritten only then.
 synth_inputs = $(FILES_$(1)) $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc $(SDC_HELPER_DIR)/sdc.tcl) $(MACRO_LIBS_$(1)) \
   $(MACRO_LEFS) $(SYNTH_TOOL_FILES)
 synth_settings = $(1) $(CLOCKS_$(1)) $(RESETS_$(1)) $(BLACKBOXES_$(1)) $(PLATFORM_DIR) $(SYNTH_TOOL_SETTINGS)
@@ -77,13 +95,12 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(foreach l,$(LEVELS),$(eval synth-$(l): build/$(l)/synth/synth.v))
 
-build/%/synth/inputs.sha256: FORCE $$(SDC_$$*)
-	@mkdir -p $(@D)
-	@{ echo '$(call synth_settings,$*)'; sha256sum $(call synth_inputs,$*); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+synth_changed = $(call inputs_changed,build/$(1)/synth/inputs.sha256,$(call synth_inputs,$(1)),$(call synth_settings,$(1)))
+$(foreach l,$(LEVELS),$(eval build/$(l)/synth/synth.v: $(call synth_changed,$(l))))
 
-build/%/synth/synth.v: build/%/synth/inputs.sha256
+build/%/synth/synth.v: | $$(SDC_$$*)
 	$(call synthesize,$*,$(@D))
+	@$(call record_inputs,$(@D)/inputs.sha256)
 	@cat $(@D)/cells.rpt
 
 build/%/synth/clock.sdc:
