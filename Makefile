@@ -125,9 +125,13 @@ include handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The placed netlist, without taps and fill, for the equivalence proof.
-build/%/layout/place.v: export STAGE = place
-build/%/layout/place.v: build/%/layout/place.odb flow/netlist.tcl
-	$(call stage,$*,netlist)
+define place_netlist_rule
+$(call layout_dir,$(1))/place.v: export STAGE = place
+$(call layout_dir,$(1))/place.v: $(call layout_dir,$(1))/place.odb $(call stage_inputs,$(1),netlist,SS,flow/netlist.tcl,place)
+	$$(call stage,$(1),netlist)
+	@$$(call record_stage,$(1),netlist)
+endef
+$(foreach l,$(LEVELS),$(eval $(call place_netlist_rule,$(l))))
 
 .PHONY: ci
 ci:

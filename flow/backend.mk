@@ -1,5 +1,5 @@
 KLAYOUT ?= klayout
-BACKEND_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/report.tcl
+BACKEND_SCRIPTS := flow/corners.tcl flow/report.tcl
 
 # GDS
 # The memories and the sensor have no layout in the kit, so they stay empty
@@ -17,6 +17,11 @@ merge_gds = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd top=$(1) -rd out=$
   -rd gds="$(CELL_GDS) $(GDS_PARTS_$(1))" -rd empty='$(GDS_EMPTY)' > $(call layout_dir,$(1))/$(2).log 2>&1 \
   || { tail -20 $(call layout_dir,$(1))/$(2).log; exit 1; }
 
+# $(call gds_inputs,LEVEL,LOG) records the merge's script, the sensor's LEF at
+# the top and the merge's settings. The partitions' layouts count by date.
+gds_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),flow/gds.py $(call sensor_views,$(1)),\
+  $(1) $(KLAYOUT) $(PLATFORM_DIR) $(GDS_EMPTY) $(EXTRA_LEFS_$(1)) $(GDS_PARTS_$(1)))
+
 .PHONY: $(foreach s,cts route final gds,$(addprefix $(s)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
 
 # VIEWS
@@ -27,7 +32,6 @@ merge_gds = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd top=$(1) -rd out=$
 views_stage = $(if $(filter rdl_unit,$(1)),eco,final)
 views_dir = $(call layout_dir,$(1))/views
 VIEWS_MODES_rdl_unit := func shift
-VIEWS_INPUTS_rdl_unit = $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),$(PARTITION_VIEWS_$(p))/$(p)_$(c).lib))
 # Only the layout that the sign-off reads can take its extraction.
 views_signoff_parasitics = $(if $(filter build/$(1)/layout,$(call layout_dir,$(1))),build/signoff/$(1)/parasitics)
 views_names = $(foreach c,$(VIEW_CORNERS),$(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),$(1)_$(m)_$(c)),$(1)_$(c)))
@@ -43,6 +47,13 @@ views_session = { mkdir -p $(or $(4),$(call views_dir,$(1))) && \
   || { tail -5 $(call views_log,$(1),$(2),$(3),$(4)); false; }; }
 views_log = $(or $(4),$(call views_dir,$(1)))/$(1)$(if $(3),_$(3))_$(2).log
 
+# The views stage reads the constraints of each mode, the margin script and
+# the sensor's views at every corner.
+views_sdc = $(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),constraints/$(1)_$(m).sdc),$(SDC_$(1)))
+views_inputs = $(call stage_inputs,$(1),views,$(VIEW_CORNERS),flow/views.tcl scripts/view_margin.py \
+  $(foreach sdc,$(call views_sdc,$(1)),$(call sdc_files,$(sdc))),$(call views_stage,$(1)) $(VIEWS_MODES_$(1)) \
+  $(call views_sdc,$(1)) $(call views_signoff_parasitics,$(1)))
+
 define backend_rules
 cts-$(1): $(call layout_dir,$(1))/cts.odb
 route-$(1): $(call layout_dir,$(1))/route.odb
@@ -50,28 +61,39 @@ final-$(1): $(call layout_dir,$(1))/final.odb
 gds-$(1): $(call layout_dir,$(1))/final.gds
 views-$(1): $(call views_dir,$(1))/$(1).parasitics
 
-$(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_$(1)) $(CTS_LIBS_$(1))
+$(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place.odb $(CTS_LIBS_$(1)) $(call stage_inputs,$(1),cts,SS FF,\
+  flow/cts.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$$(call stage,$(1),cts)
+	@$$(call record_stage,$(1),cts)
 
-$(call layout_dir,$(1))/route.odb: $(call layout_dir,$(1))/cts.odb flow/route.tcl
+$(call layout_dir,$(1))/route.odb: $(call layout_dir,$(1))/cts.odb $(call stage_inputs,$(1),route,SS FF,\
+  flow/route.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$$(call stage,$(1),route)
+	@$$(call record_stage,$(1),route)
 
-$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/route.odb flow/finish.tcl
+$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/route.odb $(call stage_inputs,$(1),finish,SS FF,\
+  flow/finish.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$$(call stage,$(1),finish)
+	@$$(call record_stage,$(1),finish)
 
 $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v $(call layout_dir,$(1))/final.spef: \
   $(call layout_dir,$(1))/final.odb ;
 
-$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/gds.py $(GDS_PARTS_$(1))
+$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(GDS_PARTS_$(1)) $(PARTITION_CHECKSUMS_$(1)) \
+  $(call gds_inputs,$(1),gds)
 	$$(call merge_gds,$(1),gds)
+	@$$(call record_stage,$(1),gds)
 
 # The record of the parasitics that each view was written from stands for
 # them all, because the abstract is not rewritten for a new extraction.
-$(call views_dir,$(1))/$(1).parasitics: $(call layout_dir,$(1))/$(call views_stage,$(1)).spef flow/views.tcl \
-  scripts/view_margin.py $(if $(call views_signoff_parasitics,$(1)),$(wildcard $(call views_signoff_parasitics,$(1))/*.spef)) \
-  $(VIEWS_INPUTS_$(1))
+$(call views_dir,$(1))/$(1).parasitics: $(call layout_dir,$(1))/$(call views_stage,$(1)).spef \
+  $(if $(call views_signoff_parasitics,$(1)),$(wildcard $(call views_signoff_parasitics,$(1))/*.spef)) \
+  $(PARTITION_CHECKSUMS_$(1)) $(if $(filter $(PARTITIONS),$(1)),$(call checksum_missing,$(call views_dir,$(1)),$(1))) \
+  $(call views_inputs,$(1))
 	$(foreach c,$(VIEW_CORNERS),$(foreach m,$(or $(VIEWS_MODES_$(1)),-),$$(call views_session,$(1),$(c),$(filter-out -,$(m))) && )) \
 	  cat $(foreach n,$(call views_names,$(1)),$(call views_dir,$(1))/$(n).parasitics) > $$@
+	$(if $(filter $(PARTITIONS),$(1)),@$$(call record_views,$(call views_dir,$(1)),$(1)))
+	@$$(call record_stage,$(1),views)
 
 $(call views_dir,$(1))/$(1).lef $(foreach n,$(call views_names,$(1)),$(call views_dir,$(1))/$(n).lib): \
   $(call views_dir,$(1))/$(1).parasitics ;
@@ -87,12 +109,15 @@ CTS_LIBS_rdl_unit = $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(TREE_VIEWS_DIR
 STAGE_LIBS_rdl_unit_cts = $(call sensor_lib,SS) $(foreach p,$(PARTITIONS),$(TREE_VIEWS_DIR)/$(p)_SS.lib)
 
 define tree_view_rule
-$(TREE_VIEWS_DIR)/$(1)_$(2).lib: $(PARTITION_VIEWS_$(1))/$(1)_$(2).lib scripts/tree_views.py
-	@mkdir -p $$(@D) && python3 scripts/tree_views.py $$< $$@
+$(TREE_VIEWS_DIR)/$(1)_$(2).lib: $(call views_checksum,$(1)) \
+  $(call inputs_changed,$(TREE_VIEWS_DIR)/$(1)_$(2).inputs.sha256,scripts/tree_views.py,$(PARTITION_VIEWS_$(1))/$(1)_$(2).lib)
+	@mkdir -p $$(@D) && python3 scripts/tree_views.py $(PARTITION_VIEWS_$(1))/$(1)_$(2).lib $$@
+	@$$(call record_inputs,$(TREE_VIEWS_DIR)/$(1)_$(2).inputs.sha256)
 endef
 $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(eval $(call tree_view_rule,$(p),$(c)))))
 
 $(foreach l,$(LEVELS),$(eval $(call backend_rules,$(l))))
+$(foreach p,$(PARTITIONS),$(eval $(call views_checksum_rule,$(call views_dir,$(p)),$(p),$(call views_dir,$(p))/$(p).parasitics)))
 
 # ECO
 # A round on the routed top, timed with the sign-off's own extraction where it
@@ -105,10 +130,13 @@ ECO_DIR := $(call layout_dir,rdl_unit)
 eco-rdl_unit: $(ECO_DIR)/eco.gds
 
 $(ECO_DIR)/eco.odb: export PARASITICS_DIR = $(SIGNOFF_PARASITICS_rdl_unit)
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/final.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/final.odb $(call stage_inputs,rdl_unit,eco,SS FF,\
+  flow/eco.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_rdl_unit)),$(SDC_rdl_unit) $(SIGNOFF_PARASITICS_rdl_unit))
 	$(call stage,rdl_unit,eco)
+	@$(call record_stage,rdl_unit,eco)
 
 $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb ;
 
-$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py $(GDS_PARTS_rdl_unit)
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def $(GDS_PARTS_rdl_unit) $(PARTITION_CHECKSUMS_rdl_unit) $(call gds_inputs,rdl_unit,eco_gds)
 	$(call merge_gds,rdl_unit,eco_gds)
+	@$(call record_stage,rdl_unit,eco_gds)

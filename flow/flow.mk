@@ -28,13 +28,57 @@ $(foreach p,$(PARTITIONS),$(eval PARTITION_VIEWS_$(p) := $(LAYOUT_ROOT)/$(p)/lay
 EXTRA_LEFS_rdl_unit = $(SENSOR_LEF) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p).lef)
 extra_libs = $(if $(filter rdl_unit,$(1)),$(call sensor_lib,$(2)) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p)_$(2).lib))
 
-FLOW_SCRIPTS := $(addprefix flow/,setup.tcl floorplan.tcl grid.tcl grid_partition.tcl grid_top.tcl scan.tcl) $(PNR_HOOKS)
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
+stage_libs = $(or $(STAGE_LIBS_$(1)_$(2)),$(call extra_libs,$(1),$(or $(3),SS)))
 stage = mkdir -p $(call layout_dir,$(1)) && \
   LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
   CORNER=$(or $(3),SS) NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
-  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(or $(STAGE_LIBS_$(1)_$(2)),$(call extra_libs,$(1),$(or $(3),SS)))" \
+  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(call stage_libs,$(1),$(2),$(3))" \
   $(PNR) $(PNR_OPTIONS) -log $(call layout_dir,$(1))/$(2)$(3).log flow/$(2).tcl
+
+# STAGE RECORDS
+# A stage's record covers the committed files that its session reads and the
+# settings that it runs with. The constraints count with every file that they
+# source. At the top, the sensor's views count for each corner that the session
+# reads, and the partitions' views by their checksums.
+sdc_sourced = $(foreach file,$(filter %.sdc %.tcl,$(subst ],,$(shell sed -n 's/^[[:space:]]*source[[:space:]]//p' $(1)))),\
+  $(if $(filter /%,$(file)),$(file),$(dir $(1))$(file)))
+sdc_files = $(1) $(foreach file,$(call sdc_sourced,$(1)),$(call sdc_files,$(file)))
+sensor_views = $(if $(filter rdl_unit,$(1)),$(SENSOR_LEF) $(foreach c,$(2),$(call sensor_lib,$(c))))
+session_files = flow/setup.tcl flow/levels/$(1).tcl $(call sensor_views,$(1),$(2))
+session_settings = $(1) $(PLATFORM_DIR) $(THREADS) $(PNR) $(PNR_OPTIONS) $(EXTRA_LEFS_$(1))
+grid_script = flow/$(shell sed -n 's/^set grid_script *//p' flow/levels/$(1).tcl)
+layout_record = $(call layout_dir,$(1))/$(2).inputs.sha256
+
+# $(call stage_inputs,LEVEL,STAGE,CORNERS,FILES[,SETTINGS]) gives FORCE when the
+# stage's result was made from other inputs. The stages that read corners.tcl
+# also read the FF views.
+stage_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),$(call session_files,$(1),$(3)) $(4),\
+  $(call session_settings,$(1)) $(3) $(foreach c,$(3),$(call stage_libs,$(1),$(2),$(c))) $(5))
+record_stage = $(call record_inputs,$(call layout_record,$(1),$(2)))
+
+# PARTITION VIEWS
+# A partition's views are written anew each time their stage runs, often with
+# the same content. Their stage rewrites the checksum only when the content
+# changes, and the top depends on the checksum instead of the views. A missing
+# checksum redoes the stage.
+view_files = $(1).lef $(foreach c,$(VIEW_CORNERS),$(1)_$(c).lib)
+views_checksum = $(PARTITION_VIEWS_$(1))/$(1).views.sha256
+PARTITION_CHECKSUMS_rdl_unit = $(foreach p,$(PARTITIONS),$(call views_checksum,$(p)))
+checksum_missing = $(if $(wildcard $(1)/$(2).views.sha256),,FORCE)
+
+# $(call record_views,FOLDER,LEVEL)
+record_views = cd $(1) && sha256sum $(call view_files,$(2)) > $(2).views.sha256.new && \
+  if cmp -s $(2).views.sha256.new $(2).views.sha256; then rm $(2).views.sha256.new; \
+  else mv $(2).views.sha256.new $(2).views.sha256; fi
+
+# $(call views_checksum_rule,FOLDER,LEVEL,VIEWS_TARGET) has make read the
+# checksum's date again once the views' recipe has run. The recipe line is
+# empty, and only its + makes make read the date under make -n as well.
+define views_checksum_rule
+$(1)/$(2).views.sha256: $(3)
+	+
+endef
 
 .PHONY: place $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
 
@@ -44,22 +88,32 @@ define level_rules
 floorplan-$(1): $(call layout_dir,$(1))/grid.odb
 place-$(1): $(call layout_dir,$(1))/place.odb
 
-$(call layout_dir,$(1))/floorplan.odb: $(NETLIST_$(1)) $(FLOW_SCRIPTS) flow/levels/$(1).tcl flow/levels/$(1)_floorplan.tcl \
-  $(wildcard flow/levels/$(1)_fences.tcl) $(EXTRA_LEFS_$(1))
+$(call layout_dir,$(1))/floorplan.odb: $(NETLIST_$(1)) $(PARTITION_CHECKSUMS_$(1)) $(call stage_inputs,$(1),floorplan,SS,\
+  flow/floorplan.tcl flow/scan.tcl $(PNR_HOOKS) flow/levels/$(1)_floorplan.tcl $(wildcard flow/levels/$(1)_fences.tcl),$(NETLIST_$(1)))
 	$$(call stage,$(1),floorplan)
+	@$$(call record_stage,$(1),floorplan)
 
-$(call layout_dir,$(1))/grid.odb: $(call layout_dir,$(1))/floorplan.odb
+$(call layout_dir,$(1))/grid.odb: $(call layout_dir,$(1))/floorplan.odb \
+  $(call stage_inputs,$(1),grid,SS,flow/grid.tcl $(call grid_script,$(1)))
 	$$(call stage,$(1),grid)
+	@$$(call record_stage,$(1),grid)
 
-$(call layout_dir,$(1))/place.odb: $(call layout_dir,$(1))/grid.odb $(SDC_$(1)) flow/place.tcl flow/spares.tcl
+$(call layout_dir,$(1))/place.odb: $(call layout_dir,$(1))/grid.odb $(call stage_inputs,$(1),place,SS FF,\
+  $(addprefix flow/,place.tcl corners.tcl report.tcl scan.tcl spares.tcl) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$$(call stage,$(1),place)
+	@$$(call record_stage,$(1),place)
 endef
 
-define view_rules
+define abstract_rules
 abstract-$(1): $(call layout_dir,$(1))/abstract/$(1).lef
 
-$(call layout_dir,$(1))/abstract/$(1).lef: $(call layout_dir,$(1))/place.odb
+$(call layout_dir,$(1))/abstract/$(1).lef: $(call layout_dir,$(1))/place.odb $(call checksum_missing,$(call layout_dir,$(1))/abstract,$(1)) \
+  $(call stage_inputs,$(1),abstract,$(VIEW_CORNERS),flow/abstract.tcl $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$(foreach c,$(VIEW_CORNERS),$$(call stage,$(1),abstract,$(c)) && ) true
+	@$$(call record_views,$$(@D),$(1))
+	@$$(call record_stage,$(1),abstract)
+
+$(call views_checksum_rule,$(call layout_dir,$(1))/abstract,$(1),$(call layout_dir,$(1))/abstract/$(1).lef)
 endef
 
 # CHECKS
@@ -85,4 +139,4 @@ check: $(addprefix check-,$(LEVELS))
 
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 $(foreach l,$(LEVELS),$(eval $(call check_rules,$(l))))
-$(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
