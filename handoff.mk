@@ -11,23 +11,39 @@ handoff_libs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITIO
 # shows the end of its log when it fails.
 handoff_run = $(3) $(PNR) $(PNR_OPTIONS) $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 
+# $(call handoff_inputs,RECORD,FILES,SETTINGS) judges a result of the hand-off
+# work by the content of its committed inputs, as the layout stages are judged.
+handoff_inputs = $(call inputs_changed,$(1),$(2),$(PNR) $(PNR_OPTIONS) $(3))
+
 # NETLISTS, PARASITICS AND CONSTRAINTS
 # The constraints are written out from the level's database, so that the port
 # budgets name the register that stands for the mean clock arrival and need no
-# helper at assembly.
+# helper at assembly. They read the sensor's SS view.
 define handoff_rules
-$(HANDOFF_WORK)/$(1)/$(1)_power.v: $(call handoff_layout,$(1)).odb scripts/handoff_netlist.tcl
+$(HANDOFF_WORK)/$(1)/$(1)_power.v: $(call handoff_layout,$(1)).odb \
+  $(call handoff_inputs,$(HANDOFF_WORK)/$(1)/netlist.inputs.sha256,scripts/handoff_netlist.tcl,$(1))
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,scripts/handoff_netlist.tcl,$$(@D)/netlist.log,DATABASE=$$< NETLIST=$$@)
+	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/netlist.inputs.sha256)
 
-$(HANDOFF_WORK)/$(1)/parasitics.txt: $(call handoff_layout,$(1)).def scripts/handoff_parasitics.sh
+$(HANDOFF_WORK)/$(1)/parasitics.txt: $(call handoff_layout,$(1)).def \
+  $(call inputs_changed,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256,scripts/handoff_parasitics.sh,$(1))
 	@mkdir -p $$(@D) && scripts/handoff_parasitics.sh $(1) $$< $$(@D) > $$@.new && mv $$@.new $$@
+	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256)
 
-$(HANDOFF_WORK)/$(1)/$(1)_%.sdc: $(call handoff_layout,$(1)).odb $(HANDOFF_WORK)/$(1)/parasitics.txt \
-  constraints/$(1)_%.sdc constraints/$(1)_common.sdc $(call handoff_libs,$(1)) scripts/handoff_constraints.tcl
-	@$$(call handoff_run,scripts/handoff_constraints.tcl,$$(@D)/constraints_$$*.log,DATABASE=$$< \
-	  SPEF=$$(@D)/$(1)_SS.spef SDC=constraints/$(1)_$$*.sdc OUT=$$@ CORNER=SS \
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints_rule,$(1),$(mode)))
+endef
+
+define handoff_constraints_rule
+$(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(call handoff_layout,$(1)).odb $(HANDOFF_WORK)/$(1)/parasitics.txt $(PARTITION_CHECKSUMS_$(1)) \
+  $(call handoff_inputs,$(HANDOFF_WORK)/$(1)/constraints_$(2).inputs.sha256,scripts/handoff_constraints.tcl \
+  scripts/read_cells.tcl $(call sdc_files,constraints/$(1)_$(2).sdc) $(call sensor_lib,SS),$(1) $(2) $(PLATFORM_DIR) \
+  $(call handoff_libs,$(1)))
+	@$$(call handoff_run,scripts/handoff_constraints.tcl,$$(@D)/constraints_$(2).log,DATABASE=$$< \
+	  SPEF=$$(@D)/$(1)_SS.spef SDC=constraints/$(1)_$(2).sdc OUT=$$@ CORNER=SS \
 	  PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBS="$(call handoff_libs,$(1))")
+	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/constraints_$(2).inputs.sha256)
+
 endef
 $(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(l))))
 
@@ -41,22 +57,32 @@ ABSTRACT_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 UNIT_DATABASE := $(call handoff_layout,rdl_unit).odb
 UNIT_ABSTRACT := $(HANDOFF_WORK)/rdl_unit/rdl_unit.lef
 
-$(UNIT_ABSTRACT): $(UNIT_DATABASE) scripts/handoff_abstract.tcl
+$(UNIT_ABSTRACT): $(UNIT_DATABASE) $(call handoff_inputs,$(HANDOFF_WORK)/rdl_unit/abstract.inputs.sha256,\
+  scripts/handoff_abstract.tcl,$(ABSTRACT_BLOCKED_LAYERS))
 	@mkdir -p $(@D)
 	@$(call handoff_run,scripts/handoff_abstract.tcl,$(@D)/abstract.log,DATABASE=$< LEF=$@ \
 	  BLOCKED_LAYERS="$(ABSTRACT_BLOCKED_LAYERS)")
+	@$(call record_inputs,$(HANDOFF_WORK)/rdl_unit/abstract.inputs.sha256)
 
 # CLOCK LATENCY
 # The insertion delay of clk and ring_clk to every register, the partitions'
 # included, from flat timing of all levels in mode func at each corner.
 UNIT_LATENCY := $(HANDOFF_WORK)/rdl_unit/rdl_unit_clock_latency.rpt
 
-$(UNIT_LATENCY): $(foreach l,$(LEVELS),$(call handoff_layout,$(l)).spef) $(FLAT_SDC_func) scripts/flat_timing.tcl
+# The record covers the scripts that pick and time the levels' netlists and
+# the sensor's views at each corner.
+LATENCY_FILES = $(call sdc_files,$(FLAT_SDC_func)) $(addprefix scripts/,flat_timing.tcl read_cells.tcl level_files.sh \
+  export_level.tcl boundary_skew.py) $(SENSOR_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call sensor_lib,$(corner)))
+LATENCY_SETTINGS = $(HANDOFF_CORNERS) $(CHECK_PLATFORM_DIR) $(CHECK_THREADS) $(TOP_STAGE) $(CHECK_LEFS)
+
+$(UNIT_LATENCY): $(foreach l,$(LEVELS),$(call handoff_layout,$(l)).spef) \
+  $(call handoff_inputs,$(HANDOFF_WORK)/rdl_unit/latency.inputs.sha256,$(LATENCY_FILES),$(LATENCY_SETTINGS))
 	@mkdir -p $(@D) && rm -rf $(HANDOFF_WORK)/flat && $(flat_inputs) && \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call flat_session,func,$(corner),$(FLAT_SDC_func),$(HANDOFF_WORK)/flat/$(corner)); ) \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "Corner $$corner, mode func"; cat $(HANDOFF_WORK)/flat/$$corner/latency.rpt || exit 1; \
 	  done > $@.new && mv $@.new $@
+	@$(call record_inputs,$(HANDOFF_WORK)/rdl_unit/latency.inputs.sha256)
 
 # TIMING MODEL
 # The views stage writes the unit's model for each mode and corner.
