@@ -26,6 +26,26 @@ inputs_changed = $(eval HASH_$(1) := $(call inputs_hash,$(2),$(3)))$(if \
 # $(call record_inputs,RECORD) is the last step of a stage's recipe.
 record_inputs = echo $(HASH_$(1)) > $(1)
 
+# CHECKSUMS
+# Some results are written anew whenever their stage runs, often with the same
+# content. Their stage rewrites a checksum of them only when the content
+# changes, and later stages depend on the checksum instead of the results. A
+# missing checksum redoes the stage.
+
+# $(call record_checksum,FOLDER,FILES,CHECKSUM)
+record_checksum = cd $(1) && sha256sum $(2) > $(3).new && \
+  if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); fi
+
+checksum_missing = $(if $(wildcard $(1)),,FORCE)
+
+# $(call checksum_rule,CHECKSUM,RESULT) has make read the checksum's date again
+# once the result's recipe has run. The recipe line is empty, and only its +
+# makes make read the date under make -n as well.
+define checksum_rule
+$(1): $(2)
+	+
+endef
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
@@ -96,12 +116,17 @@ synth: $(addprefix synth-,$(LEVELS))
 $(foreach l,$(LEVELS),$(eval synth-$(l): build/$(l)/synth/synth.v))
 
 synth_changed = $(call inputs_changed,build/$(1)/synth/inputs.sha256,$(call synth_inputs,$(1)),$(call synth_settings,$(1)))
-$(foreach l,$(LEVELS),$(eval build/$(l)/synth/synth.v: $(call synth_changed,$(l))))
+$(foreach l,$(LEVELS),$(eval build/$(l)/synth/synth.v: $(call synth_changed,$(l)) \
+  $(call checksum_missing,build/$(l)/synth/synth.v.sha256)))
 
+# The layout follows the netlist through its checksum.
 build/%/synth/synth.v: | $$(SDC_$$*)
 	$(call synthesize,$*,$(@D))
+	@$(call record_checksum,$(@D),synth.v,synth.v.sha256)
 	@$(call record_inputs,$(@D)/inputs.sha256)
 	@cat $(@D)/cells.rpt
+
+$(foreach l,$(LEVELS),$(eval $(call checksum_rule,build/$(l)/synth/synth.v.sha256,build/$(l)/synth/synth.v)))
 
 build/%/synth/clock.sdc:
 	@mkdir -p $(@D)

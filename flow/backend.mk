@@ -88,7 +88,7 @@ $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(GDS_PARTS
 # them all, because the abstract is not rewritten for a new extraction.
 $(call views_dir,$(1))/$(1).parasitics: $(call layout_dir,$(1))/$(call views_stage,$(1)).spef \
   $(if $(call views_signoff_parasitics,$(1)),$(wildcard $(call views_signoff_parasitics,$(1))/*.spef)) \
-  $(PARTITION_CHECKSUMS_$(1)) $(if $(filter $(PARTITIONS),$(1)),$(call checksum_missing,$(call views_dir,$(1)),$(1))) \
+  $(PARTITION_CHECKSUMS_$(1)) $(if $(filter $(PARTITIONS),$(1)),$(call checksum_missing,$(call views_dir,$(1))/$(1).views.sha256)) \
   $(call views_inputs,$(1))
 	$(foreach c,$(VIEW_CORNERS),$(foreach m,$(or $(VIEWS_MODES_$(1)),-),$$(call views_session,$(1),$(c),$(filter-out -,$(m))) && )) \
 	  cat $(foreach n,$(call views_names,$(1)),$(call views_dir,$(1))/$(n).parasitics) > $$@
@@ -117,7 +117,7 @@ endef
 $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(eval $(call tree_view_rule,$(p),$(c)))))
 
 $(foreach l,$(LEVELS),$(eval $(call backend_rules,$(l))))
-$(foreach p,$(PARTITIONS),$(eval $(call views_checksum_rule,$(call views_dir,$(p)),$(p),$(call views_dir,$(p))/$(p).parasitics)))
+$(foreach p,$(PARTITIONS),$(eval $(call checksum_rule,$(call views_dir,$(p))/$(p).views.sha256,$(call views_dir,$(p))/$(p).parasitics)))
 
 # ECO
 # A round on the routed top, timed with the sign-off's own extraction where it

@@ -58,27 +58,15 @@ stage_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),$(call sess
 record_stage = $(call record_inputs,$(call layout_record,$(1),$(2)))
 
 # PARTITION VIEWS
-# A partition's views are written anew each time their stage runs, often with
-# the same content. Their stage rewrites the checksum only when the content
-# changes, and the top depends on the checksum instead of the views. A missing
-# checksum redoes the stage.
+# The top follows the partitions' views through their checksums.
 view_files = $(1).lef $(foreach c,$(VIEW_CORNERS),$(1)_$(c).lib)
 views_checksum = $(PARTITION_VIEWS_$(1))/$(1).views.sha256
 PARTITION_CHECKSUMS_rdl_unit = $(foreach p,$(PARTITIONS),$(call views_checksum,$(p)))
-checksum_missing = $(if $(wildcard $(1)/$(2).views.sha256),,FORCE)
+record_views = $(call record_checksum,$(1),$(call view_files,$(2)),$(2).views.sha256)
 
-# $(call record_views,FOLDER,LEVEL)
-record_views = cd $(1) && sha256sum $(call view_files,$(2)) > $(2).views.sha256.new && \
-  if cmp -s $(2).views.sha256.new $(2).views.sha256; then rm $(2).views.sha256.new; \
-  else mv $(2).views.sha256.new $(2).views.sha256; fi
-
-# $(call views_checksum_rule,FOLDER,LEVEL,VIEWS_TARGET) has make read the
-# checksum's date again once the views' recipe has run. The recipe line is
-# empty, and only its + makes make read the date under make -n as well.
-define views_checksum_rule
-$(1)/$(2).views.sha256: $(3)
-	+
-endef
+# A level follows the synthesis netlist through its checksum, and a netlist
+# from elsewhere by its date.
+netlist_input = $(if $(filter build/%/synth/synth.v,$(NETLIST_$(1))),$(NETLIST_$(1)).sha256,$(NETLIST_$(1)))
 
 .PHONY: place $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
 
@@ -88,7 +76,7 @@ define level_rules
 floorplan-$(1): $(call layout_dir,$(1))/grid.odb
 place-$(1): $(call layout_dir,$(1))/place.odb
 
-$(call layout_dir,$(1))/floorplan.odb: $(NETLIST_$(1)) $(PARTITION_CHECKSUMS_$(1)) $(call stage_inputs,$(1),floorplan,SS,\
+$(call layout_dir,$(1))/floorplan.odb: $(call netlist_input,$(1)) $(PARTITION_CHECKSUMS_$(1)) $(call stage_inputs,$(1),floorplan,SS,\
   flow/floorplan.tcl flow/scan.tcl $(PNR_HOOKS) flow/levels/$(1)_floorplan.tcl $(wildcard flow/levels/$(1)_fences.tcl),$(NETLIST_$(1)))
 	$$(call stage,$(1),floorplan)
 	@$$(call record_stage,$(1),floorplan)
@@ -107,13 +95,13 @@ endef
 define abstract_rules
 abstract-$(1): $(call layout_dir,$(1))/abstract/$(1).lef
 
-$(call layout_dir,$(1))/abstract/$(1).lef: $(call layout_dir,$(1))/place.odb $(call checksum_missing,$(call layout_dir,$(1))/abstract,$(1)) \
+$(call layout_dir,$(1))/abstract/$(1).lef: $(call layout_dir,$(1))/place.odb $(call checksum_missing,$(call layout_dir,$(1))/abstract/$(1).views.sha256) \
   $(call stage_inputs,$(1),abstract,$(VIEW_CORNERS),flow/abstract.tcl $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$(foreach c,$(VIEW_CORNERS),$$(call stage,$(1),abstract,$(c)) && ) true
 	@$$(call record_views,$$(@D),$(1))
 	@$$(call record_stage,$(1),abstract)
 
-$(call views_checksum_rule,$(call layout_dir,$(1))/abstract,$(1),$(call layout_dir,$(1))/abstract/$(1).lef)
+$(call checksum_rule,$(call layout_dir,$(1))/abstract/$(1).views.sha256,$(call layout_dir,$(1))/abstract/$(1).lef)
 endef
 
 # CHECKS
