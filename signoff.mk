@@ -149,6 +149,10 @@ signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
 signoff_layout_rdl_unit := eco-rdl_unit views-rdl_unit
 
+# The levels are built by make called from the loop, through a variable of
+# its own, so that make -n prints the loop and starts no sign-off run.
+signoff_make = $(MAKE) --no-print-directory
+
 signoff:
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -157,7 +161,7 @@ signoff:
 	    rdl_sequencer) layout="$(signoff_layout_rdl_sequencer)";; \
 	    rdl_unit) layout="$(signoff_layout_rdl_unit)";; \
 	  esac; \
-	  $(MAKE) --no-print-directory $$layout || exit 1; \
+	  $(signoff_make) $$layout || exit 1; \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$$level"; \
 	  case $$level in \
 	    rdl_lane) checks="$(own_checks_rdl_lane)"; stage=final;; \
@@ -166,7 +170,7 @@ signoff:
 	  esac; \
 	  for check in $$checks; do \
 	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check CHECK_STAGE=$$stage || failed="$$failed $$check"; \
+	    $(signoff_make) $$check CHECK_STAGE=$$stage || failed="$$failed $$check"; \
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED:$$failed"; exit 1; fi; \
@@ -270,3 +274,10 @@ check-fault-unit-model: views-rdl_unit
 # sign-off's extraction before the top was laid out.
 own_checks_rdl_unit += partition-views unit-model
 check-faults: check-fault-partition-views check-fault-unit-model
+
+# CELL COUNTS
+# Instances of the signed-off layouts by kind, with the unit's total.
+.PHONY: cell-counts
+cell-counts:
+	@python3 scripts/cell_counts.py $(foreach p,$(PARTITIONS),--level $(p)=$(call layout_dir,$(p))/final.def) \
+	  --level rdl_unit=$(ECO_DIR)/eco.def --copies rdl_lane=$(words $(LANE_INSTANCES))

@@ -50,16 +50,16 @@ rdl_unit,bench_stash_waiting_lookups_per_cycle,3.5
 rdl_unit,bench_update_latency_cycles,11
 rdl_unit,bench_workload_end_ns,6518
 rdl_unit,bench_workload_start_ns,2677
-rdl_unit,cell_area_um2,2268.6
+rdl_unit,cell_area_um2,2123.93
 rdl_unit,core_area_um2,101337
 rdl_unit,die_area_um2,102746
 rdl_unit,excepted_endpoints,332
 rdl_unit,exceptions,8
-rdl_unit,hold_slack_ns,0.007728
+rdl_unit,hold_slack_ns,0.007913
 rdl_unit,max_delays_ns,1
 rdl_unit,period_ns,1
-rdl_unit,power_mw,169.51
-rdl_unit,setup_slack_ns,0.012863
-rdl_unit,synth_cells,7084
+rdl_unit,power_mw,168.995
+rdl_unit,setup_slack_ns,0.074941
+rdl_unit,synth_cells,7082
 rdl_unit,timed_endpoints,18080
-rdl_unit,wire_length_um,272398
+rdl_unit,wire_length_um,268320
