@@ -170,8 +170,12 @@ register-file clock pins hang on the register tree, not on a separate macro
 tree, so that the macros and the registers around them see the same insertion
 delay and the hold buffers at the macro pins stay few. The top's tree starts at
 the clock pin on the south edge and is built by the tree builder with the
-partitions' clock pins among its sinks, the partitions' own insertion delay
-being that of their routed timing views. Flat timing across the levels and the
+partitions' clock pins among its sinks. A partition's own insertion delay is
+taken as the middle of its tree, the mean of the shortest and longest clock
+paths in its routed timing view, because its port registers lie there and not
+at its latest register. The top's registers on the port paths are then clocked
+with the partitions' port registers, not 25 to 30 ps after them (run record
+"Boundary skew at the partition ports"). Flat timing across the levels and the
 project's boundary check measure the skew between the registers on both sides
 of every partition port.
 
