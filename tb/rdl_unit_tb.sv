@@ -962,7 +962,7 @@ module rdl_unit_tb;
     register_read(address, data, error);
     if (error) begin
       fail($sformatf("read of %s (%h) answered with an error", what, address));
-    end else if ((data & mask) != (expected & mask)) begin
+    end else if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("read of %s (%h) gave %h, expected %h", what, address, data & mask, expected & mask));
     end
   endtask
@@ -2293,6 +2293,7 @@ module rdl_unit_tb;
     int          second;
     logic [9:0]  unlisted [$];
     logic [255:0] matrices [WAYS];
+    logic [31:0] counted_ids [$];
 
     // RESET VALUES
     register_expect(REG_CONTROL, 32'h1, 32'h3, "CONTROL");
@@ -2330,13 +2331,16 @@ module rdl_unit_tb;
     register_expect(REG_CONTROL, 32'h1, 32'h3, "CONTROL");
 
     // COUNTERS
+    // The inserts go round the shadow table, so the listed lookups take their
+    // IDs from here.
     for (int k = 0; k < 3; k++) begin
-      offer_intended(entry_update(random_entry(fresh_id(), 9'd1), OP_ENTRY_WRITE), RESULT_INSERTED);
+      counted_ids.push_back(fresh_id());
+      offer_intended(entry_update(random_entry(counted_ids[k], 9'd1), OP_ENTRY_WRITE), RESULT_INSERTED);
     end
     offer_intended(entry_update(random_entry(32'h1234_5678, 9'd1), 4'd9), RESULT_MALFORMED);
     wait_updates_done(100);
     for (int k = 0; k < 37; k++) begin
-      offer_order(k % LANES, random_order(k % 3 == 0 ? $urandom : listed_ids[k % listed_ids.size()]), 0);
+      offer_order(k % LANES, random_order(k % 3 == 0 ? $urandom : counted_ids[k % counted_ids.size()]), 0);
     end
     wait_lookups_done();
     register_expect(REG_LOOKUP_COUNT, 32'(lookups_accepted), '1, "LOOKUP_COUNT");
