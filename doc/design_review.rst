@@ -8,8 +8,9 @@ specification were fixed for every one of them, and each serious finding is
 covered by a bench run, an assertion, a protocol model or a layout run.
 
 Bench runs are named by their ``+test=`` argument. Models are the Rumur models
-run by ``make model``. The status column gives the result of the whole sign-off
-runs of the partitions and the bench and model runs named in the README.
+run by ``make model``. Unless a cell names another run, a status gives the
+result of release 1.0.1's ``make signoff`` from a clean checkout (run record
+"Release 1.0.1"), whose bench runs are the sign-off's, and of ``make model``.
 
 First review
 ------------
@@ -81,7 +82,7 @@ First review
        first synthesis.
      - placement of every level, utilization measured by the project's own
        script
-     - passes (56.9% and 56.8% placed)
+     - passes (58.3% and 58.2% routed)
    * - With three entries in the stash, an insert that has an empty candidate
        slot is refused as "table full".
      - minor
@@ -165,7 +166,7 @@ its whole sign-off (README, targets).
        channel, lane 3's orders and lane 2's results the south strip. The plan
        states the capacity as measured.
      - run record "Top floorplan for channel traffic"; ``channel_cuts.tcl``
-     - fixed: north 51%, middle 32%, central 71% (vertical), no overflow before detailed routing
+     - fixed: north 53%, middle 33%, central 72% (vertical), no overflow before detailed routing (release 1.0.1's routed top)
    * - All three broadcast stages stand at the north end of the central
        channel, so the last hop to lanes 2 and 3 runs 272 to 315 um, 678 to
        748 ps outside those partitions against their 400 ps budget.
@@ -174,7 +175,7 @@ its whole sign-off (README, targets).
        0 and 2, and lanes 1 and 3, share one column of pins, so the last hop
        is about 130 um to every lane.
      - top sign-off timing through the views; flat timing
-     - passes: setup +15.8 ps, hold +9.2 ps
+     - passes: top setup +74.9 ps, hold +7.9 ps; flat setup +60.2 ps, hold +7.4 ps
    * - The sensor's registers are not beside it: enable and trim stand in the
        central channel and the first alarm register about 125 um away, and 15
        nets cross the sensor's body on M6.
@@ -190,14 +191,14 @@ its whole sign-off (README, targets).
        the central channel, and the sequencer at the west end of its south
        edge. A register stage in the top was weighed and not needed.
      - top sign-off timing through the views; flat timing
-     - passes: setup +15.8 ps, hold +9.2 ps
+     - passes: top setup +74.9 ps, hold +7.9 ps; flat setup +60.2 ps, hold +7.4 ps
    * - Half of the result registers of lanes 0 and 2 stand in the central
        channel, and their ports' slack falls to 53 and 73 ps.
      - moderate
      - Lane 0's results reach the east strip by the north channel and lane
        2's by the south strip, beside their ports.
      - top sign-off timing
-     - passes: setup +15.8 ps, hold +9.2 ps
+     - passes: top setup +74.9 ps, hold +7.9 ps; flat setup +60.2 ps, hold +7.4 ps
    * - The sensor's M4 pins lie 4 nm off the top's tracks once the lanes'
        pins are on them, and ASAP7's M4 takes on-grid wires only.
      - moderate
@@ -213,7 +214,7 @@ its whole sign-off (README, targets).
        repeaters. The top is signed off through the partitions' views, which
        carry each port's real inside delay, and flat timing checks it.
      - top sign-off timing; flat timing
-     - passes: setup +15.8 ps, hold +9.2 ps
+     - passes: top setup +74.9 ps, hold +7.9 ps; flat setup +60.2 ps, hold +7.4 ps
    * - The ``order2_valid`` and ``order2_ready`` ports stand about 75 um from
        ``order2_data``.
      - minor
@@ -263,5 +264,5 @@ Found in layout
        middle channel is still to be reviewed.
      - run records "North channel of the top", "Routing the top" and "Top
        floorplan for channel traffic"
-     - fixed by the floorplan for channel traffic: 261 nets at the north
-       channel's busiest cut, setup +15.8 ps, no slew miss
+     - fixed by the floorplan for channel traffic: 269 nets at the north
+       channel's busiest cut, top setup +74.9 ps, no slew miss

@@ -11,9 +11,9 @@ reference-data unit), and its structure and budgets in the plan (Reference-data
 unit: plan).
 
 Unless a figure names another run, it comes from the final sign-off runs of
-the three levels, the whole sign-off of a clean checkout at commit d9e72e8
-(the partitions from their finished layouts, the top from its ECO stage), or
-from the project's own checks on the same layouts.
+the three levels in release 1.0.1's ``make signoff``, from a clean checkout at
+commit b50e20c (the partitions from their finished layouts, the top from its
+ECO stage), or from the project's own checks on the same layouts.
 
 .. include:: integration_tables.rst
    :start-after: .. begin source
@@ -131,6 +131,12 @@ abstract with the database: the outline, the blocked layers, and every pin's
 name, direction, layer, side, track and place, each within 0.001 um. It passes
 on the final layout.
 
+Release 1.0.1 places the pins by the same rules as release 1.0, but its top
+was synthesized again, and six groups start or end up to 2.3 um away from
+release 1.0's places along their edges (``order0``, ``order2``, ``result1``,
+``result3``, ``update`` and ``ring_in``). Chip assembly must take the abstract of the release it builds
+with.
+
 Routing and power over the unit
 -------------------------------
 
@@ -162,8 +168,8 @@ Supplies and current
 --------------------
 
 The unit has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT) and
-0.77 V (FF). On the bench's sustained workload at 1.0 GHz it draws 169.5 mW at
-TT in the top's final sign-off run, which is 242 mA from VDD. The memories
+0.77 V (FF). On the bench's sustained workload at 1.0 GHz it draws 169.0 mW at
+TT in the top's final sign-off run, which is 241 mA from VDD. The memories
 count the specification's 3.5 and 1.2 mW and the sensor 0.3 mW, so the power
 and the drop below are estimates.
 
@@ -172,9 +178,9 @@ Part                Power (mW)   Source
 =================== ============ =======================================
 four lanes          112.3        28.07 each, lane's final sign-off
 sequencer           50.6         sequencer's final sign-off
-top's cells and     6.7          the rest of the unit's 169.5
+top's cells and     6.1          the rest of the unit's 169.0
 the sensor
-unit                169.5        top's final sign-off
+unit                169.0        top's final sign-off
 =================== ============ =======================================
 
 The sign-off feeds each supply net over the whole length of its M9 pins. The
@@ -435,11 +441,11 @@ every input and the clock to output of every output. The model must never be
 optimistic, and at most 10 ps pessimistic. The scan chains cross a partition
 view inside the model, so they carry the margin twice.
 
-On the final layouts the check passes over 776 inputs and 684 outputs. The
-error (model slack less flat slack) lies between -7.73 ps (``scan_out[2]``,
-late clock to output at SS) and -1.16 ps (``scan_in[12]``, hold at SS). At the
-ports other than scan it lies between -3.95 and -2.37 ps. Func and shift give
-the same figures.
+On the layouts of release 1.0.1 the check passes over 776 inputs and 684
+outputs. The error (model slack less flat slack) lies between -9.43 ps
+(``scan_out[9]``, late clock to output at SS) and -0.69 ps (``scan_in[12]``,
+hold at FF), and the scan ports set both ends. Func and shift give the same
+figures.
 
 The check times ``rst_n`` and ``ring_rst_n`` as inputs of each clock. Their
 bound of 1 ns from the pin (see Port budgets) leaves out the clock latency,

@@ -49,3 +49,6 @@ boundary_skew_before,8882b38,rdl_unit,cts,-57.4,-111.1,10.1,,,13805,,73.4
 boundary_skew_before,8882b38,rdl_unit,eco,10.6,0.0,9.2,0,0,16198,,73.6
 boundary_skew,c0df85d,rdl_unit,cts,69.9,0.0,10.0,,,13346,,73.3
 boundary_skew,c0df85d,rdl_unit,eco,69.2,0.0,8.5,0,0,14682,,73.4
+release_1_0_1,b50e20c,rdl_lane,final,106.6,0.0,7.4,0,0,10127,,56.8
+release_1_0_1,b50e20c,rdl_sequencer,final,63.7,0.0,9.5,17,0,16421,,58.2
+release_1_0_1,b50e20c,rdl_unit,eco,69.2,0.0,8.5,0,0,14682,,73.4
