@@ -89,8 +89,9 @@ partition views             PASS, -5.9 to -1.0 ps
 unit model                  UNIT MODEL PASS, -9.4 to -0.7 ps
 =========================== ======================================================
 
-``make check-faults`` on the same layouts showed each own check failing on its
-bad input::
+``make check-faults`` on the same layouts showed each check that it covers
+failing on its bad input (the DEF checks of the floorplan, utilization,
+threshold share, channels and keep-out have no case in it)::
 
   chain scan_in[0] to scan_out[0]: length 1762, ... 132 of 258 bits wrong
   scan shift: failed as it must
