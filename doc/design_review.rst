@@ -265,3 +265,96 @@ Found in layout
        floorplan for channel traffic"
      - fixed by the floorplan for channel traffic: 261 nets at the north
        channel's busiest cut, setup +15.8 ps, no slew miss
+
+Sensor alarm change (release 1.1)
+---------------------------------
+
+Release 1.1 holds ``sensor_alarm`` high from the alarm until ALARM[0] is
+cleared, as a metal-only change of release 1.0.1. The draft of its
+specification was reviewed against the RTL by working concrete cases through
+it, and the specification and the integration notes were fixed for every
+finding. The changed RTL is a patch in eco/, and the cases below are bench runs
+on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A clear written without a read, two or more edges after a one-cycle
+       alarm, ends the output after a pulse of 2 or 3 cycles and leaves no
+       record in ALARM.
+     - serious
+     - Software writes 1 to ALARM only after reading it as 1, never at
+       initialization, and reads it again after the clear. The output then
+       stays high for at least 36 cycles, derived from the ring's latency.
+     - ``alarm_blind_clear``; ``alarm_read_clear``
+     - open
+   * - A ring reset can drop the response to a clear that the core has
+       already performed.
+     - moderate
+     - The clear may or may not have been performed, and software reads ALARM
+       again.
+     - ``alarm_ring_reset``
+     - open
+   * - The draft's edges around a core reset did not match the RTL. The
+       registers take their reset values at ``S + 4`` after the first edge
+       ``S`` that samples ``rst_n`` low, the first alarm register first
+       samples the sensor at ``R + 4`` after release, and the output rises one
+       edge after that register.
+     - moderate
+     - The specification gives ``S + 4``, ``R + 4`` and ``E + 1`` from the
+       reset synchronizer and pipeline.
+     - ``alarm_core_reset``; ``alarm_reset_window``
+     - open
+   * - Alarms near the start of a core reset show as pulses of 1 or 2 cycles
+       or not at all, none is recorded during the reset, and the sensor is
+       disabled after it.
+     - moderate
+     - A table gives the output for each edge near ``S`` and ``R``, and the
+       chip enables the sensor again after every core reset.
+     - ``alarm_reset_window``; ``alarm_core_reset``
+     - open
+   * - Two rows of the table of a clear against an alarm overlapped.
+     - minor
+     - A clear ends the output only when the first alarm register is low
+       before edge ``C`` and before edge ``C + 1``.
+     - ``alarm_clear_race``; ``alarm_clear_present``
+     - open
+   * - The wording of when ALARM[0] is set was loose.
+     - minor
+     - ALARM[0] is set at every edge before which the first alarm register
+       is high.
+     - ``alarm_clear_race``
+     - open
+   * - The port table still said "registered twice", and the integration
+       notes described a pulse.
+     - moderate
+     - Port table and the Sensor sections of the specification and the
+       integration notes rewritten.
+     - the interface specification and the integration notes
+     - fixed
+   * - The bench's sensor test fails on the changed RTL ("sensor_alarm high
+       for more than one cycle").
+     - moderate
+     - The bench's sensor checks are rewritten for the held output, as a
+       patch in eco/ applied after the RTL patch.
+     - ``sensor``; ``alarm_hold``; every ``alarm_`` case above; ECO sign-off
+       run (mutants)
+     - open
+   * - The draft cited the change as release 1.0.1.
+     - minor
+     - The change is release 1.1, and 1.0.x drives a pulse.
+     - the interface specification
+     - fixed
+   * - After power-up or a scan shift a leftover 1 in ALARM[0] holds the
+       output high, and capture patterns of 1.0.x do not fit the new logic.
+     - minor
+     - The specification and the integration notes say so, and ATPG patterns
+       are generated again for 1.1.
+     - ``four_state``; ECO sign-off run
+     - open

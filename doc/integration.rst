@@ -376,12 +376,33 @@ Sensor
 ------
 
 The sensor runs on ``clk``. Its outputs are valid 420 ps after its clock pin
-and are registered beside it. The alarm is registered once more near the south
-edge, so ``sensor_alarm`` is a register output on ``clk``, two cycles after the
-sensor raises its alarm, with 500 ps budgeted outside the unit. It stays high
-for as long as the sensor's alarm does. Logic of the chip on another clock
-must synchronize it. The sticky ALARM register and the readings are reached
-over the ring.
+and are registered beside it. ``sensor_alarm`` is a register output on
+``clk`` near the south edge, with 500 ps budgeted outside the unit. From
+release 1.1 it rises two cycles after the sensor raises its alarm and stays
+high until the alarm has ended and software has cleared ALARM[0] over the
+ring. The interface specification (section Sensor) gives the exact cycles and
+the rule for clearing, under which the output stays high for at least 36
+``clk`` cycles each time it rises.
+
+* The chip can treat ``sensor_alarm`` as a level. A two-register synchronizer
+  into any clock of 30 MHz or more catches every alarm, and no pulse
+  stretcher is needed.
+* Releases 1.0.x drive a pulse exactly as long as the sensor's alarm, which
+  can last a single 1 ns cycle. A chip that takes one of them must stretch the
+  pulse before it crosses into a slower clock.
+* A core reset clears the output and disables the sensor (SENSOR_CONTROL reads
+  0x40), so the chip must enable the sensor again over the ring after every
+  core reset. An alarm in the first cycles after ``rst_n`` falls can show as a
+  pulse of a single cycle, and no alarm is recorded during the reset, so the
+  chip should ignore the output while it holds the unit in reset. A ring reset
+  alone leaves the output and ALARM as they are.
+* After power-up and after a scan shift, a leftover 1 in ALARM[0] holds the
+  output high until the first core reset, which the chip must apply before it
+  uses the output.
+* Release 1.1 puts an OR gate in front of the output register, so ATPG capture
+  patterns made for 1.0.x must be generated again for the 1.1 netlist.
+
+The sticky ALARM register and the readings are reached over the ring.
 
 The sensor dissipates 0.3 mW, and its supply pins must see no more than 2% of
 drop. No cell of the unit lies within 4 um of it and no signal wire on M1 to

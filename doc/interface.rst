@@ -144,7 +144,7 @@ Port                       Dir Width Description
 ``ring_in_data``           in  48
 ``ring_out_valid``         out 1     ring word out
 ``ring_out_data``          out 48
-``sensor_alarm``           out 1     sensor alarm, registered twice
+``sensor_alarm``           out 1     sensor alarm, held from release 1.1, see Sensor
 ========================== === ===== =================================================
 
 Lookups
@@ -288,7 +288,8 @@ Address Name             Type Reset   Fields
 0x001   QUEUE            RO   0       [6:0] updates waiting in the queue
 0x002   SENSOR_CONTROL   RW   0x40    [0] sensor enable; [6:1] trim
 0x003   SENSOR_READING   RO   0       [9:0] temperature; [17:10] droop; [18] alarm
-0x004   ALARM            W1C  0       [0] set while the registered alarm is high
+0x004   ALARM            W1C  0       [0] set at every edge before which the first
+                                      alarm register is high (see Sensor)
 0x005   LOOKUP_COUNT     RO   0       orders accepted, all lanes
 0x006   REJECT_COUNT     RO   0       results with verdict bit 0 set, all lanes
 0x007   UPDATE_COUNT     RO   0       updates accepted
@@ -419,12 +420,116 @@ registers have no reset.
 Sensor
 ------
 
-The sensor runs on ``clk``. SENSOR_CONTROL drives its enable and trim through
-registers beside it. Its temperature, droop and alarm are registered beside it
-every cycle, and SENSOR_READING reads those registers. The alarm is registered
-a second time near the south edge and drives ``sensor_alarm``, two cycles after
-the sensor's output. ALARM[0] is set in every cycle in which the first alarm
-register is high.
+The sensor runs on ``clk``. Its enable and trim come from registers beside
+it, which load from SENSOR_CONTROL at every edge, so a write performed at edge
+``W`` reaches the sensor's pins after edge ``W + 1``. SENSOR_CONTROL resets to
+0x40, which leaves the sensor disabled with trim 0x20. The sensor's behavioural
+model drives 0 on every output while disabled. Its temperature, droop and
+alarm are registered beside it at every edge, and SENSOR_READING reads these
+registers. The alarm register among them is called the first alarm register
+below.
+
+This section holds for release 1.1 and later. Releases 1.0.x register the
+alarm once more near the south edge and drive ``sensor_alarm`` with it, as a
+pulse exactly as long as the sensor's alarm, two cycles after it. ALARM[0]
+behaves the same in every release.
+
+Alarm output
+~~~~~~~~~~~~
+
+Let ``E`` be an edge at which the first alarm register loads 1, because the
+sensor's alarm was high before it.
+
+* ALARM[0] is set at every edge before which the first alarm register is
+  high, so it is 1 after edge ``E + 1``.
+* The ``sensor_alarm`` register, near the south edge, loads the OR of the first
+  alarm register and ALARM[0] at every edge. It rises at ``E + 1``, two cycles
+  after the sensor's output as in 1.0.x, and then stays high, however short
+  the alarm was, until the edge after a clear of ALARM[0] takes effect.
+
+A write to ALARM with bit 0 set is a clear, and a write with bit 0 clear
+changes nothing. For a clear performed at edge ``C`` (see Ring timing), the
+outcome depends on the first alarm register before edges ``C`` and ``C + 1``:
+
+=================== =================== ================================ ===========================
+Before ``C``        Before ``C + 1``    ALARM[0]                         ``sensor_alarm``
+=================== =================== ================================ ===========================
+high                high or low         stays 1, the clear has no effect stays high
+low                 high                0 after ``C``, 1 again after     stays high
+                                        ``C + 1``
+low                 low                 0 after ``C``                    low after ``C + 1``
+=================== =================== ================================ ===========================
+
+Only the last row ends the output. An alarm that loads the first alarm
+register at ``C + 1`` then raises ``sensor_alarm`` again at ``C + 2``, after
+one cycle low. In the middle row no access can be performed at ``C + 1``, so
+every read after the clear returns 1. A clear while ALARM[0] is already 0
+changes nothing.
+
+Clearing by software
+~~~~~~~~~~~~~~~~~~~~
+
+A clear performed at ``C = E + 2`` or later, after a one-cycle alarm, ends
+``sensor_alarm`` after ``C - E`` cycles and leaves no record in ALARM. A clear
+sent without reading ALARM first can therefore cut an alarm down to a pulse of
+2 cycles. To avoid this, software must:
+
+* write 1 to ALARM only after a read of ALARM that returned 1, and never as
+  part of initialization, because a core reset already clears it;
+* read ALARM again once the response to the clear has arrived. A 1 means that
+  an alarm was present at the clear or has come since, and ``sensor_alarm`` is
+  high;
+* read ALARM again when a ring reset has dropped the response to a clear,
+  because the clear may or may not have been performed.
+
+Under this rule ``sensor_alarm`` stays high for at least 36 cycles each time
+it rises, and an alarm that comes while it is high is covered by that period.
+A read performed at ``P`` returns 1 only for ``P >= E + 2``. The ring
+master sends the clear only after the read's response has come round the ring,
+so the clear is performed more than six ``ring_clk`` periods and three ``clk``
+periods after ``P``, which is at least 34 cycles at the nominal clocks. This
+holds for a ring with a single register outside the unit between ``ring_out``
+and ``ring_in``, as the ring's port budgets assume. Each further register on
+the ring adds one ``ring_clk`` period.
+
+Resets and the alarm
+~~~~~~~~~~~~~~~~~~~~
+
+Let ``S`` be the first ``clk`` edge at which the core reset synchronizer
+samples ``rst_n`` low, and ``R`` the first at which it samples it high again.
+The reset passes the two synchronizer registers and two pipeline registers,
+so the registers of the core domain take their reset values at ``S + 4`` and
+leave reset at ``R + 4``.
+
+* A core reset alone sets the first alarm register, ALARM[0] and
+  ``sensor_alarm`` to 0 at ``S + 4`` and holds them there until ``R + 4``. A
+  held ``sensor_alarm`` falls at ``S + 4``. No alarm is recorded during the
+  reset, so ALARM reads 0 after it.
+* A core reset also returns SENSOR_CONTROL to 0x40, which disables the sensor.
+  No alarm can be raised until SENSOR_CONTROL is written with bit 0 set, and
+  the chip must do so after every core reset.
+* A ring reset alone changes none of the three registers. A held
+  ``sensor_alarm`` stays high through it, and the first read of ALARM after it
+  returns 1.
+* Both resets together act on the alarm as a core reset alone.
+
+Around a core reset, the first alarm register keeps sampling the sensor up to
+edge ``S + 3`` and takes its first sample after the reset at ``R + 4``. For
+an output that was low before, alarms near these edges give:
+
+=============================== =====================================================
+First alarm register loads 1 at ``sensor_alarm``
+=============================== =====================================================
+``E <= S``                      high from ``E + 1`` until ``S + 4``
+``E = S + 1``                   high for 2 cycles, from ``S + 2`` to ``S + 4``
+``E = S + 2``                   high for 1 cycle, from ``S + 3`` to ``S + 4``
+``E = S + 3``                   stays low
+``E >= R + 4``                  rises at ``E + 1`` and holds, as outside a reset
+=============================== =====================================================
+
+A sensor alarm that has ended before edge ``R + 4`` is not seen. Before the
+first core reset after power-up, and after a scan shift, ALARM[0] can hold 1
+and keep ``sensor_alarm`` high until a core reset or a clear.
 
 Partition ports
 ---------------
