@@ -106,6 +106,9 @@ $(foreach l,$(LEVELS),$(eval $(call equiv_rule,$(l))))
 # build/handoff with a manifest of checksums.
 include handoff.mk
 
+# RELEASE 1.1
+-include eco.mk
+
 # CONTINUOUS INTEGRATION
 # The placed netlist, without taps and fill, for the equivalence proof.
 build/%/layout/place.v: export STAGE = place

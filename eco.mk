@@ -1,0 +1,39 @@
+# ECO SOURCES
+# Release 1.1 changes the frozen sources only through the patches in eco/.
+# make copies the checkout to build/eco/src, applies every patch in the order
+# of its number, and builds the copy with its own make and the frozen rules.
+# The copy's level folder build/rdl_unit is build/rdl_unit_eco here, so the
+# patched top lies beside the frozen one.
+ECO_SOURCE_DIR := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LEVEL_DIR := build/rdl_unit_eco
+
+.PHONY: eco-sources synth-rdl_unit_eco equiv-rdl_unit_eco clean-eco
+
+# The copy is replaced only when its content changes. A patch must apply as
+# written, without fuzz or reversal, or the copy is not made.
+eco-sources:
+	@rm -rf $(ECO_SOURCE_DIR).new
+	@mkdir -p $(ECO_SOURCE_DIR).new/build $(ECO_LEVEL_DIR)
+	@git ls-files -z | grep -zv '^eco' | xargs -0 cp --parents -t $(ECO_SOURCE_DIR).new
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SOURCE_DIR).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --quiet < $$patch \
+	    || { echo "$$patch does not apply to the checkout"; exit 1; }; \
+	done
+	@ln -s $(abspath $(ECO_LEVEL_DIR)) $(ECO_SOURCE_DIR).new/build/rdl_unit
+	@if diff -r -q --no-dereference $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR) > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SOURCE_DIR).new; \
+	else \
+	  rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR); \
+	fi
+
+# SYNTHESIS AND EQUIVALENCE OF THE PATCHED TOP
+synth-rdl_unit_eco: eco-sources
+	$(MAKE) -C $(ECO_SOURCE_DIR) synth-rdl_unit
+
+equiv-rdl_unit_eco: eco-sources
+	$(MAKE) -C $(ECO_SOURCE_DIR) equiv-rdl_unit
+
+clean-eco:
+	rm -rf build/eco $(ECO_LEVEL_DIR)
