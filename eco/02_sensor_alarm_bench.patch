@@ -103,10 +103,10 @@ index 1b4c8bf..9da1b3d 100644
 +
  endpackage
 diff --git a/tb/rdl_unit_tb.sv b/tb/rdl_unit_tb.sv
-index 4395419..de6bc0e 100644
+index 4395419..48f66c9 100644
 --- a/tb/rdl_unit_tb.sv
 +++ b/tb/rdl_unit_tb.sv
-@@ -2811,31 +2811,739 @@ module rdl_unit_tb;
+@@ -2811,31 +2811,741 @@ module rdl_unit_tb;
    // SENSOR
    // The sensor model gives temperature 256 + trim while enabled, a droop count that steps every cycle from the
    // first enabled edge, and an alarm while that count is 8'hff; every output is 0 while disabled.
@@ -554,6 +554,7 @@ index 4395419..de6bc0e 100644
 +    longint performed_edge;
 +    bit     ends;
 +    string  what;
++    string  outcome;
 +
 +    clear_edge = alarm_edge - offset;
 +    what = $sformatf("%s: clear at E%s%0d with ALARM[0] %b before", alarm_case, offset > 0 ? "-" : "+",
@@ -591,7 +592,8 @@ index 4395419..de6bc0e 100644
 +      end
 +    end
 +    alarm_read_expect(!ends || alarm_edge > clear_edge, {what, ", ALARM after it"});
-+    note($sformatf("%s at edge %0d: %s", what, clear_edge, ends ? "sensor_alarm low after C + 1" : "no effect"));
++    outcome = ends ? "sensor_alarm low after C + 1" : "no effect";
++    note($sformatf("%s at edge %0d: %s", what, clear_edge, outcome));
 +  endtask
 +
 +  // A read at edge P = E - offset returns 1 only for P >= E + 2. After a 1, the clear follows the response as
@@ -864,7 +866,7 @@ index 4395419..de6bc0e 100644
    task automatic sensor_reading_expect(input bit enable, input logic [5:0] trim, output logic [7:0] droop);
      logic [31:0] data;
      bit          error;
-@@ -2854,20 +3562,21 @@ module rdl_unit_tb;
+@@ -2854,20 +3564,21 @@ module rdl_unit_tb;
  
    logic [5:0] trims [3] = '{6'h15, 6'h00, 6'h3f};
  
@@ -891,7 +893,7 @@ index 4395419..de6bc0e 100644
        wait_cycles(5);
        sensor_reading_expect(1'b1, trims[position], first);
        wait_cycles(37);
-@@ -2877,27 +3586,29 @@ module rdl_unit_tb;
+@@ -2877,27 +3588,29 @@ module rdl_unit_tb;
        end
      end
  
@@ -937,7 +939,7 @@ index 4395419..de6bc0e 100644
    endtask
  
    // FOUR-STATE RUN: a short reset, clear and traffic; every control output is checked for unknown values
-@@ -2956,7 +3667,8 @@ module rdl_unit_tb;
+@@ -2956,7 +3669,8 @@ module rdl_unit_tb;
        "ring": test_ring();
        "resets": test_resets();
        "crossing": test_crossing();
