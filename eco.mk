@@ -37,3 +37,26 @@ equiv-rdl_unit_eco: eco-sources
 
 clean-eco:
 	rm -rf build/eco $(ECO_LEVEL_DIR)
+
+# METAL-ONLY ECO OF THE TOP
+# Release 1.1 takes the top's routed database of release 1.0.1 and joins spare
+# gates into the cone of sensor_alarm, with no cell added, moved or resized. It
+# writes its own database, DEF, netlist, parasitics and GDS beside eco.*.
+ALARM_ECO_DIR := $(call layout_dir,rdl_unit)
+
+.PHONY: alarm-eco
+alarm-eco: $(ALARM_ECO_DIR)/alarm_eco.gds
+
+$(ALARM_ECO_DIR)/alarm_eco.odb: $(ALARM_ECO_DIR)/eco.odb $(ALARM_ECO_DIR)/eco.spef flow/eco_sensor_alarm.tcl \
+  $(BACKEND_SCRIPTS) constraints/rdl_unit_func.sdc constraints/rdl_unit_shift.sdc constraints/rdl_unit_common.sdc
+	$(call stage,rdl_unit,eco_sensor_alarm)
+
+$(ALARM_ECO_DIR)/alarm_eco.def $(ALARM_ECO_DIR)/alarm_eco.v $(ALARM_ECO_DIR)/alarm_eco.spef: $(ALARM_ECO_DIR)/alarm_eco.odb ;
+
+$(ALARM_ECO_DIR)/alarm_eco.gds: $(ALARM_ECO_DIR)/alarm_eco.def flow/gds.py $(GDS_PARTS_rdl_unit)
+	$(call merge_gds,rdl_unit,alarm_eco_gds)
+
+# The four-state run of the own checks takes the patched sources and bench.
+.PHONY: four-state-eco
+four-state-eco: eco-sources
+	$(MAKE) -C $(ECO_SOURCE_DIR) four-state
