@@ -1,5 +1,6 @@
 # SETTINGS
-CHECKS_DIR := build/checks
+# The own checks of release 1.1's alarm ECO keep their results apart.
+CHECKS_DIR := build/checks$(if $(filter alarm_eco,$(UNIT_STAGE)),/alarm_eco)
 CHECK_THREADS ?= 4
 CHECK_PLATFORM_DIR = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 SIGNOFF_LEVELS := rdl_lane rdl_sequencer rdl_unit
@@ -10,9 +11,10 @@ CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
 
 # $(call level_files,LEVEL,PREFIX) sets PREFIXNETLIST, PREFIXSPEF, PREFIXDATABASE and
 # PREFIXCLOCK_TREE_BUILT in the recipe's shell, from the finished layout or else
-# from the latest database of the flow.
-level_files = files=$$(PNR="$(PNR) $(PNR_OPTIONS)" PLATFORM_DIR=$(CHECK_PLATFORM_DIR) \
-  scripts/level_files.sh $(1) $(CHECKS_DIR)/$(1) $(2)) && eval "$$files"
+# from the latest database of the flow. The top is read at TOP_STAGE where that
+# is set.
+level_files = files=$$(TIMED_STAGE=$(if $(filter rdl_unit,$(1)),$(TOP_STAGE)) PNR="$(PNR) $(PNR_OPTIONS)" \
+  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) scripts/level_files.sh $(1) $(CHECKS_DIR)/$(1) $(2)) && eval "$$files"
 layout_session = PLATFORM_DIR=$(CHECK_PLATFORM_DIR) THREADS=$(CHECK_THREADS) $(PNR) $(PNR_OPTIONS)
 
 .PHONY: signoff $(addprefix scan-shift-,$(SIGNOFF_LEVELS)) flat-sessions flat-timing boundary-skew sensor-ir \
@@ -55,10 +57,9 @@ flat_session = mkdir -p $(4) && rm -f $(4)/slack.txt $(4)/arrivals.txt && \
   grep '^flat timing:' $(4)/session.log | grep -v FAIL || tail -5 $(4)/session.log
 
 # TOP_STAGE times the top at an earlier stage (cts, route) against the
-# partitions' finished layouts.
-TOP_STAGE ?=
-flat_inputs = export TIMED_STAGE=$(TOP_STAGE) && $(call level_files,rdl_unit,) && unset TIMED_STAGE && \
-  $(call level_files,rdl_lane,LANE_) && \
+# partitions' finished layouts, or at the alarm ECO of release 1.1.
+TOP_STAGE ?= $(filter alarm_eco,$(UNIT_STAGE))
+flat_inputs = $(call level_files,rdl_unit,) && $(call level_files,rdl_lane,LANE_) && \
   $(call level_files,rdl_sequencer,SEQUENCER_) && mkdir -p $(CHECKS_DIR)/flat && \
   python3 scripts/boundary_skew.py list --top-netlist $$NETLIST --partition-netlist $$LANE_NETLIST \
   --partition-netlist $$SEQUENCER_NETLIST $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
@@ -103,7 +104,8 @@ sensor_ir = rm -f $(1)/session.log && $(call level_files,rdl_unit,) && mkdir -p 
   grep -sE '^sensor IR|^SENSOR IR' $(1)/session.log || tail -5 $(1)/session.log 2>/dev/null; exit $$status
 
 sensor-ir:
-	@mkdir -p $(CHECKS_DIR)/ir && python3 scripts/power_sources.py signoff/rdl_unit.toml $(CHECKS_DIR)/ir/sources.txt && \
+	@mkdir -p $(CHECKS_DIR)/ir && python3 scripts/power_sources.py signoff/$(call signoff_name,rdl_unit).toml \
+	  $(CHECKS_DIR)/ir/sources.txt && \
 	  $(call sensor_ir,$(CHECKS_DIR)/ir,$(CHECKS_DIR)/ir/sources.txt)
 
 # FAULTS
@@ -140,22 +142,27 @@ check-faults: check-fault-scan check-fault-flat-timing check-fault-boundary-skew
 # command's whole run and the project's own checks, and every check runs even
 # after another has failed. The top is laid out only after the partitions'
 # sign-off, so that it is built against the views that their sign-off's
-# extraction gives, as it is signed off with them.
+# extraction gives, as it is signed off with them. Release 1.1's alarm ECO of
+# the top comes last, with its own configuration, and its four-state run takes
+# the patched sources.
 own_checks_rdl_lane := check-rdl_lane scan-shift-rdl_lane
 own_checks_rdl_sequencer := check-rdl_sequencer scan-shift-rdl_sequencer
 own_checks_rdl_unit := check-rdl_unit scan-shift-rdl_unit four-state flat-timing boundary-skew sensor-ir
+own_checks_rdl_unit_eco = $(patsubst four-state,four-state-eco,$(own_checks_rdl_unit))
 
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
 signoff_layout_rdl_unit := eco-rdl_unit views-rdl_unit
+signoff_layout_rdl_unit_eco := alarm-eco views-rdl_unit UNIT_STAGE=alarm_eco
 
 signoff:
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) rdl_unit_eco; do \
 	  case $$level in \
 	    rdl_lane) layout="$(signoff_layout_rdl_lane)";; \
 	    rdl_sequencer) layout="$(signoff_layout_rdl_sequencer)";; \
 	    rdl_unit) layout="$(signoff_layout_rdl_unit)";; \
+	    rdl_unit_eco) layout="$(signoff_layout_rdl_unit_eco)";; \
 	  esac; \
 	  $(MAKE) --no-print-directory $$layout || exit 1; \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$$level"; \
@@ -163,6 +170,7 @@ signoff:
 	    rdl_lane) checks="$(own_checks_rdl_lane)"; stage=final;; \
 	    rdl_sequencer) checks="$(own_checks_rdl_sequencer)"; stage=final;; \
 	    rdl_unit) checks="$(own_checks_rdl_unit)"; stage=eco;; \
+	    rdl_unit_eco) checks="$(own_checks_rdl_unit_eco)"; stage=alarm_eco;; \
 	  esac; \
 	  for check in $$checks; do \
 	    echo "== $$check"; \

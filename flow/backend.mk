@@ -19,17 +19,26 @@ merge_gds = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd top=$(1) -rd out=$
 
 .PHONY: $(foreach s,cts route final gds,$(addprefix $(s)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
 
+# TOP STAGE
+# The top's last stage, which its views, hand-off and own checks read, is the
+# ECO round of release 1.0.1. Release 1.1 reads the alarm ECO instead
+# (UNIT_STAGE=alarm_eco, which CHECK_STAGE=alarm_eco implies), with its views
+# in a folder of their own and its own sign-off configuration.
+UNIT_STAGE ?= $(if $(filter alarm_eco,$(CHECK_STAGE)),alarm_eco,eco)
+SIGNOFF_NAME_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),rdl_unit_eco,rdl_unit)
+VIEWS_FOLDER_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),views_alarm_eco,views)
+signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))
+
 # VIEWS
-# A level's views come from its last stage, which is the ECO stage at the top,
-# and the unit's model is written for each mode. They are written again when
-# the level's sign-off extracts it anew, and the top's when a partition's
-# views change.
-views_stage = $(if $(filter rdl_unit,$(1)),eco,final)
-views_dir = $(call layout_dir,$(1))/views
+# A level's views come from its last stage, and the unit's model is written
+# for each mode. They are written again when the level's sign-off extracts it
+# anew, and the top's when a partition's views change.
+views_stage = $(if $(filter rdl_unit,$(1)),$(UNIT_STAGE),final)
+views_dir = $(call layout_dir,$(1))/$(or $(VIEWS_FOLDER_$(1)),views)
 VIEWS_MODES_rdl_unit := func shift
 VIEWS_INPUTS_rdl_unit = $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),$(PARTITION_VIEWS_$(p))/$(p)_$(c).lib))
 # Only the layout that the sign-off reads can take its extraction.
-views_signoff_parasitics = $(if $(filter build/$(1)/layout,$(call layout_dir,$(1))),build/signoff/$(1)/parasitics)
+views_signoff_parasitics = $(if $(filter build/$(1)/layout,$(call layout_dir,$(1))),build/signoff/$(call signoff_name,$(1))/parasitics)
 views_names = $(foreach c,$(VIEW_CORNERS),$(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),$(1)_$(m)_$(c)),$(1)_$(c)))
 
 # $(call views_session,LEVEL,CORNER,MODE[,FOLDER,SDC]) writes the views of one

@@ -70,7 +70,7 @@ CHECKS_rdl_sequencer := utilization vt_share floorplan
 CHECKS_rdl_unit := utilization vt_share floorplan channels sensor_keepout
 CHECK_STAGE ?= place
 check = LEVEL=$(1) DEF=$(call layout_dir,$(1))/$(CHECK_STAGE).def PLATFORM_DIR=$(PLATFORM_DIR) \
-  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_STAGE=$(if $(filter eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
+  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_STAGE=$(if $(filter eco alarm_eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
   $(OPENROAD) -exit -no_init -no_splash scripts/check_$(2).tcl > $(call layout_dir,$(1))/check_$(2).log 2>&1; \
   status=$$?; grep -v '^\[\|^read \|^generated-by' $(call layout_dir,$(1))/check_$(2).log; exit $$status
 

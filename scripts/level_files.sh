@@ -7,10 +7,16 @@ layout=build/$level/layout
 mkdir -p "$folder"
 
 # The finished layout, after its ECO where there is one, unless the flow has
-# placed the level again since. TIMED_STAGE names an earlier stage to time
-# instead, such as the clock tree before routing.
+# placed the level again since. TIMED_STAGE names another stage to time
+# instead: an earlier one, such as the clock tree before routing, or a later
+# one that writes its own netlist and parasitics, such as the alarm ECO.
 timed=${TIMED_STAGE:-}
-if [ -z "$timed" ] && [ -f $layout/eco.v ] && [ -f $layout/eco.spef ] && [ ! $layout/eco.odb -ot $layout/final.odb ] \
+if [ -n "$timed" ] && [ -f $layout/$timed.v ] && [ -f $layout/$timed.spef ] && [ ! $layout/$timed.odb -ot $layout/final.odb ] \
+  && [ ! $layout/final.odb -ot $layout/place.odb ]; then
+  stage=$timed
+  netlist=$layout/$timed.v
+  spef=$layout/$timed.spef
+elif [ -z "$timed" ] && [ -f $layout/eco.v ] && [ -f $layout/eco.spef ] && [ ! $layout/eco.odb -ot $layout/final.odb ] \
   && [ ! $layout/final.odb -ot $layout/place.odb ]; then
   stage=eco
   netlist=$layout/eco.v
