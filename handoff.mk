@@ -1,9 +1,14 @@
 # SETTINGS
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+# Release 1.1 hands over the top from its alarm ECO (make handoff
+# UNIT_STAGE=alarm_eco), into folders of its own, so that the set of release
+# 1.0.1 can still be built beside it.
+handoff_suffix := $(if $(filter alarm_eco,$(UNIT_STAGE)),_alarm_eco)
+HANDOFF_DIR := build/handoff$(handoff_suffix)
+HANDOFF_WORK := build/handoff_work$(handoff_suffix)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-handoff_stage = $(if $(filter rdl_unit,$(1)),eco,final)
+handoff_stage = $(if $(filter rdl_unit,$(1)),$(UNIT_STAGE),final)
+handoff_layout_target := $(if $(filter alarm_eco,$(UNIT_STAGE)),alarm-eco,eco-rdl_unit)
 handoff_layout = $(call layout_dir,$(1))/$(call handoff_stage,$(1))
 handoff_libs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p)_SS.lib))
 
@@ -21,7 +26,7 @@ $(HANDOFF_WORK)/$(1)/$(1)_power.v: $(call handoff_layout,$(1)).odb scripts/hando
 	@$$(call handoff_run,scripts/handoff_netlist.tcl,$$(@D)/netlist.log,DATABASE=$$< NETLIST=$$@)
 
 $(HANDOFF_WORK)/$(1)/parasitics.txt: $(call handoff_layout,$(1)).def scripts/handoff_parasitics.sh
-	@mkdir -p $$(@D) && scripts/handoff_parasitics.sh $(1) $$< $$(@D) > $$@.new && mv $$@.new $$@
+	@mkdir -p $$(@D) && scripts/handoff_parasitics.sh $(1) $$< $$(@D) $(call signoff_name,$(1)) > $$@.new && mv $$@.new $$@
 
 $(HANDOFF_WORK)/$(1)/$(1)_%.sdc: $(call handoff_layout,$(1)).odb $(HANDOFF_WORK)/$(1)/parasitics.txt \
   constraints/$(1)_%.sdc constraints/$(1)_common.sdc $(call handoff_libs,$(1)) scripts/handoff_constraints.tcl
@@ -62,7 +67,7 @@ $(UNIT_LATENCY): $(foreach l,$(LEVELS),$(call handoff_layout,$(l)).spef) $(FLAT_
 # The views stage writes the unit's model for each mode and corner.
 UNIT_VIEWS_TARGET ?= views-rdl_unit
 UNIT_MODELS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(call layout_dir,rdl_unit)/views/rdl_unit_$(mode)_$(corner).lib))
+  $(call views_dir,rdl_unit)/rdl_unit_$(mode)_$(corner).lib))
 partition_views = $(call layout_dir,$(1))/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/views/$(1)_$(corner).lib)
 SENSOR_VIEWS := views/droop_temp_sensor.lef $(foreach corner,ss tt ff,views/droop_temp_sensor_$(corner).lib) \
   models/droop_temp_sensor.sv
@@ -83,7 +88,7 @@ handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
     cp $(HANDOFF_WORK)/$(1)/$(1)_$$corner.spef $(HANDOFF_DIR)/$(1)/ || exit 1; done
 
 .PHONY: handoff
-handoff: $(foreach p,$(PARTITIONS),final-$(p) gds-$(p) views-$(p)) eco-rdl_unit $(UNIT_VIEWS_TARGET) \
+handoff: $(foreach p,$(PARTITIONS),final-$(p) gds-$(p) views-$(p)) $(handoff_layout_target) $(UNIT_VIEWS_TARGET) \
   $(foreach l,$(LEVELS),$(call handoff_work_files,$(l))) $(UNIT_ABSTRACT) $(UNIT_LATENCY)
 	@$(foreach p,$(PARTITIONS),$(call require_newer,$(call partition_views,$(p)),$(call handoff_layout,$(p)).odb) && ) \
 	  $(call require_newer,$(UNIT_MODELS),$(UNIT_DATABASE))

@@ -3,6 +3,7 @@ set -eu
 level=$1
 def=$2
 out=$3
+name=${4:-$level}                 # the sign-off configuration, where it is not the level's
 
 # The sign-off's own extraction is handed over once its report shows that it
 # read this DEF and annotated every net. Otherwise the extraction alone runs
@@ -26,11 +27,11 @@ EOF
 }
 
 mkdir -p "$out"
-folder=build/signoff/$level
+folder=build/signoff/$name
 if ! corners=$(extracted_corners "$folder"); then
   folder=$out/signoff
   echo "$level: the sign-off's extraction is not of $def, so it runs again in $folder" >&2
-  signoff run "signoff/$level.toml" --only parasitics --out "$folder" > "$out/extraction.log" 2>&1 || true
+  signoff run "signoff/$name.toml" --only parasitics --out "$folder" > "$out/extraction.log" 2>&1 || true
   if ! corners=$(extracted_corners "$folder"); then
     tail -5 "$out/extraction.log" >&2
     echo "$level: no passing extraction of $def" >&2
