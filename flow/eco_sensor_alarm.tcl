@@ -384,6 +384,10 @@ foreach mode $modes {
     }
   }
 }
+foreach mode $modes {
+  puts [format "eco: whole design in %s, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $mode \
+    [worst_slack after_${mode}_SS max] [worst_slack after_${mode}_FF min]]
+}
 if {$failing} {
   error "eco: $failing changed paths fail"
 }
