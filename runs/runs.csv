@@ -45,3 +45,4 @@ clean_signoff,d9e72e8,rdl_lane,final,106.6,0.0,7.4,0,0,10127,,56.8
 clean_signoff,d9e72e8,rdl_sequencer,final,63.7,0.0,9.5,17,0,16421,,58.2
 clean_signoff,d9e72e8,rdl_unit,eco,10.6,0.0,9.2,0,0,16198,,73.6
 release_1_0,0be816d,rdl_unit,eco,10.6,0.0,9.2,0,0,16198,,73.6
+release_1_1_eco,ea8d7de,rdl_unit,alarm_eco,69.2,0.0,8.5,,0,14682,,73.4
