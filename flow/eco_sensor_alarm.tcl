@@ -14,9 +14,9 @@ set delayed_net_name eco_alarm_held_n_delayed
 set hold_floor 10.0               ;# on placement estimates, which read the short new nets roughly
 
 # TIMING
-# Both modes at both corners. The scenes of the database as it was are kept
-# beside those of the changed one, so that each path is compared on the same
-# extraction.
+# Both modes at both corners. The database as it was keeps its own scenes
+# beside those of the changed one, and both are timed with the flow's
+# extraction, so that each path is compared like for like.
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set modes {func shift}
