@@ -47,14 +47,17 @@ ALARM_ECO_DIR := $(call layout_dir,rdl_unit)
 .PHONY: alarm-eco
 alarm-eco: $(ALARM_ECO_DIR)/alarm_eco.gds
 
-$(ALARM_ECO_DIR)/alarm_eco.odb: $(ALARM_ECO_DIR)/eco.odb $(ALARM_ECO_DIR)/eco.spef flow/eco_sensor_alarm.tcl \
-  $(BACKEND_SCRIPTS) constraints/rdl_unit_func.sdc constraints/rdl_unit_shift.sdc constraints/rdl_unit_common.sdc
+$(ALARM_ECO_DIR)/alarm_eco.odb: $(ALARM_ECO_DIR)/eco.odb $(ALARM_ECO_DIR)/eco.spef $(call stage_inputs,rdl_unit,eco_sensor_alarm,SS FF,\
+  flow/eco_sensor_alarm.tcl $(BACKEND_SCRIPTS) $(foreach mode,func shift,$(call sdc_files,constraints/rdl_unit_$(mode).sdc)))
 	$(call stage,rdl_unit,eco_sensor_alarm)
+	@$(call record_stage,rdl_unit,eco_sensor_alarm)
 
 $(ALARM_ECO_DIR)/alarm_eco.def $(ALARM_ECO_DIR)/alarm_eco.v $(ALARM_ECO_DIR)/alarm_eco.spef: $(ALARM_ECO_DIR)/alarm_eco.odb ;
 
-$(ALARM_ECO_DIR)/alarm_eco.gds: $(ALARM_ECO_DIR)/alarm_eco.def flow/gds.py $(GDS_PARTS_rdl_unit)
+$(ALARM_ECO_DIR)/alarm_eco.gds: $(ALARM_ECO_DIR)/alarm_eco.def $(GDS_PARTS_rdl_unit) $(PARTITION_CHECKSUMS_rdl_unit) \
+  $(call gds_inputs,rdl_unit,alarm_eco_gds)
 	$(call merge_gds,rdl_unit,alarm_eco_gds)
+	@$(call record_stage,rdl_unit,alarm_eco_gds)
 
 # The four-state run of the own checks takes the patched sources and bench.
 .PHONY: four-state-eco

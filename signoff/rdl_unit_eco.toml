@@ -1,6 +1,6 @@
 include = "signoff/rdl_unit.limits.toml"
-# The patched copy of the sources that make eco-sources writes. Its bench runs
-# the tests of release 1.0.1 until the bench patch of release 1.1 adds its own.
+# The patched copy of the sources that make eco-sources writes. Its bench's
+# sensor run holds the directed cases of the held alarm.
 design = "designs/rdl_unit_eco.json"
 
 [files]
