@@ -1,9 +1,14 @@
 # SETTINGS
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+# Release 1.1 hands over the top from its alarm ECO (make handoff
+# UNIT_STAGE=alarm_eco), into folders of its own, so that the set of release
+# 1.0.1 can still be built beside it.
+handoff_suffix := $(if $(filter alarm_eco,$(UNIT_STAGE)),_alarm_eco)
+HANDOFF_DIR := build/handoff$(handoff_suffix)
+HANDOFF_WORK := build/handoff_work$(handoff_suffix)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-handoff_stage = $(if $(filter rdl_unit,$(1)),eco,final)
+handoff_stage = $(if $(filter rdl_unit,$(1)),$(UNIT_STAGE),final)
+handoff_layout_target := $(if $(filter alarm_eco,$(UNIT_STAGE)),alarm-eco,eco-rdl_unit)
 handoff_layout = $(call layout_dir,$(1))/$(call handoff_stage,$(1))
 handoff_libs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p)_SS.lib))
 
@@ -27,8 +32,8 @@ $(HANDOFF_WORK)/$(1)/$(1)_power.v: $(call handoff_layout,$(1)).odb \
 	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/netlist.inputs.sha256)
 
 $(HANDOFF_WORK)/$(1)/parasitics.txt: $(call handoff_layout,$(1)).def \
-  $(call inputs_changed,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256,scripts/handoff_parasitics.sh,$(1))
-	@mkdir -p $$(@D) && scripts/handoff_parasitics.sh $(1) $$< $$(@D) > $$@.new && mv $$@.new $$@
+  $(call inputs_changed,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256,scripts/handoff_parasitics.sh,$(1) $(call signoff_name,$(1)))
+	@mkdir -p $$(@D) && scripts/handoff_parasitics.sh $(1) $$< $$(@D) $(call signoff_name,$(1)) > $$@.new && mv $$@.new $$@
 	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256)
 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints_rule,$(1),$(mode)))
@@ -88,7 +93,7 @@ $(UNIT_LATENCY): $(foreach l,$(LEVELS),$(call handoff_layout,$(l)).spef) \
 # The views stage writes the unit's model for each mode and corner.
 UNIT_VIEWS_TARGET ?= views-rdl_unit
 UNIT_MODELS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(call layout_dir,rdl_unit)/views/rdl_unit_$(mode)_$(corner).lib))
+  $(call views_dir,rdl_unit)/rdl_unit_$(mode)_$(corner).lib))
 partition_views = $(call layout_dir,$(1))/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/views/$(1)_$(corner).lib)
 SENSOR_VIEWS := views/droop_temp_sensor.lef $(foreach corner,ss tt ff,views/droop_temp_sensor_$(corner).lib) \
   models/droop_temp_sensor.sv
@@ -109,7 +114,7 @@ handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
     cp $(HANDOFF_WORK)/$(1)/$(1)_$$corner.spef $(HANDOFF_DIR)/$(1)/ || exit 1; done
 
 .PHONY: handoff
-handoff: $(foreach p,$(PARTITIONS),final-$(p) gds-$(p) views-$(p)) eco-rdl_unit $(UNIT_VIEWS_TARGET) \
+handoff: $(foreach p,$(PARTITIONS),final-$(p) gds-$(p) views-$(p)) $(handoff_layout_target) $(UNIT_VIEWS_TARGET) \
   $(foreach l,$(LEVELS),$(call handoff_work_files,$(l))) $(UNIT_ABSTRACT) $(UNIT_LATENCY)
 	@$(foreach p,$(PARTITIONS),$(call require_newer,$(call partition_views,$(p)),$(call handoff_layout,$(p)).odb) && ) \
 	  $(call require_newer,$(UNIT_MODELS),$(UNIT_DATABASE))
