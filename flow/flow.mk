@@ -111,10 +111,15 @@ CHECKS_rdl_lane := utilization vt_share floorplan
 CHECKS_rdl_sequencer := utilization vt_share floorplan
 CHECKS_rdl_unit := utilization vt_share floorplan channels sensor_keepout
 CHECK_STAGE ?= place
-check = LEVEL=$(1) DEF=$(call layout_dir,$(1))/$(CHECK_STAGE).def PLATFORM_DIR=$(PLATFORM_DIR) \
+
+# $(call check,LEVEL,CHECK[,DEF]) reads the level's DEF of CHECK_STAGE unless
+# another is given, and leaves its log beside the DEF that it read.
+check_def = $(or $(2),$(call layout_dir,$(1))/$(CHECK_STAGE).def)
+check_log = $(dir $(call check_def,$(1),$(3)))check_$(2).log
+check = LEVEL=$(1) DEF=$(call check_def,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_STAGE=$(if $(filter eco alarm_eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
-  $(OPENROAD) -exit -no_init -no_splash scripts/check_$(2).tcl > $(call layout_dir,$(1))/check_$(2).log 2>&1; \
-  status=$$?; grep -v '^\[\|^read \|^generated-by' $(call layout_dir,$(1))/check_$(2).log; exit $$status
+  $(OPENROAD) -exit -no_init -no_splash scripts/check_$(2).tcl > $(call check_log,$(1),$(2),$(3)) 2>&1; \
+  status=$$?; grep -v '^\[\|^read \|^generated-by' $(call check_log,$(1),$(2),$(3)); exit $$status
 
 define check_rules
 check-$(1): $(addprefix check-$(1)-,$(CHECKS_$(1)))
