@@ -137,6 +137,25 @@ check-fault-sensor-ir:
 
 check-faults: check-fault-scan check-fault-flat-timing check-fault-boundary-skew check-fault-sensor-ir
 
+# LAYOUT CHECK FAULTS
+# $(call layout_fault,LEVEL,CHECK,SCRIPT,NAME) runs the check on a copy of the
+# level's DEF edited by a sed or awk script.
+layout_fault = mkdir -p $(FAULTS_DIR)/$(2) && \
+  $(if $(filter %.awk,$(3)),awk,sed) -f $(3) $(call check_def,$(1)) > $(FAULTS_DIR)/$(2)/$(1).def && \
+  $(call expect_failure,( $(call check,$(1),$(2),$(FAULTS_DIR)/$(2)/$(1).def) ),$(4))
+
+LAYOUT_FAULTS := check-fault-utilization
+.PHONY: $(LAYOUT_FAULTS)
+
+# The bad copies are made from the signed-off DEFs.
+check-fault-utilization: CHECK_STAGE = final
+
+# The lane is laid out without way 3's SRAM.
+check-fault-utilization:
+	@$(call layout_fault,rdl_lane,utilization,tests/cases/lane_way_sram_removed.awk,utilization)
+
+check-faults: $(LAYOUT_FAULTS)
+
 # SIGN-OFF
 # Each level in turn is built to GDS and views, then gets the sign-off
 # command's whole run and the project's own checks, and every check runs even
