@@ -144,11 +144,11 @@ layout_fault = mkdir -p $(FAULTS_DIR)/$(2) && \
   $(if $(filter %.awk,$(3)),awk,sed) -f $(3) $(call check_def,$(1)) > $(FAULTS_DIR)/$(2)/$(1).def && \
   $(call expect_failure,( $(call check,$(1),$(2),$(FAULTS_DIR)/$(2)/$(1).def) ),$(4))
 
-LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share
+LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share check-fault-floorplan
 .PHONY: $(LAYOUT_FAULTS)
 
 # The bad copies are made from the signed-off DEFs.
-check-fault-utilization check-fault-vt-share: CHECK_STAGE = final
+check-fault-utilization check-fault-vt-share check-fault-floorplan: CHECK_STAGE = final
 
 # The lane is laid out without way 3's SRAM.
 check-fault-utilization:
@@ -157,6 +157,10 @@ check-fault-utilization:
 # The lane's registers, clock gates and clock buffers are all SLVT.
 check-fault-vt-share:
 	@$(call layout_fault,rdl_lane,vt_share,tests/cases/lane_clock_network_slvt.sed,vt share)
+
+# Way 1's SRAM is mirrored, with its pins against the back of way 2's.
+check-fault-floorplan:
+	@$(call layout_fault,rdl_lane,floorplan,tests/cases/lane_sram_mirrored.sed,floorplan)
 
 check-faults: $(LAYOUT_FAULTS)
 
