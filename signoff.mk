@@ -144,12 +144,12 @@ layout_fault = mkdir -p $(FAULTS_DIR)/$(2) && \
   $(if $(filter %.awk,$(3)),awk,sed) -f $(3) $(call check_def,$(1)) > $(FAULTS_DIR)/$(2)/$(1).def && \
   $(call expect_failure,( $(call check,$(1),$(2),$(FAULTS_DIR)/$(2)/$(1).def) ),$(4))
 
-LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share check-fault-floorplan check-fault-channels
+LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share check-fault-floorplan check-fault-channels check-fault-keepout
 .PHONY: $(LAYOUT_FAULTS)
 
 # The bad copies are made from the signed-off DEFs.
 check-fault-utilization check-fault-vt-share check-fault-floorplan: CHECK_STAGE = final
-check-fault-channels: CHECK_STAGE = eco
+check-fault-channels check-fault-keepout: CHECK_STAGE = eco
 
 # The lane is laid out without way 3's SRAM.
 check-fault-utilization:
@@ -166,6 +166,10 @@ check-fault-floorplan:
 # Lane 2 sits 2.16 um too far south, so the middle channel is 12.16 um wide.
 check-fault-channels:
 	@$(call layout_fault,rdl_unit,channels,tests/cases/lane2_moved_south.awk,channels)
+
+# A droop register of the sensor interface lies 1 um from the sensor.
+check-fault-keepout:
+	@$(call layout_fault,rdl_unit,sensor_keepout,tests/cases/sensor_register_in_keepout.awk,keep-out)
 
 check-faults: $(LAYOUT_FAULTS)
 
