@@ -147,9 +147,10 @@ layout_fault = mkdir -p $(FAULTS_DIR)/$(2) && \
 LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share check-fault-floorplan check-fault-channels check-fault-keepout
 .PHONY: $(LAYOUT_FAULTS)
 
-# The bad copies are made from the signed-off DEFs.
-check-fault-utilization check-fault-vt-share check-fault-floorplan: CHECK_STAGE = final
-check-fault-channels check-fault-keepout: CHECK_STAGE = eco
+# The bad copies are made from the partitions' signed-off DEFs and from the
+# top's last stage, whatever CHECK_STAGE the command gives.
+check-fault-utilization check-fault-vt-share check-fault-floorplan: override CHECK_STAGE = final
+check-fault-channels check-fault-keepout: override CHECK_STAGE := $(UNIT_STAGE)
 
 # The lane is laid out without way 3's SRAM.
 check-fault-utilization:
