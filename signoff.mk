@@ -180,8 +180,8 @@ check-faults: $(LAYOUT_FAULTS)
 # after another has failed. The top is laid out only after the partitions'
 # sign-off, so that it is built against the views that their sign-off's
 # extraction gives, as it is signed off with them. Release 1.1's alarm ECO of
-# the top comes last, with its own configuration, and its four-state run takes
-# the patched sources.
+# the top comes last, with its own configuration, after the patched sources
+# are made and synthesized, and its four-state run takes the patched sources.
 own_checks_rdl_lane := check-rdl_lane scan-shift-rdl_lane
 own_checks_rdl_sequencer := check-rdl_sequencer scan-shift-rdl_sequencer
 own_checks_rdl_unit := check-rdl_unit scan-shift-rdl_unit four-state flat-timing boundary-skew sensor-ir
@@ -190,7 +190,7 @@ own_checks_rdl_unit_eco = $(patsubst four-state,four-state-eco,$(own_checks_rdl_
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
 signoff_layout_rdl_unit := eco-rdl_unit views-rdl_unit
-signoff_layout_rdl_unit_eco := alarm-eco views-rdl_unit UNIT_STAGE=alarm_eco
+signoff_layout_rdl_unit_eco := synth-rdl_unit_eco alarm-eco views-rdl_unit UNIT_STAGE=alarm_eco
 
 # The levels are built by make called from the loop, through a variable of
 # its own, so that make -n prints the loop and starts no sign-off run.
