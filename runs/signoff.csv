@@ -73,17 +73,12 @@ rdl_unit_eco,bench_update_latency_cycles,11
 rdl_unit_eco,bench_workload_end_ns,6518
 rdl_unit_eco,bench_workload_start_ns,2677
 rdl_unit_eco,cell_area_um2,2123.93
-rdl_unit_eco,cells_added,0
-rdl_unit_eco,cells_moved,0
-rdl_unit_eco,cells_removed,0
-rdl_unit_eco,cells_resized,0
 rdl_unit_eco,core_area_um2,101337
 rdl_unit_eco,die_area_um2,102746
 rdl_unit_eco,excepted_endpoints,332
 rdl_unit_eco,exceptions,8
 rdl_unit_eco,hold_slack_ns,0.007913
 rdl_unit_eco,max_delays_ns,1
-rdl_unit_eco,nets_rerouted,6
 rdl_unit_eco,period_ns,1
 rdl_unit_eco,power_mw,168.995
 rdl_unit_eco,setup_slack_ns,0.074941
