@@ -275,7 +275,8 @@ cleared, as a metal-only change of release 1.0.1. The draft of its
 specification was reviewed against the RTL by working concrete cases through
 it, and the specification and the integration notes were fixed for every
 finding. The changed RTL is a patch in eco/, and the cases below are bench runs
-on the patched copy.
+on the patched copy. A status here gives the result of the ECO's sign-off in
+release 1.1's ``make signoff`` (run record "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -294,14 +295,14 @@ on the patched copy.
        initialization, and reads it again after the clear. The output then
        stays high for at least 36 cycles, derived from the ring's latency.
      - ``alarm_blind_clear``; ``alarm_read_clear``
-     - open
+     - passes
    * - A ring reset can drop the response to a clear that the core has
        already performed.
      - moderate
      - The clear may or may not have been performed, and software reads ALARM
        again.
      - ``alarm_ring_reset``
-     - open
+     - passes
    * - The draft's edges around a core reset did not match the RTL. The
        registers take their reset values at ``S + 4`` after the first edge
        ``S`` that samples ``rst_n`` low, the first alarm register first
@@ -311,7 +312,7 @@ on the patched copy.
      - The specification gives ``S + 4``, ``R + 4`` and ``E + 1`` from the
        reset synchronizer and pipeline.
      - ``alarm_core_reset``; ``alarm_reset_window``
-     - open
+     - passes
    * - Alarms near the start of a core reset show as pulses of 1 or 2 cycles
        or not at all, none is recorded during the reset, and the sensor is
        disabled after it.
@@ -319,19 +320,19 @@ on the patched copy.
      - A table gives the output for each edge near ``S`` and ``R``, and the
        chip enables the sensor again after every core reset.
      - ``alarm_reset_window``; ``alarm_core_reset``
-     - open
+     - passes
    * - Two rows of the table of a clear against an alarm overlapped.
      - minor
      - A clear ends the output only when the first alarm register is low
        before edge ``C`` and before edge ``C + 1``.
      - ``alarm_clear_race``; ``alarm_clear_present``
-     - open
+     - passes
    * - The wording of when ALARM[0] is set was loose.
      - minor
      - ALARM[0] is set at every edge before which the first alarm register
        is high.
      - ``alarm_clear_race``
-     - open
+     - passes
    * - The port table still said "registered twice", and the integration
        notes described a pulse.
      - moderate
@@ -346,7 +347,7 @@ on the patched copy.
        patch in eco/ applied after the RTL patch.
      - ``sensor``; ``alarm_hold``; every ``alarm_`` case above; ECO sign-off
        run (mutants)
-     - open
+     - passes
    * - The draft cited the change as release 1.0.1.
      - minor
      - The change is release 1.1, and 1.0.x drives a pulse.
@@ -358,4 +359,4 @@ on the patched copy.
      - The specification and the integration notes say so, and ATPG patterns
        are generated again for 1.1.
      - ``four_state``; ECO sign-off run
-     - open
+     - passes

@@ -10,10 +10,11 @@ and registers are given in the interface specification (Interface of the
 reference-data unit), and its structure and budgets in the plan (Reference-data
 unit: plan).
 
-Unless a figure names another run, it comes from the final sign-off runs of
-the three levels in release 1.0.1's ``make signoff``, from a clean checkout at
-commit b50e20c (the partitions from their finished layouts, the top from its
-ECO stage), or from the project's own checks on the same layouts.
+Unless a figure names another run, it comes from release 1.1's ``make
+signoff`` from a clean checkout at commit fa0e32e: the final sign-off runs of
+the partitions on their finished layouts and of the top on its alarm ECO, or
+the project's own checks on the same layouts. The ECO changes only metal, so
+every figure of the top but the alarm's logic equals release 1.0.1's.
 
 .. include:: integration_tables.rst
    :start-after: .. begin source
@@ -28,7 +29,10 @@ Hand-off set
 ------------
 
 ``make handoff`` builds the set at one commit into build/handoff/, one folder
-for each level and one for the sensor. Every file but the sensor's committed
+for each level and one for the sensor. Release 1.1's set comes from ``make
+handoff UNIT_STAGE=alarm_eco`` into build/handoff_alarm_eco/, with the top
+taken from its alarm ECO and the partitions as in release 1.0.1, and the
+tables of these notes are written from that set. Every file but the sensor's committed
 views comes from the database of its level's last stage, which is the ECO
 stage for the top and the finished layout for each partition. The set is
 built, never committed. Its manifest

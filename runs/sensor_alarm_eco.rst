@@ -1,5 +1,5 @@
-Metal-only ECO for release 1.1
-==============================
+Sensor alarm ECO
+================
 
 Release 1.1 holds ``sensor_alarm`` until ALARM[0] is cleared. The RTL patch
 gives the output register the next value ``alarm | alarm_sticky`` under the same
@@ -91,37 +91,63 @@ at FF in mode func, as before it.
 Sign-off
 --------
 
-``signoff run signoff/rdl_unit_eco.toml`` at 87bc828, on the start database
-from the flow at 97ba4e0 (the top's 1.0.1 ECO round), about 45 minutes with 4
-workers:
+The first sign-off of the ECO, at 87bc828, ran before the bench patch of
+release 1.1 was in eco/. Everything passed but the bench, which still expected
+a pulse of one cycle ("sensor_alarm high for more than one cycle" at cycle
+873), and the coverage, mutant and gate-level runs that stop on the same test.
+With the bench patch (``+test=sensor`` now runs the sensor checks and the
+eight directed ``alarm_`` cases, each after a core reset) the whole run passes.
 
-::
+The ECO's whole sign-off in release 1.1, ``signoff run
+signoff/rdl_unit_eco.toml`` at 101176b on the layouts of the clean checkout's
+``make signoff`` (run record "Release 1.1")::
 
-  PASS  frozen       7 of 7 items passed, 253 s
+  PASS  equiv        6 of 6 items passed, 98 s
+  PASS  frozen       7 of 7 items passed, 131 s
+  PASS  rtl          6 of 6 items passed, 221 s
+  PASS  bench        16 of 16 items passed, 323 s
+  PASS  slack        36 of 36 items passed, 324 s
+  PASS  coverage     3 of 3 items passed, 363 s
+  PASS  lvs          7 of 7 items passed, 440 s
+  PASS  gatesim      24 of 24 items passed, 610 s
+  PASS  ir           2 of 2 items passed, 694 s
+  PASS  mutants      2 of 2 items passed, 1453 s
+  PASS  drc          3 of 3 items passed, 1467 s
   PASS  goals        10 of 10 items passed, 0 s
-  FAIL  bench        15 of 16 items passed, 1067 s
-          fail run/test=sensor: BENCH FAIL cycle 873: sensor_alarm high for more than one cycle
-  ERROR coverage     1 of 2 items passed, 1056 s
-  ERROR mutants      0 of 1 items passed, 1300 s
-  FAIL  gatesim      22 of 24 items passed, 1367 s
-  ERROR record       0 of 1 items passed, 0 s
-          error run: runs/signoff.csv has no row for rdl_unit_eco: run once with --record, and commit it
-  figures: ... setup_slack_ns=0.074941 hold_slack_ns=0.007913 ...
-  SIGNOFF FAIL rdl_unit_eco (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, record;
-    not applicable: antenna, rebuilt, faults
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS rdl_unit_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The frozen check found no cell added, removed, resized or moved, no change to
-ports, pins, outline, placement or the clock tree, and 6 nets routed again.
-The rtl check proved the ECO netlist against the patched RTL, and equiv
-against its synthesis. Slack, routing, DRC, LVS and IR drop pass, with the
-same worst slack as the 1.0.1 top (setup 74.9 ps at SS, hold 7.9 ps at FF).
+The frozen check compared the ECO's DEF with the 1.0.1 top's:
 
-Every failure comes from one cause. The bench of release 1.0.1 expects
-``sensor_alarm`` to be a pulse of one cycle, which release 1.1 changes on
-purpose. The coverage, mutant and gate-level runs stop on the same test. These
-wait for the bench patch of release 1.1 in eco/, and until then they stand in
-signoff/pending with the missing record rows. The design file of the ECO lists
-the tests of release 1.0.1 until that patch names its own.
+=============== ======= =====================================================
+Figure          Value   Goal
+=============== ======= =====================================================
+cells added     0       at most 0
+cells removed   0       at most 0
+cells resized   0       at most 0
+cells moved     0       at most 0
+nets rerouted   6       at most 6, the five nets of the change and one
+                        neighbour whose pin access moved by 36 nm
+=============== ======= =====================================================
+
+Ports, base layers, placement, clock tree, pins, pin order and outline show no
+change. The rtl check proves the ECO netlist against the patched RTL, and
+equiv against the patched RTL's synthesis, which is the only synthesis the
+change needs (7,082 cells at 1.0.1, 6,986 for the patched top, which is
+synthesis noise; the ECO itself uses spares). Other lines of the same run::
+
+  drc   deck ran 258 rules; 0 wires, vias or pins of the database missing from the GDS;
+        0 cells differ between the GDS and the database
+  lvs   0 shorts, 0 of 16150 nets open, 0 of 1465 ports lack their label
+  ir    drop/VDD 0.68143 % (at most 2), drop/VSS 0.73171 % (at most 2)
+  slack setup +74.9 ps at SS, hold +7.9 ps at FF, as the 1.0.1 top
+
+The mutant draw of the patched top left one survivor that the 1.0.1 draw did
+not make: ``write_strobe`` stuck at 1 in the word enable of an H3 register
+(rdl_register_block.sv, line 201), which lets a read of an H3 word overwrite
+it. The ring test reads each H3 word once after writing it and then resets the
+matrices, so the overwrite is never read back. It stands in the README's open
+items.
 
 Own checks
 ----------
@@ -145,9 +171,7 @@ partition views             PARTITION VIEWS PASS
 unit model                  UNIT MODEL PASS
 =========================== ======================================================
 
-We ran the stage again after the sign-off, to add its whole-design line. Its
-DEF, netlist and SPEF came out byte for byte the same, and the GDS differed
-only in its time stamps. The unit's views were then written from the flow's
-extraction, because the sign-off's is older than the new database.
-``make handoff UNIT_STAGE=alarm_eco`` built the hand-off set of release 1.1
-from the ECO database and the sign-off's extraction.
+The own checks of the table above ran on the ECO of the development build at
+87bc828 and again inside release 1.1's ``make signoff`` (run record "Release
+1.1"). ``make handoff UNIT_STAGE=alarm_eco`` builds the hand-off set of
+release 1.1 from the ECO database and the sign-off's extraction.
