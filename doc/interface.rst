@@ -278,7 +278,8 @@ Registers
 
 Registers are reached over the ring. Addresses are word addresses. A read or
 write of an address not listed gets an error response and changes nothing.
-Counters wrap, and a write of any value to a counter sets it to 0.
+Counters wrap, and a write of any value to a counter sets it to 0. A read
+changes no register, whatever the data field of the request holds.
 
 ======= ================ ==== ======= =============================================
 Address Name             Type Reset   Fields
@@ -574,10 +575,17 @@ Code Target        Action at edge 11
 7    none          ignored
 ==== ============= ==================================================
 
+A broadcast writes only the places that its target names. A way write at an
+index below 4 leaves the stash slot of that number as it is.
+
 The lane holds the H3 matrices and both masks, written from the ``cfg_`` bus
-at the addresses of the register map. A lane searches its stash in the same
-cycle as its SRAM read (edge 2 of the lookup): a stash write at edge ``E`` is
-seen by a lookup whose SRAM read is at edge ``E + 1`` or later.
+at the addresses of the register map. ``cfg_write`` is high for one cycle for
+each write performed to a listed address, and never for an unlisted one, so no
+write that a lane takes has bit 7, 8 or 9 of its address set. ``cfg_address``
+and ``cfg_data`` also change for reads and unlisted writes. A lane searches its
+stash in the same cycle as its SRAM read (edge 2 of the lookup): a stash write
+at edge ``E`` is seen by a lookup whose SRAM read is at edge ``E + 1`` or
+later.
 
 ``rdl_sequencer`` (instance ``u_sequencer``):
 
