@@ -2444,6 +2444,8 @@ module rdl_unit_tb;
         fail("request inside a saturated stream while one was pending got no error in its own slot");
       end
     end
+
+    register_neighbours();
   endtask
 
   // RESETS
@@ -2732,6 +2734,378 @@ module rdl_unit_tb;
       wait_cycles(random_below(40));
     end
     traffic(1'b0);
+
+    stash_beside_way_writes();
+    h3_bit_sweep();
+  endtask
+
+  // REGISTER NEIGHBOURS (ring run)
+  // Every register holds a value of its own, so a write that lands on a one-bit neighbour shows at readback,
+  // and in the lanes' copies through lookups. A stray write into a copy is undone by the next write of the
+  // copy's own address, so the listed registers are written once in ascending and once in descending order.
+  logic [31:0] expected_value [logic [9:0]];
+  logic [31:0] expected_mask [logic [9:0]];
+  logic [9:0]  register_list [$];
+
+  function automatic bit counter_register(logic [9:0] address);
+    return address inside {REG_LOOKUP_COUNT, REG_REJECT_COUNT, REG_UPDATE_COUNT};
+  endfunction
+
+  // Write data that leaves the register at its expected value
+  function automatic logic [31:0] keeping_data(logic [9:0] address);
+    if (address inside {REG_QUEUE, REG_SENSOR_READING}) begin
+      return ~expected_value[address];
+    end
+    if (address == REG_ALARM) begin
+      return 32'hffff_fffe;
+    end
+    return expected_value[address];
+  endfunction
+
+  task automatic listed_write(input logic [9:0] address, input logic [31:0] data);
+    register_write(address, data);
+    if (counter_register(address)) begin
+      expected_value[address] = '0;
+    end else if (address == REG_ALARM) begin
+      expected_value[address] = data[0] ? 32'h0 : expected_value[address];
+    end else if (!(address inside {REG_QUEUE, REG_SENSOR_READING})) begin
+      expected_value[address] = data;
+    end
+  endtask
+
+  task automatic complement_read(input logic [9:0] address, input string what);
+    request_t request;
+    ring_access(1'b0, address, ~expected_value[address], request);
+    if (request.state != REQUEST_ANSWERED) begin
+      return;
+    end
+    if (request.error) begin
+      fail($sformatf("%s: read of %h answered with an error", what, address));
+    end else if ((request.data & expected_mask[address]) !== (expected_value[address] & expected_mask[address])) begin
+      fail($sformatf("%s: read of %h gave %h, expected %h", what, address, request.data & expected_mask[address],
+                     expected_value[address] & expected_mask[address]));
+    end
+  endtask
+
+  task automatic unlisted_access(input logic [9:0] address, input logic [31:0] data);
+    request_t request;
+    ring_access(1'b1, address, data, request);
+    if (request.state == REQUEST_ANSWERED && (!request.error || request.data !== data)) begin
+      fail($sformatf("write of %h to unlisted address %h answered with error %b and data %h", data, address,
+                     request.error, request.data));
+    end
+    ring_access(1'b0, address, data, request);
+    if (request.state == REQUEST_ANSWERED && (!request.error || request.data !== 32'h0)) begin
+      fail($sformatf("read of unlisted address %h answered with error %b and data %h", address, request.error,
+                     request.data));
+    end
+  endtask
+
+  task automatic readback_all(input bit counters, input string what);
+    foreach (register_list[position]) begin
+      if (counters || !counter_register(register_list[position])) begin
+        complement_read(register_list[position], what);
+      end
+    end
+  endtask
+
+  // Matrices whose rows 8 to 31 cancel within each nibble bit, so the IDs of group g below share index
+  // 0x11 << g (rotated by the way) in every way. Way w is rotated left by w bits, which keeps the 32 words
+  // distinct.
+  task automatic neighbour_matrices(output logic [255:0] matrices [WAYS]);
+    logic [7:0] rows [32];
+    for (int row = 0; row < 32; row++) begin
+      rows[row] = (row < 8) ? 8'(1 << row) : H3_RESET[1][8 * row +: 8];
+    end
+    for (int position = 0; position < 4; position++) begin
+      rows[28 + position] = '0;
+      for (int nibble = 2; nibble < 7; nibble++) begin
+        rows[28 + position] ^= rows[4 * nibble + position];
+      end
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      for (int row = 0; row < 32; row++) begin
+        matrices[way][8 * row +: 8] = 8'({rows[row], rows[row]} >> (8 - way));
+      end
+    end
+  endtask
+
+  // Four entries in every way. In each way, the IDs' nibbles span all four bits at every nibble position, so
+  // a wrong row in any word of a lane's copy moves at least one lookup to another index. States and phases
+  // cover every code, and each order type is looked up on every lane.
+  task automatic lane_copies_check(input string what);
+    logic [31:0] ids [$];
+    logic [31:0] id;
+    int          way;
+    clear_table(1'b0);
+    set_enable(1'b1);
+    expected_value[REG_CONTROL] = 32'h1;
+    for (int group = 0; group < 4; group++) begin
+      for (int target = 0; target < WAYS; target++) begin
+        id = {{6{4'(1 << ((group + target) % 4))}}, 8'h11 << group};
+        way = model.free_way(id);
+        if (way != target) begin
+          fail($sformatf("%s: the model places ID %h in way %0d, the check needs way %0d", what, id, way, target));
+        end
+        offer_intended(entry_update(make_entry(id, 32'd1000, 32'd2000, 16'd100, 3'(4 * group + target),
+                                               3'(7 - (4 * group + target)), 9'(4 * group + target + 1), 1'b1),
+                                    OP_ENTRY_WRITE), RESULT_INSERTED);
+        while (update_offers.size() > 0) begin
+          @(negedge clk);
+        end
+        ids.push_back(id);
+      end
+    end
+    wait_updates_done(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (ids[position]) begin
+        for (int order_type = 0; order_type < 16; order_type++) begin
+          offer_order(lane, make_order(ids[position], 32'd1500, 32'd10, 4'(order_type),
+                                       28'(16 * position + order_type)), 0);
+        end
+      end
+    end
+    wait_lookups_done();
+  endtask
+
+  task automatic register_neighbours();
+    logic [255:0] matrices [WAYS];
+    logic [31:0]  id;
+    logic [127:0] entry;
+    logic [9:0]   address;
+    logic [9:0]   neighbour;
+    logic [31:0]  data;
+    bit           error;
+    bit           unlisted_done [logic [9:0]];
+    longint       lookups_before;
+    longint       rejects_before;
+    longint       updates_before;
+
+    wait_ring_idle();
+    register_list.delete();
+    for (int word = 0; word < 1024; word++) begin
+      if (register_listed(10'(word))) begin
+        register_list.push_back(10'(word));
+        expected_mask[10'(word)] = '1;
+      end
+    end
+    expected_mask[REG_CONTROL] = 32'h3;
+    expected_mask[REG_QUEUE] = 32'h7f;
+    expected_mask[REG_SENSOR_CONTROL] = 32'h7f;
+    expected_mask[REG_SENSOR_READING] = 32'h7_ffff;
+    expected_mask[REG_ALARM] = 32'h1;
+
+    // counters from zero, with every lookup of an unknown ID
+    register_write(REG_LOOKUP_COUNT, 32'h0);
+    register_write(REG_REJECT_COUNT, 32'h0);
+    register_write(REG_UPDATE_COUNT, 32'h0);
+    lookups_before = lookups_accepted;
+    rejects_before = lookups_rejected;
+    updates_before = updates_accepted;
+    for (int k = 0; k < 11; k++) begin
+      do begin
+        id = $urandom;
+      end while (model.lookup(id, entry));
+      offer_order(k % LANES, random_order(id), 0);
+    end
+    wait_lookups_done();
+    for (int k = 0; k < 3; k++) begin
+      offer_intended(entry_update(random_entry(32'h0bad_0000 + 32'(k), 9'd1), 4'd7), RESULT_MALFORMED);
+    end
+    wait_updates_done(100);
+    wait_cycles(4);
+    expected_value[REG_LOOKUP_COUNT] = 32'(lookups_accepted - lookups_before);
+    expected_value[REG_REJECT_COUNT] = 32'(lookups_rejected - rejects_before);
+    expected_value[REG_UPDATE_COUNT] = 32'(updates_accepted - updates_before);
+
+    // distinct values, with the sensor off so that its readings are 0
+    set_enable(1'b0);
+    expected_value[REG_CONTROL] = 32'h0;
+    expected_value[REG_QUEUE] = 32'h0;
+    expected_value[REG_SENSOR_READING] = 32'h0;
+    listed_write(REG_SENSOR_CONTROL, 32'h0000_002a);
+    for (int word = 0; word < 8; word++) begin
+      listed_write(REG_STATE_MASK_BASE + 10'(word), $urandom);
+    end
+    neighbour_matrices(matrices);
+    for (int word = 0; word < 8 * WAYS; word++) begin
+      listed_write(REG_H3_BASE + 10'(word), matrices[word / 8][32 * (word % 8) +: 32]);
+    end
+    register_read(REG_ALARM, data, error);
+    expected_value[REG_ALARM] = {31'b0, data[0]};
+
+    // ascending pass
+    foreach (register_list[position]) begin
+      address = register_list[position];
+      if (!counter_register(address)) begin
+        listed_write(address, keeping_data(address));
+      end
+      complement_read(address, "first read after a write");
+      complement_read(address, "second read");
+      for (int bit_position = 0; bit_position < 10; bit_position++) begin
+        neighbour = address ^ (10'd1 << bit_position);
+        if (!register_listed(neighbour) && !unlisted_done.exists(neighbour)) begin
+          unlisted_access(neighbour, ~expected_value[address]);
+          unlisted_done[neighbour] = 1'b1;
+        end
+      end
+    end
+
+    // counters, each written while its neighbours count something
+    listed_write(REG_UPDATE_COUNT, 32'hffff_ffff);
+    complement_read(REG_UPDATE_COUNT, "first read after a write");
+    complement_read(REG_UPDATE_COUNT, "second read");
+    complement_read(REG_LOOKUP_COUNT, "LOOKUP_COUNT after a write of UPDATE_COUNT");
+    complement_read(REG_REJECT_COUNT, "REJECT_COUNT after a write of UPDATE_COUNT");
+    offer_intended(entry_update(random_entry(32'h0bad_0010, 9'd1), 4'd8), RESULT_MALFORMED);
+    wait_updates_done(100);
+    wait_cycles(4);
+    expected_value[REG_UPDATE_COUNT] = 32'h1;
+    listed_write(REG_REJECT_COUNT, 32'hffff_ffff);
+    complement_read(REG_REJECT_COUNT, "first read after a write");
+    complement_read(REG_REJECT_COUNT, "second read");
+    complement_read(REG_UPDATE_COUNT, "UPDATE_COUNT after a write of REJECT_COUNT");
+    listed_write(REG_LOOKUP_COUNT, 32'hffff_ffff);
+    complement_read(REG_LOOKUP_COUNT, "first read after a write");
+    complement_read(REG_LOOKUP_COUNT, "second read");
+    complement_read(REG_UPDATE_COUNT, "UPDATE_COUNT after a write of LOOKUP_COUNT");
+
+    readback_all(1'b1, "readback after the ascending pass");
+    lane_copies_check("ascending pass");
+
+    // descending pass
+    set_enable(1'b0);
+    expected_value[REG_CONTROL] = 32'h0;
+    for (int position = register_list.size() - 1; position >= 0; position--) begin
+      address = register_list[position];
+      if (!counter_register(address)) begin
+        listed_write(address, keeping_data(address));
+      end
+    end
+    readback_all(1'b0, "readback after the descending pass");
+    lane_copies_check("descending pass");
+  endtask
+
+  // STASH SLOTS BESIDE WAY WRITES (config run)
+  // Only a clear at an index below 4 also writes the stash slot of that number. With three entries parked
+  // in the stash, inserts write every way at indexes 0 to 3.
+  task automatic stash_beside_way_writes();
+    logic [255:0] matrices [WAYS];
+    logic [31:0]  ids [$];
+    logic [31:0]  id;
+    int           way;
+    int           low;
+
+    // the low byte alone gives the index in every way
+    set_enable(1'b0);
+    for (int target = 0; target < WAYS; target++) begin
+      matrices[target] = '0;
+      for (int row = 0; row < 8; row++) begin
+        matrices[target][8 * row +: 8] = 8'(1 << row);
+      end
+    end
+    write_matrices(matrices);
+    clear_table(1'b0);
+    set_enable(1'b1);
+
+    // seven IDs on one index: four fill the ways, three go to the stash
+    for (int k = 0; k < 7; k++) begin
+      id = {8'(k + 1), 16'h5a3c, 8'h80};
+      offer_intended(entry_update(make_entry(id, 32'd1000, 32'd2000, 16'd100, 3'(k), 3'(k), 9'(k + 1), 1'b1),
+                                  OP_ENTRY_WRITE), RESULT_INSERTED);
+      ids.push_back(id);
+    end
+    wait_updates_done(200);
+    if (model.stash_listed() != 3) begin
+      fail($sformatf("the model holds %0d stash entries, the test needs 3", model.stash_listed()));
+    end
+
+    // Rounds swap the seven entries until every stash entry is parked. Each round writes a lane SRAM and
+    // takes one cycle of order ready, so a window of 64 ready cycles shows that they have stopped.
+    for (int window = 0; window < 32; window++) begin
+      count_ready_low(64, low);
+      if (low == 0) begin
+        break;
+      end
+    end
+    if (low != 0) begin
+      fail("relocation rounds still run after 2048 cycles, so the stash entries were never parked");
+    end
+
+    for (int index = 0; index < 4; index++) begin
+      for (int target = 0; target < WAYS; target++) begin
+        id = {8'(target + 1), 16'hc3a5, 8'(index)};
+        way = model.free_way(id);
+        if (way != target) begin
+          fail($sformatf("the model places ID %h in way %0d, the test needs way %0d", id, way, target));
+        end
+        offer_intended(entry_update(make_entry(id, 32'd1000, 32'd2000, 16'd100, 3'd0, 3'd0, 9'd1, 1'b1),
+                                    OP_ENTRY_WRITE), RESULT_INSERTED);
+        while (update_offers.size() > 0) begin
+          @(negedge clk);
+        end
+        ids.push_back(id);
+      end
+    end
+    wait_updates_done(200);
+    lookups_on_every_lane(ids);
+  endtask
+
+  // H3 MATRIX BITS (config run)
+  // For each way in turn, the ways below it map every ID to index 0, where one filler each sits, so the 32
+  // IDs with a single bit set land in that way at the index of their row. The rows are distinct and their
+  // complement follows, so every matrix bit and every ID bit reaches the index at 0 and at 1.
+  task automatic h3_bit_sweep();
+    logic [255:0] matrices [WAYS];
+    logic [255:0] rows;
+    logic [31:0]  ids [$];
+    int           way;
+
+    for (int row = 0; row < 32; row++) begin
+      rows[8 * row +: 8] = 8'(7 * row + 1);
+    end
+    for (int target = 0; target < WAYS; target++) begin
+      matrices[target] = model.matrix[target];
+    end
+    for (int target = WAYS - 1; target >= 0; target--) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        set_enable(1'b0);
+        for (int lower = 0; lower < target; lower++) begin
+          matrices[lower] = '0;
+        end
+        matrices[target] = polarity ? ~rows : rows;
+        for (int word = 0; word < 8 * WAYS; word++) begin
+          if (model.matrix[word / 8][32 * (word % 8) +: 32] != matrices[word / 8][32 * (word % 8) +: 32]) begin
+            register_write(REG_H3_BASE + 10'(word), matrices[word / 8][32 * (word % 8) +: 32]);
+          end
+        end
+        clear_table(1'b0);
+        set_enable(1'b1);
+
+        ids.delete();
+        for (int filler = 0; filler < target; filler++) begin
+          ids.push_back(32'h3 << filler);
+        end
+        for (int row = 0; row < 32; row++) begin
+          ids.push_back(32'h1 << row);
+        end
+        foreach (ids[position]) begin
+          way = model.free_way(ids[position]);
+          if (way != (position < target ? position : target)) begin
+            fail($sformatf("the model places ID %h in way %0d, the test needs way %0d", ids[position], way,
+                           position < target ? position : target));
+          end
+          offer_intended(entry_update(make_entry(ids[position], 32'd1000, 32'd2000, 16'd100, 3'd0, 3'd0,
+                                                 9'(position + 1), 1'b1), OP_ENTRY_WRITE), RESULT_INSERTED);
+          while (update_offers.size() > 0) begin
+            @(negedge clk);
+          end
+        end
+        wait_updates_done(200);
+        lookups_on_every_lane(ids);
+      end
+    end
+    reset_matrices();
   endtask
 
   // RANDOM MIX
