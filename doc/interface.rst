@@ -262,6 +262,22 @@ spends one token, down to a floor of -8. An update never waits for a token,
 and a round starts only when at least one token is held. While CONTROL.ENABLE
 is 0 rounds start without tokens.
 
+The bucket holds no token when the core domain leaves reset at edge ``R + 4``
+(see "Resets and the alarm"). It gains one at edge ``R + 11`` and at every
+eighth edge after that, and no clear, traffic or CONTROL.ENABLE moves this
+phase. A write spends its token at the edge at which its broadcast leaves the
+sequencer (``U + 6`` for an update accepted at ``U``). The writes of a clear
+spend none.
+
+A round starts at an edge ``I`` before which the bucket holds a token and the
+sequencer is idle. That is one edge after the status record of the update
+before it leaves the unit at the earliest, and 8 edges after the start of the
+round before it (7 when that round had two broadcasts). Its broadcasts leave
+the sequencer at ``I + 4``, ``I + 5`` and ``I + 6``, so its write into the
+lane SRAMs holds ``order<n>_ready`` low in the cycle after edge ``I + 6`` in a
+round of two broadcasts and ``I + 7`` in one of three. A round that waits for
+a token starts at the edge after the gain.
+
 Clear
 -----
 
@@ -278,7 +294,10 @@ Registers
 
 Registers are reached over the ring. Addresses are word addresses. A read or
 write of an address not listed gets an error response and changes nothing.
-Counters wrap, and a write of any value to a counter sets it to 0.
+Counters wrap, and a write of any value to a counter sets it to 0. QUEUE
+counts the updates accepted 4 or more edges before the read is performed that
+the sequencer has not yet taken in. The sequencer takes an update in 5 edges
+before its status record leaves, apart from an insert that waits under rule 4.
 
 ======= ================ ==== ======= =============================================
 Address Name             Type Reset   Fields
@@ -399,6 +418,10 @@ A core reset alone (``rst_n``):
 - holds ``order<n>_ready`` and ``update_ready`` low, and ``result<n>_valid``
   and ``status_valid`` low, through the reset and the clear that follows;
 - sets every register to its reset value and clears the table;
+- writes nothing into the lanes' ways and stash slots after edge ``S + 4``
+  (see "Resets and the alarm"), at which a write already broadcast can still
+  land. What they hold then stays until the clear that follows the reset
+  writes every slot, and no lookup is accepted before that;
 - leaves the ring domain running. Words keep being forwarded. A request for
   this unit that arrives while the core is in reset gets an error response in
   its own slot. A request that was pending when the reset came, and has no
@@ -424,9 +447,12 @@ The sensor runs on ``clk``. Its enable and trim come from registers beside
 it, which load from SENSOR_CONTROL at every edge, so a write performed at edge
 ``W`` reaches the sensor's pins after edge ``W + 1``. SENSOR_CONTROL resets to
 0x40, which leaves the sensor disabled with trim 0x20. The sensor's behavioural
-model drives 0 on every output while disabled. Its temperature, droop and
-alarm are registered beside it at every edge, and SENSOR_READING reads these
-registers. The alarm register among them is called the first alarm register
+model drives 0 on every output while disabled. While enabled it gives a
+temperature of 256 + trim, so temperature bits 6, 7 and 9 are always 0, a droop
+count that is 0 at the first enabled edge and steps by one at every edge after
+it, wrapping at 256, and an alarm while that count is 255. Its temperature,
+droop and alarm are registered beside it at every edge, and SENSOR_READING
+reads these registers. The alarm register among them is called the first alarm register
 below.
 
 This section holds for release 1.1 and later. Releases 1.0.x register the
