@@ -452,8 +452,8 @@ temperature of 256 + trim, so temperature bits 6, 7 and 9 are always 0, a droop
 count that is 0 at the first enabled edge and steps by one at every edge after
 it, wrapping at 256, and an alarm while that count is 255. Its temperature,
 droop and alarm are registered beside it at every edge, and SENSOR_READING
-reads these registers. The alarm register among them is called the first alarm register
-below.
+reads these registers. The alarm register among them is called the first
+alarm register below.
 
 This section holds for release 1.1 and later. Releases 1.0.x register the
 alarm once more near the south edge and drive ``sensor_alarm`` with it, as a
