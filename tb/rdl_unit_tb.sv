@@ -2246,6 +2246,7 @@ module rdl_unit_tb;
     end
     wait_lookups_done();
     reset_matrices();
+    token_phase_case();
   endtask
 
   // Orders at each collar and at the maximum quantity, and one step past them, of types that the state and
@@ -2589,6 +2590,7 @@ module rdl_unit_tb;
     traffic(1'b1);
     wait_cycles(500);
     traffic(1'b0);
+    counter_carries();
   endtask
 
   // A reset in every clk cycle of a register write crossing between the clocks
@@ -2926,6 +2928,434 @@ module rdl_unit_tb;
     wait_lookups_done();
   endtask
 
+  // TIMED REGISTER ACCESS
+  // A request offered at a ring edge is driven at the falling edge and taken at the next rising edge. The
+  // request line rises one ring edge later, and the access is performed at the fourth clk edge after that
+  // (Interface of the reference-data unit, Ring timing). No other request may be on the ring, and the last
+  // handshake must be over.
+  longint access_offset = -1;           // clk edges from the offering ring edge to the access
+
+  // Called at a rising ring edge
+  task automatic timed_access_here(input bit write, input logic [9:0] address, input logic [31:0] data,
+                                   output longint performed, output logic [31:0] value);
+    int       number;
+    longint   offered;
+    request_t request;
+
+    offered = cycle;
+    ring_send(write, address, data, number);
+    repeat (2) @(posedge ring_clk);
+    @(posedge clk);
+    @(negedge clk);
+    performed = cycle + 3;
+    access_offset = performed - offered;
+    ring_wait(number, 200, request);
+    value = request.data;
+    if (request.state != REQUEST_ANSWERED || request.error) begin
+      fail($sformatf("timed %s of address %h got no answer or an error", write ? "write" : "read", address));
+    end else if (write && register_listed(address)) begin
+      model.write_register(address, data);
+    end
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic timed_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                              output longint performed, output logic [31:0] value);
+    @(posedge ring_clk);
+    timed_access_here(write, address, data, performed, value);
+  endtask
+
+  // A read performed at the first edge congruent to one of the targets modulo period, which it then removes
+  task automatic timed_read_at(input logic [9:0] address, ref longint targets [$], input int period,
+                               output longint performed, output logic [31:0] value);
+    int chosen;
+    chosen = -1;
+    for (int step = 0; step < period && chosen < 0; step++) begin
+      @(posedge ring_clk);
+      foreach (targets[position]) begin
+        if ((((cycle + access_offset - targets[position]) % period) + period) % period == 0) begin
+          chosen = position;
+        end
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("no ring edge gives an access at edge %0d modulo %0d", targets[0], period));
+      targets.delete();
+      return;
+    end
+    targets.delete(chosen);
+    timed_access_here(1'b0, address, 32'h0, performed, value);
+  endtask
+
+  // SENSOR REGISTER BITS
+  // Called by the sensor run ahead of its own checks. Every bit of SENSOR_CONTROL is walked with ones and zeros
+  // with the sensor disabled and enabled, and every reading is compared with the model's outputs at the edge of
+  // the access: temperature 256 + trim, droop counting from the enabling write, and the alarm at droop 255.
+  // Temperature bits 6, 7 and 9 are 0 for every trim, so only a stuck-at-1 can be seen there. A core reset at
+  // the end leaves the sensor as the sensor checks expect it.
+  task automatic sensor_reading_at(input longint performed, input logic [31:0] value, input bit enable,
+                                   input logic [5:0] trim, input longint enabled);
+    logic [31:0] expected;
+    logic [7:0]  droop;
+    expected = '0;
+    if (enable) begin
+      droop = 8'(performed - enabled - 4);
+      expected[9:0] = 10'd256 + 10'(trim);
+      expected[17:10] = droop;
+      expected[18] = droop == 8'hff;
+    end
+    if (value !== expected) begin
+      fail($sformatf("SENSOR_READING %h at edge %0d, expected %h (enable %b, trim %h, enabled at edge %0d)",
+                     value, performed, expected, enable, trim, enabled));
+    end
+  endtask
+
+  task automatic sensor_register_walk();
+    logic [5:0]  trims [$];
+    logic [7:0]  droops [$];
+    longint      targets [$];
+    logic [7:0]  seen_ones;
+    logic [7:0]  seen_zeros;
+    int          alarms;
+    logic [31:0] value;
+    longint      performed;
+    longint      enabled;
+    logic [5:0]  trim;
+
+    for (int k = 0; k < 6; k++) begin
+      trims.push_back(6'(1 << k));
+      trims.push_back(~6'(1 << k));
+    end
+    droops = '{8'h00, 8'hff};
+    for (int k = 0; k < 8; k++) begin
+      droops.push_back(8'(1 << k));
+      droops.push_back(~8'(1 << k));
+    end
+
+    // disabled: SENSOR_CONTROL reads back, every reading 0
+    foreach (trims[position]) begin
+      timed_access(1'b1, REG_SENSOR_CONTROL, {25'b0, trims[position], 1'b0}, performed, value);
+      timed_access(1'b0, REG_SENSOR_CONTROL, 32'h0, performed, value);
+      if (value !== {25'b0, trims[position], 1'b0}) begin
+        fail($sformatf("SENSOR_CONTROL reads %h after a write of %h", value, {25'b0, trims[position], 1'b0}));
+      end
+      timed_access(1'b0, REG_SENSOR_READING, 32'h0, performed, value);
+      sensor_reading_at(performed, value, 1'b0, trims[position], 0);
+    end
+
+    // enabled: the droop count starts 4 edges after the enabling write, and trim changes leave it running
+    seen_ones = '0;
+    seen_zeros = '0;
+    alarms = 0;
+    trim = 6'h00;
+    timed_access(1'b1, REG_SENSOR_CONTROL, {25'b0, trim, 1'b1}, enabled, value);
+    foreach (trims[position]) begin
+      trim = trims[position];
+      timed_access(1'b1, REG_SENSOR_CONTROL, {25'b0, trim, 1'b1}, performed, value);
+      timed_access(1'b0, REG_SENSOR_CONTROL, 32'h0, performed, value);
+      if (value !== {25'b0, trim, 1'b1}) begin
+        fail($sformatf("SENSOR_CONTROL reads %h after a write of %h", value, {25'b0, trim, 1'b1}));
+      end
+      timed_access(1'b0, REG_SENSOR_READING, 32'h0, performed, value);
+      sensor_reading_at(performed, value, 1'b1, trim, enabled);
+    end
+
+    // each droop bit one and zero against all the others, and the alarm
+    foreach (droops[position]) begin
+      targets.push_back(enabled + 4 + longint'(droops[position]));
+    end
+    while (targets.size() > 0) begin
+      timed_read_at(REG_SENSOR_READING, targets, 256, performed, value);
+      sensor_reading_at(performed, value, 1'b1, trim, enabled);
+      seen_ones |= value[17:10];
+      seen_zeros |= ~value[17:10];
+      alarms += value[18] ? 1 : 0;
+    end
+    if (seen_ones != 8'hff || seen_zeros != 8'hff || alarms == 0) begin
+      fail($sformatf("droop bits seen at 1 %b and at 0 %b, %0d alarms read", seen_ones, seen_zeros, alarms));
+    end
+
+    // disabled again: every output back to 0
+    timed_access(1'b1, REG_SENSOR_CONTROL, {25'b0, trim, 1'b0}, performed, value);
+    timed_access(1'b0, REG_SENSOR_READING, 32'h0, performed, value);
+    sensor_reading_at(performed, value, 1'b0, trim, 0);
+
+    pulse_reset(1'b1, 1'b0);
+    wait_ready(1000);
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  // TOKEN PHASE
+  // Edge R in Interface of the reference-data unit, Resets and the alarm: the first that samples rst_n high
+  // after it was low
+  longint core_release_edge = -1;
+  bit     rst_n_sampled = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && !rst_n_sampled) begin
+      core_release_edge = cycle + 1;
+    end
+    rst_n_sampled = rst_n;
+  end
+
+  function automatic bit token_gain_at(longint at_edge);
+    return at_edge >= core_release_edge + 11 && (at_edge - core_release_edge - 11) % 8 == 0;
+  endfunction
+
+  // Called by the load run. Update writes into the ways drain the bucket to its floor, and three inserts of IDs
+  // that share every slot then go to the stash. The rounds that follow (three broadcasts each, 32 for each stash
+  // entry) wait for tokens. A model of the bucket, stepped at every edge with the gains at their phase and a
+  // spend for every write seen on order ready, predicts the start of each round, and each round write must hold
+  // ready low in exactly the predicted cycle.
+  task automatic token_phase_case();
+    logic [31:0] family [7];
+    longint      low_edges [$];
+    bit          spent [longint];
+    longint      start;
+    longint      last_status;
+    longint      finish;
+    int          balance;
+    int          balance_after [longint];
+    longint      earliest;
+    longint      predicted;
+    int          rounds;
+    int          waited;
+    bit          watching;
+
+    colliding_matrices();
+    wait_cycles(100);
+    for (int k = 0; k < 7; k++) begin
+      family[k] = {8'(k + 1), 24'h6b_3c_91};
+    end
+
+    // ready low in the cycle after each edge, and the last status
+    start = cycle;
+    last_status = -1;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(negedge clk);
+        if (order_ready[0] === 1'b0) begin
+          low_edges.push_back(cycle);
+        end
+        if (status_valid) begin
+          last_status = cycle;
+        end
+      end
+    join_none
+
+    for (int k = 0; k < 4; k++) begin
+      offer_intended(entry_update(make_entry(family[k], 32'd10, 32'd90, 16'd9, 3'd0, 3'd0, 9'd1, 1'b1),
+                                  OP_ENTRY_WRITE), RESULT_INSERTED);
+    end
+    for (int k = 0; k < 40; k++) begin
+      offer_intended(entry_update(random_entry(fresh_id(), 9'd1), OP_ENTRY_WRITE), RESULT_INSERTED);
+      while (update_offers.size() > 0) begin
+        @(negedge clk);
+      end
+    end
+    for (int k = 4; k < 7; k++) begin
+      offer_intended(entry_update(make_entry(family[k], 32'd10, 32'd90, 16'd9, 3'd0, 3'd0, 9'd1, 1'b1),
+                                  OP_ENTRY_WRITE), RESULT_INSERTED);
+    end
+    wait_updates_done(1000);
+    wait_cycles(2000);
+    watching = 1'b0;
+    finish = cycle;
+    if (model.stash_listed() != 3) begin
+      fail($sformatf("the model holds %0d stash entries after the drain, the case needs 3", model.stash_listed()));
+    end
+
+    // bucket model, full at the start
+    foreach (low_edges[position]) begin
+      spent[low_edges[position] - 2] = 1'b1;
+    end
+    balance = 4;
+    for (longint at_edge = start + 1; at_edge <= finish; at_edge++) begin
+      balance += (token_gain_at(at_edge) ? 1 : 0) - (spent.exists(at_edge) ? 1 : 0);
+      balance = balance > 4 ? 4 : balance < -8 ? -8 : balance;
+      balance_after[at_edge] = balance;
+    end
+
+    // each round starts at the first edge allowed by the engine and the bucket
+    rounds = 0;
+    waited = 0;
+    earliest = last_status + 1;
+    foreach (low_edges[position]) begin
+      if (low_edges[position] <= last_status) begin
+        continue;
+      end
+      predicted = earliest;
+      while (predicted < finish && balance_after[predicted - 1] <= 0) begin
+        predicted++;
+      end
+      waited += predicted > earliest ? 1 : 0;
+      if (low_edges[position] != predicted + 7) begin
+        fail($sformatf("round %0d wrote the lane SRAMs with ready low after edge %0d, the bucket gives edge %0d",
+                       rounds, low_edges[position], predicted + 7));
+      end
+      earliest = low_edges[position] - 7 + 8;
+      rounds++;
+    end
+    note($sformatf("%0d rounds after the drain, %0d waited for a token, reset released at edge %0d",
+                   rounds, waited, core_release_edge));
+    if (rounds != 3 * 32 || waited == 0) begin
+      fail($sformatf("%0d rounds, %0d of them waiting for a token, expected %0d with at least one waiting",
+                     rounds, waited, 3 * 32));
+    end
+    reset_matrices();
+  endtask
+
+  // COUNTER CARRIES
+  // Called by the resets run. The counters cannot be loaded, so lookups of unknown IDs on all four lanes and
+  // malformed updates, both at the most the ports take, carry LOOKUP_COUNT and REJECT_COUNT into bit 17 and
+  // UPDATE_COUNT into bit 13. Each is read with the unit quiet one count below the carry and one count after
+  // it. QUEUE is read throughout, timed, and compared with the updates accepted and the status records seen.
+  localparam longint LOOKUP_CARRY = 64'd1 << 17;
+  localparam longint UPDATE_CARRY = 64'd1 << 13;
+
+  bit     queue_watch = 1'b0;
+  longint queue_accepts [$];
+  longint queue_statuses [$];
+
+  always @(posedge clk) begin
+    if (queue_watch && update_valid === 1'b1 && update_ready === 1'b1) begin
+      queue_accepts.push_back(cycle + 1);
+    end
+    if (queue_watch && status_valid === 1'b1) begin
+      queue_statuses.push_back(cycle);
+    end
+  end
+
+  // Both lists are in edge order and each read asks for later edges, so counted edges are dropped.
+  int     queue_accepts_counted = 0;
+  int     queue_statuses_counted = 0;
+
+  function automatic int queue_expected(longint performed);
+    while (queue_accepts.size() > 0 && queue_accepts[0] <= performed - 4) begin
+      void'(queue_accepts.pop_front());
+      queue_accepts_counted++;
+    end
+    while (queue_statuses.size() > 0 && queue_statuses[0] <= performed + 3) begin
+      void'(queue_statuses.pop_front());
+      queue_statuses_counted++;
+    end
+    return queue_accepts_counted - queue_statuses_counted;
+  endfunction
+
+  task automatic counters_expect(input longint lookups, input longint rejects, input longint updates);
+    register_expect(REG_LOOKUP_COUNT, 32'(lookups), '1, "LOOKUP_COUNT");
+    register_expect(REG_REJECT_COUNT, 32'(rejects), '1, "REJECT_COUNT");
+    register_expect(REG_UPDATE_COUNT, 32'(updates), '1, "UPDATE_COUNT");
+  endtask
+
+  task automatic counter_carries();
+    longint      lookup_base;
+    longint      reject_base;
+    longint      update_base;
+    longint      first_cycle;
+    longint      performed;
+    logic [31:0] value;
+    logic [6:0]  queue_ones;
+    logic [6:0]  queue_zeros;
+    int          expected;
+    int          reads;
+    bit          feeding;
+
+    clear_table(1'b1);
+    register_write(REG_LOOKUP_COUNT, 32'hffff_ffff);
+    register_write(REG_REJECT_COUNT, 32'hffff_ffff);
+    register_write(REG_UPDATE_COUNT, 32'hffff_ffff);
+    lookup_base = lookups_accepted;
+    reject_base = lookups_rejected;
+    update_base = updates_accepted;
+    counters_expect(0, 0, 0);
+
+    // both ports at their best rate
+    first_cycle = cycle;
+    queue_accepts.delete();
+    queue_statuses.delete();
+    queue_accepts_counted = 0;
+    queue_statuses_counted = 0;
+    queue_watch = 1'b1;
+    unknown_percent = 100;
+    for (int lane = 0; lane < LANES; lane++) begin
+      generate_lookups[lane] = 1'b1;
+    end
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        if (update_offers.size() == 0) begin
+          offer_intended(entry_update(random_entry($urandom, 9'd1), 4'd9), RESULT_MALFORMED);
+        end
+        @(negedge clk);
+        if (updates_accepted - update_base >= UPDATE_CARRY - 2) begin
+          feeding = 1'b0;
+        end
+      end
+    join_none
+    fork
+      begin
+        while (lookups_accepted - lookup_base < LOOKUP_CARRY - 64) begin
+          @(negedge clk);
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          generate_lookups[lane] = 1'b0;
+        end
+      end
+    join_none
+
+    // QUEUE, timed, until the queue has drained
+    queue_ones = '0;
+    queue_zeros = '0;
+    reads = 0;
+    while (feeding || update_offers.size() > 0 || updates.size() > 0) begin
+      timed_access(1'b0, REG_QUEUE, 32'h0, performed, value);
+      wait_cycles(4);
+      expected = queue_expected(performed);
+      if (value !== 32'(expected)) begin
+        fail($sformatf("QUEUE %0d at edge %0d, expected %0d", value, performed, expected));
+      end
+      queue_ones |= value[6:0];
+      queue_zeros |= ~value[6:0];
+      reads++;
+    end
+    queue_watch = 1'b0;
+    note($sformatf("%0d timed reads of QUEUE, bits seen at 1 %b and at 0 %b", reads, queue_ones, queue_zeros));
+    while (lookups_accepted - lookup_base < LOOKUP_CARRY - 64) begin
+      @(negedge clk);
+    end
+    wait_lookups_done();
+    wait_updates_done(1000);
+    note($sformatf("%0d lookups and %0d updates in %0d cycles", lookups_accepted - lookup_base,
+                   updates_accepted - update_base, cycle - first_cycle));
+
+    // one below each carry, then across it
+    for (longint k = lookups_accepted - lookup_base; k < LOOKUP_CARRY - 1; k++) begin
+      offer_order(int'(k % LANES), random_order($urandom), 0);
+    end
+    for (longint k = updates_accepted - update_base; k < UPDATE_CARRY - 1; k++) begin
+      offer_intended(entry_update(random_entry($urandom, 9'd1), 4'd9), RESULT_MALFORMED);
+    end
+    wait_lookups_done();
+    wait_updates_done(1000);
+    if (lookups_accepted - lookup_base != LOOKUP_CARRY - 1 || updates_accepted - update_base != UPDATE_CARRY - 1) begin
+      fail($sformatf("%0d lookups and %0d updates before the carries, expected %0d and %0d",
+                     lookups_accepted - lookup_base, updates_accepted - update_base, LOOKUP_CARRY - 1,
+                     UPDATE_CARRY - 1));
+    end
+    counters_expect(lookups_accepted - lookup_base, lookups_rejected - reject_base, updates_accepted - update_base);
+    offer_order(0, random_order($urandom), 0);
+    offer_intended(entry_update(random_entry($urandom, 9'd1), 4'd9), RESULT_MALFORMED);
+    wait_lookups_done();
+    wait_updates_done(1000);
+    if (lookups_rejected - reject_base != LOOKUP_CARRY) begin
+      fail($sformatf("%0d of %0d lookups rejected with the table empty", lookups_rejected - reject_base, LOOKUP_CARRY));
+    end
+    counters_expect(lookups_accepted - lookup_base, lookups_rejected - reject_base, updates_accepted - update_base);
+    unknown_percent = 5;
+  endtask
+
   // MAIN
   initial begin
     real watchdog_ns;
@@ -2952,6 +3382,9 @@ module rdl_unit_tb;
     join_none
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     start_unit();
+    if (test_name == "sensor") begin
+      sensor_register_walk();
+    end
     case (test_name)
       "workload": test_workload();
       "directed": test_directed();
