@@ -3210,7 +3210,8 @@ module rdl_unit_tb;
   // Called by the resets run. The counters cannot be loaded, so lookups of unknown IDs on all four lanes and
   // malformed updates, both at the most the ports take, carry LOOKUP_COUNT and REJECT_COUNT into bit 17 and
   // UPDATE_COUNT into bit 13. Each is read with the unit quiet one count below the carry and one count after
-  // it. QUEUE is read throughout, timed, and compared with the updates accepted and the status records seen.
+  // it. QUEUE is read throughout and after short bursts, timed, and compared with the updates accepted and the
+  // status records seen.
   localparam longint LOOKUP_CARRY = 64'd1 << 17;
   localparam longint UPDATE_CARRY = 64'd1 << 13;
 
@@ -3289,7 +3290,7 @@ module rdl_unit_tb;
           offer_intended(entry_update(random_entry($urandom, 9'd1), 4'd9), RESULT_MALFORMED);
         end
         @(negedge clk);
-        if (updates_accepted - update_base >= UPDATE_CARRY - 2) begin
+        if (updates_accepted - update_base >= UPDATE_CARRY - 128) begin
           feeding = 1'b0;
         end
       end
@@ -3319,6 +3320,23 @@ module rdl_unit_tb;
       queue_ones |= value[6:0];
       queue_zeros |= ~value[6:0];
       reads++;
+    end
+
+    // short bursts, for the low values that the stream skips
+    for (int burst = 2; burst < 12; burst++) begin
+      repeat (burst) begin
+        offer_intended(entry_update(random_entry($urandom, 9'd1), 4'd9), RESULT_MALFORMED);
+      end
+      timed_access(1'b0, REG_QUEUE, 32'h0, performed, value);
+      wait_cycles(4);
+      expected = queue_expected(performed);
+      if (value !== 32'(expected)) begin
+        fail($sformatf("QUEUE %0d at edge %0d after a burst of %0d, expected %0d", value, performed, burst, expected));
+      end
+      queue_ones |= value[6:0];
+      queue_zeros |= ~value[6:0];
+      reads++;
+      wait_updates_done(1000);
     end
     queue_watch = 1'b0;
     note($sformatf("%0d timed reads of QUEUE, bits seen at 1 %b and at 0 %b", reads, queue_ones, queue_zeros));
