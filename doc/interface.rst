@@ -247,9 +247,17 @@ stash slot freed (two broadcasts). Otherwise a victim way is chosen (a rotating
 pointer), and three broadcasts follow in consecutive cycles: the victim is
 copied to the spare stash slot, the entry is written over the victim, and the
 entry's stash slot is freed. Every instrument stays findable in every lane at
-every cycle. The victim takes over the round count of the entry plus one. An
-entry whose round count reaches 32 is parked, and stays in the stash until the
-next delete or clear, which unparks every stash entry and sets the counts to 0.
+every cycle. The victim pointer moves on to the next way after every round of
+three broadcasts, and a round of two broadcasts leaves it. A core reset sets it
+to way 0 and the round robin to stash slot 0, and a clear leaves both where
+they are.
+
+The victim takes over the round count of the entry plus one. An entry whose
+round count reaches 32 is parked, and stays in the stash until the next delete
+or clear, which unparks every stash entry and sets the counts to 0. An entry
+that an update inserts into the stash, a revival included, starts with a count
+of 0 and unparked. A replace or change of an entry in the stash keeps its
+count, and a parked entry stays parked.
 
 A round whose write steps have not begun is abandoned when an update arrives
 at the sequencer. One whose first write has begun ends its steps before the
