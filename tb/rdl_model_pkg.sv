@@ -137,9 +137,12 @@ package rdl_model_pkg;
         state_mask[code] = '0;
         phase_mask[code] = '0;
       end
+      stash_pointer = 0;
+      victim_pointer = 0;
       clear();
     endfunction
 
+    // A clear keeps the round robin and victim pointers.
     function void clear();
       for (int way = 0; way < WAYS; way++) begin
         for (int index = 0; index < 256; index++) begin
@@ -153,8 +156,6 @@ package rdl_model_pkg;
         stash_rounds[slot] = 0;
         stash_parked[slot] = 1'b0;
       end
-      stash_pointer = 0;
-      victim_pointer = 0;
     endfunction
 
     function logic [7:0] index_of(int way, logic [31:0] id);
@@ -354,6 +355,37 @@ package rdl_model_pkg;
       stash_rounds[slot] = 0;
       stash_parked[slot] = 1'b0;
       round_sram_writes++;
+      return 1'b1;
+    endfunction
+
+    // Rounds of an idle sequencer, run until no unparked stash entry can move; returns their lane SRAM writes
+    function int settle();
+      int writes;
+      writes = 0;
+      while (!every_stash_entry_parked() && writes < 1000 && run_round()) begin
+        writes++;
+      end
+      return writes;
+    endfunction
+
+    // The entry that the next round moves, and the victim it would displace; 0 when no round can start
+    function bit next_round(output logic [31:0] entry_id_out, output logic [31:0] victim_id);
+      int slot;
+      logic [127:0] entry;
+      slot = -1;
+      for (int step = STASH_SLOTS - 1; step >= 0; step--) begin
+        int candidate;
+        candidate = (stash_pointer + step) % STASH_SLOTS;
+        if (stash_state[candidate] == SLOT_LISTED && !stash_parked[candidate]) begin
+          slot = candidate;
+        end
+      end
+      if (slot < 0) begin
+        return 1'b0;
+      end
+      entry = stash_entry[slot];
+      entry_id_out = entry_id(entry);
+      victim_id = entry_id(way_entry[victim_pointer][index_of(victim_pointer, entry_id_out)]);
       return 1'b1;
     endfunction
 
