@@ -1841,6 +1841,7 @@ module rdl_unit_tb;
     reset_matrices();
 
     clear_meets_update();
+    relocation_chain_case();
   endtask
 
   // RACE
@@ -2015,6 +2016,7 @@ module rdl_unit_tb;
     drained_bucket_case(1'b1);
     drained_bucket_case(1'b0);
     reset_matrices();
+    in_flight_sweep();
     $display("FIGURE race_update_latency_cycles %0d", update_latency_max);
   endtask
 
@@ -2115,6 +2117,263 @@ module rdl_unit_tb;
     if (!enable) begin
       set_enable(1'b1);
     end
+  endtask
+
+  // RELOCATION CHAINS AND PARKING
+  // Lane SRAM writes are counted at the order ready ports from a mark and held against the model: the writes of
+  // the updates plus one for each round. A chain has ended once no write has come for 100 cycles, longer than
+  // a bucket at its floor of -8 takes to gain a token again.
+  longint      chain_low_mark = 0;
+  longint      chain_write_mark = 0;
+  int          chain_rounds = 0;      // rounds the model has run since the mark
+  logic [8:0]  chain_version [logic [31:0]];
+
+  task automatic chain_mark();
+    chain_low_mark = ready_low_cycles;
+    chain_write_mark = sram_writes_accepted;
+    chain_rounds = 0;
+  endtask
+
+  task automatic chain_settle(input int rounds_meant, input string what);
+    int     quiet;
+    int     rounds;
+    longint expected;
+    wait_updates_done(600);
+    quiet = 0;
+    for (int step = 0; step < 4000 && quiet < 100; step++) begin
+      @(negedge clk);
+      quiet = (order_ready[0] === 1'b1) ? quiet + 1 : 0;
+    end
+    rounds = model.settle();
+    if (rounds_meant >= 0 && rounds != rounds_meant) begin
+      fail($sformatf("the model runs %0d rounds after %s, the test means %0d", rounds, what, rounds_meant));
+    end
+    expected = sram_writes_accepted - chain_write_mark + chain_rounds + rounds;
+    note($sformatf("%0d lane SRAM writes for %s, %0d expected", ready_low_cycles - chain_low_mark, what, expected));
+    if (ready_low_cycles - chain_low_mark != expected) begin
+      fail($sformatf("%0d lane SRAM writes for %s, expected %0d from %0d of updates and %0d of rounds",
+                     ready_low_cycles - chain_low_mark, what, expected, sram_writes_accepted - chain_write_mark,
+                     chain_rounds + rounds));
+    end
+    chain_mark();
+  endtask
+
+  function automatic logic [191:0] chain_insert(logic [31:0] id, logic [8:0] version);
+    chain_version[id] = version;
+    return entry_update(make_entry(id, 32'd10, 32'd90, 16'd9, 3'd0, 3'd0, version, 1'b1), OP_ENTRY_WRITE);
+  endfunction
+
+  function automatic logic [191:0] chain_delete(logic [31:0] id);
+    chain_version[id]++;
+    return entry_update(make_entry(id, 0, 0, 0, 3'd0, 3'd0, chain_version[id], 1'b0), OP_ENTRY_WRITE);
+  endfunction
+
+  function automatic logic [191:0] chain_change(logic [31:0] id);
+    chain_version[id]++;
+    return entry_update(make_entry(id, 0, 0, 0, 3'(chain_version[id]), 3'd0, chain_version[id], 1'b1), OP_STATE_CHANGE);
+  endfunction
+
+  function automatic logic [31:0] stash_resident();
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      if (model.stash_state[slot] == SLOT_LISTED) begin
+        return entry_id(model.stash_entry[slot]);
+      end
+    end
+    return '0;
+  endfunction
+
+  // Core reset, colliding matrices, and lookups of the family and of an instrument that shares none of its slots
+  task automatic chain_start(input logic [23:0] low_bits, output logic [31:0] family [6], output logic [31:0] other);
+    bit shared;
+    pulse_reset(1'b1, 1'b0);
+    wait_ready(1000);
+    colliding_matrices();
+    chain_version.delete();
+    for (int k = 0; k < 6; k++) begin
+      family[k] = {8'(k + 1), low_bits};
+    end
+    do begin
+      other = fresh_id();
+      shared = 1'b0;
+      for (int way = 0; way < WAYS; way++) begin
+        shared |= model.index_of(way, other) == model.index_of(way, family[0]);
+      end
+    end while (shared);
+    listed_ids.delete();
+    for (int k = 0; k < 6; k++) begin
+      listed_ids.push_back(family[k]);
+    end
+    listed_ids.push_back(other);
+    unknown_percent = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      generate_lookups[lane] = 1'b1;
+    end
+  endtask
+
+  task automatic chain_stop(input logic [31:0] family [6], input logic [31:0] other);
+    logic [31:0] ids [$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      generate_lookups[lane] = 1'b0;
+    end
+    wait_lookups_done();
+    listed_ids.delete();
+    ids.push_back(other);
+    for (int k = 0; k < 6; k++) begin
+      ids.push_back(family[k]);
+    end
+    lookups_on_every_lane(ids);
+    reset_matrices();
+  endtask
+
+  // Chains of relocation rounds from the reset values of both pointers, called from the directed run. Four
+  // family members fill their slots in every way and the fifth starts a chain of 32 rounds of three broadcasts,
+  // with every lane looking the family up in every cycle. Updates of the parked entry keep it parked, a delete
+  // unparks it, and a change part-way through a chain keeps its count. The entry left in the stash after each
+  // chain follows from the victim pointer, which a round of two broadcasts leaves where it is; a delete of that
+  // entry writes only the stash, and its deleted record there must be found by the updates after it.
+  task automatic relocation_chain_case();
+    logic [31:0] family [6];
+    logic [31:0] other;
+    logic [31:0] resident;
+    logic [31:0] neighbour;
+    logic [31:0] listed [$];
+    logic [8:0]  version;
+    longint      start;
+
+    chain_start(24'h2c_9e_53, family, other);
+    chain_mark();
+    offer_intended(chain_insert(other, 9'd1), RESULT_INSERTED);
+    for (int k = 0; k < 5; k++) begin
+      offer_intended(chain_insert(family[k], 9'd1), RESULT_INSERTED);
+    end
+    offer_intended(chain_change(family[4]), RESULT_REPLACED);
+    chain_settle(32, "a new stash entry changed before its first round");
+
+    // the parked entry stays parked through a change of every member
+    for (int k = 0; k < 5; k++) begin
+      offer_intended(chain_change(family[k]), RESULT_REPLACED);
+    end
+    chain_settle(0, "changes of every member with the stash entry parked");
+
+    // a delete in way 2 unparks, and one round of two broadcasts fills its record
+    neighbour = entry_id(model.way_entry[2][model.index_of(2, family[0])]);
+    offer_intended(chain_delete(neighbour), RESULT_DELETED);
+    chain_settle(1, "a delete in way 2");
+    offer_intended(chain_insert(family[5], 9'd1), RESULT_INSERTED);
+    chain_settle(32, "an insert into the stash after a round of two broadcasts");
+
+    // the deleted record of the parked entry, searched by updates that each follow one of another instrument
+    resident = stash_resident();
+    neighbour = entry_id(model.way_entry[0][model.index_of(0, family[0])]);
+    offer_intended(chain_delete(resident), RESULT_DELETED);
+    version = chain_version[resident];
+    offer_intended(chain_change(neighbour), RESULT_REPLACED);
+    offer_intended(entry_update(make_entry(resident, 32'd10, 32'd90, 16'd9, 3'd0, 3'd0, version, 1'b1),
+                                OP_ENTRY_WRITE), RESULT_STALE);
+    offer_intended(chain_change(neighbour), RESULT_REPLACED);
+    offer_intended(entry_update(make_entry(resident, 0, 0, 0, 3'd0, 3'd0, version, 1'b0), OP_ENTRY_WRITE),
+                   RESULT_STALE);
+    offer_intended(chain_change(neighbour), RESULT_REPLACED);
+    offer_intended(entry_update(make_entry(resident, 0, 0, 0, 3'd2, 3'd0, version + 9'd1, 1'b1), OP_STATE_CHANGE),
+                   RESULT_UNKNOWN);
+    offer_intended(chain_change(neighbour), RESULT_REPLACED);
+    offer_intended(chain_insert(resident, version + 9'd1), RESULT_INSERTED);
+    chain_settle(32, "a delete and a revival of the stash entry");
+
+    // a delete of another instrument unparks, and changes of every member part-way through the chain
+    for (int k = 0; k < 6; k++) begin
+      logic [127:0] entry;
+      if (model.lookup(family[k], entry)) begin
+        listed.push_back(family[k]);
+      end
+    end
+    offer_intended(chain_delete(other), RESULT_DELETED);
+    start = cycle;
+    while (ready_low_cycles - chain_low_mark < 4 && cycle < start + 400) begin
+      @(negedge clk);
+    end
+    if (ready_low_cycles - chain_low_mark < 4) begin
+      fail("no rounds ran after a delete unparked the stash");
+    end
+    foreach (listed[position]) begin
+      offer_intended(chain_change(listed[position]), RESULT_REPLACED);
+    end
+    chain_settle(32, "a delete of another instrument and changes part-way through the chain");
+
+    chain_stop(family, other);
+  endtask
+
+  // An update of the entry that the next round carries, or of its victim, at each offset from the lane write of
+  // the round before, called from the race run. A change of every other member follows it back to back. The
+  // first update may meet the round, which is abandoned or ends its steps first, and no round runs inside the
+  // batch, so the batch writes four lane SRAMs wherever the rounds have left the family. Every lane write beyond
+  // the updates' is a round, and the model runs as many. The first update finds the queue empty, so its status
+  // leaves at U+7 and every lookup from U+10 sees it.
+  task automatic in_flight_sweep();
+    logic [31:0] family [6];
+    logic [31:0] other;
+    logic [31:0] carried;
+    logic [31:0] victim;
+    int          rounds_seen;
+    int          batches;
+    longint      start;
+
+    chain_start(24'h71_0b_e6, family, other);
+    offer_intended(chain_insert(other, 9'd1), RESULT_INSERTED);
+    for (int k = 0; k < 4; k++) begin
+      offer_intended(chain_insert(family[k], 9'd1), RESULT_INSERTED);
+    end
+    wait_updates_done(200);
+    wait_cycles(3);
+    chain_mark();
+    offer_intended(chain_insert(family[4], 9'd1), RESULT_INSERTED);
+
+    batches = 0;
+    for (int attempt = 0; attempt < 40 && batches < 24; attempt++) begin
+      wait_updates_done(200);
+      wait_cycles(3);
+      start = cycle;
+      while (order_ready[0] === 1'b1 && cycle < start + 200) begin
+        @(negedge clk);
+      end
+      // one more cycle, so that the monitor has counted the write just seen
+      @(negedge clk);
+      rounds_seen = int'(ready_low_cycles - chain_low_mark - (sram_writes_accepted - chain_write_mark));
+      while (chain_rounds < rounds_seen && model.run_round()) begin
+        chain_rounds++;
+      end
+      if (chain_rounds != rounds_seen) begin
+        fail($sformatf("%0d rounds wrote the lanes, the model can run only %0d", rounds_seen, chain_rounds));
+        break;
+      end
+      if (!model.next_round(carried, victim)) begin
+        offer_intended(chain_delete(other), RESULT_DELETED);
+        offer_intended(chain_insert(other, chain_version[other] + 9'd1), RESULT_INSERTED);
+        continue;
+      end
+      if (cycle > start + 200) begin
+        fail("no round wrote the lanes within 200 cycles, although the model holds an unparked stash entry");
+        break;
+      end
+      if (batches % 2 == 0) begin
+        offer_timed(chain_change(carried), cycle + batches / 2, RESULT_REPLACED);
+        offer_intended(chain_change(victim), RESULT_REPLACED);
+      end else begin
+        offer_timed(chain_change(victim), cycle + batches / 2, RESULT_REPLACED);
+        offer_intended(chain_change(carried), RESULT_REPLACED);
+      end
+      for (int k = 0; k < 5; k++) begin
+        if (family[k] != carried && family[k] != victim) begin
+          offer_intended(chain_change(family[k]), RESULT_REPLACED);
+        end
+      end
+      batches++;
+    end
+    if (batches < 24) begin
+      fail($sformatf("only %0d of 24 update batches met a running chain", batches));
+    end
+    chain_settle(-1, "updates of the carried entry and its victim at every offset from a round");
+    chain_stop(family, other);
   endtask
 
   // LOAD
