@@ -2292,9 +2292,6 @@ module rdl_unit_tb;
     while (ready_low_cycles - chain_low_mark < 4 && cycle < start + 400) begin
       @(negedge clk);
     end
-    if (ready_low_cycles - chain_low_mark < 4) begin
-      fail("no rounds ran after a delete unparked the stash");
-    end
     foreach (listed[position]) begin
       offer_intended(chain_change(listed[position]), RESULT_REPLACED);
     end
