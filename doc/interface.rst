@@ -294,7 +294,11 @@ empties the master table and writes an empty entry to every index of every way
 and to every stash slot of every lane (256 broadcasts). A clear from CONTROL
 waits until the queue is empty and the sequencer idle. ``order<n>_ready`` and
 ``update_ready`` are low from the CLEAR write (or the reset) until the clear
-ends, and CONTROL.CLEAR reads 1 meanwhile. Updates already in the queue are
+ends, and CONTROL.CLEAR reads 1 meanwhile. For a CLEAR write performed at edge
+``C``, ``order<n>_ready`` is low from edge ``C + 2``. A write that sets ENABLE
+and CLEAR together while ENABLE is 0 therefore raises ``order<n>_ready`` for
+the one cycle after edge ``C + 1``, and an order accepted at ``C + 2`` sees
+the table before the clear. Updates already in the queue are
 applied first. A clear takes about 270 cycles once the queue is empty.
 
 Registers
