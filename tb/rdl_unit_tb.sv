@@ -4031,20 +4031,22 @@ module rdl_unit_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     start_unit();
     if (test_name == "sensor") begin
-      sensor_register_walk();
+      fork sensor_register_walk(); join
     end
+    // Each test runs in a process of its own, which the simulator compiles as a separate function. With every
+    // test inlined into this block, one function held the whole bench and took over ten minutes to compile.
     case (test_name)
-      "workload": test_workload();
-      "directed": test_directed();
-      "race": test_race();
-      "load": test_load();
-      "ring": test_ring();
-      "resets": test_resets();
-      "crossing": test_crossing();
-      "sensor": test_sensor();
-      "config": test_config();
-      "random": test_random();
-      "four_state": test_four_state();
+      "workload": fork test_workload(); join
+      "directed": fork test_directed(); join
+      "race": fork test_race(); join
+      "load": fork test_load(); join
+      "ring": fork test_ring(); join
+      "resets": fork test_resets(); join
+      "crossing": fork test_crossing(); join
+      "sensor": fork test_sensor(); join
+      "config": fork test_config(); join
+      "random": fork test_random(); join
+      "four_state": fork test_four_state(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
