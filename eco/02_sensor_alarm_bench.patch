@@ -1,8 +1,8 @@
 diff --git a/tb/rdl_model_pkg.sv b/tb/rdl_model_pkg.sv
-index 1b4c8bf..9da1b3d 100644
+index 1acc6e3..e7975b6 100644
 --- a/tb/rdl_model_pkg.sv
 +++ b/tb/rdl_model_pkg.sv
-@@ -654,4 +654,99 @@ package rdl_model_pkg;
+@@ -686,4 +686,99 @@ package rdl_model_pkg;
  
    endclass
  
@@ -103,10 +103,10 @@ index 1b4c8bf..9da1b3d 100644
 +
  endpackage
 diff --git a/tb/rdl_unit_tb.sv b/tb/rdl_unit_tb.sv
-index 4395419..48f66c9 100644
+index c08f253..d6dbd9b 100644
 --- a/tb/rdl_unit_tb.sv
 +++ b/tb/rdl_unit_tb.sv
-@@ -2811,31 +2811,741 @@ module rdl_unit_tb;
+@@ -3447,31 +3447,741 @@ module rdl_unit_tb;
    // SENSOR
    // The sensor model gives temperature 256 + trim while enabled, a droop count that steps every cycle from the
    // first enabled edge, and an alarm while that count is 8'hff; every output is 0 while disabled.
@@ -215,9 +215,7 @@ index 4395419..48f66c9 100644
 +    foreach (alarm_states[position]) begin
 +      if (alarm_states[position].alarm_out === sensor_alarm) begin
 +        matching.push_back(alarm_states[position]);
-       end
--      if (sensor_alarm && alarm_previous) begin
--        fail("sensor_alarm high for more than one cycle");
++      end
 +    end
 +    if (matching.size() == 0) begin
 +      fail($sformatf("%s: sensor_alarm %b after edge %0d, expected %b", alarm_case, sensor_alarm, cycle,
@@ -238,11 +236,8 @@ index 4395419..48f66c9 100644
 +      if (alarm_states[position].sticky_after.exists(performed_edge - 1)
 +          && alarm_states[position].sticky_after[performed_edge - 1] == value) begin
 +        matching.push_back(alarm_states[position]);
-       end
--    end else if (sensor_alarm && sensor_off && !core_blackout) begin
--      fail("sensor_alarm high while the sensor is disabled");
-     end
--    alarm_previous = sensor_alarm;
++      end
++    end
 +    if (matching.size() == 0) begin
 +      fail($sformatf("%s: ALARM read at edge %0d gave %b, expected %b", what, performed_edge, value, !value));
 +      alarm_lost = 1'b1;
@@ -321,7 +316,9 @@ index 4395419..48f66c9 100644
 +      end
 +      if (!busy) begin
 +        break;
-+      end
+       end
+-      if (sensor_alarm && alarm_previous) begin
+-        fail("sensor_alarm high for more than one cycle");
 +      @(posedge ring_clk);
 +    end
 +    repeat (4) @(posedge ring_clk);
@@ -379,9 +376,12 @@ index 4395419..48f66c9 100644
 +                         alarm_order.write ? "write" : "read", alarm_order.address, alarm_order_edge,
 +                         alarm_order_request.state, alarm_order_request.error));
 +        end
-+      end
+       end
+-    end else if (sensor_alarm && sensor_off && !core_blackout) begin
+-      fail("sensor_alarm high while the sensor is disabled");
 +      alarm_order_busy = 1'b0;
-+    end
+     end
+-    alarm_previous = sensor_alarm;
    end
  
 +  task automatic alarm_order_run(input alarm_order_t order);
@@ -866,7 +866,7 @@ index 4395419..48f66c9 100644
    task automatic sensor_reading_expect(input bit enable, input logic [5:0] trim, output logic [7:0] droop);
      logic [31:0] data;
      bit          error;
-@@ -2854,20 +3564,21 @@ module rdl_unit_tb;
+@@ -3490,20 +4200,21 @@ module rdl_unit_tb;
  
    logic [5:0] trims [3] = '{6'h15, 6'h00, 6'h3f};
  
@@ -893,7 +893,7 @@ index 4395419..48f66c9 100644
        wait_cycles(5);
        sensor_reading_expect(1'b1, trims[position], first);
        wait_cycles(37);
-@@ -2877,27 +3588,29 @@ module rdl_unit_tb;
+@@ -3513,27 +4224,29 @@ module rdl_unit_tb;
        end
      end
  
@@ -939,13 +939,13 @@ index 4395419..48f66c9 100644
    endtask
  
    // FOUR-STATE RUN: a short reset, clear and traffic; every control output is checked for unknown values
-@@ -2956,7 +3669,8 @@ module rdl_unit_tb;
-       "ring": test_ring();
-       "resets": test_resets();
-       "crossing": test_crossing();
--      "sensor": test_sensor();
+@@ -4043,7 +4756,8 @@ module rdl_unit_tb;
+       "ring": fork test_ring(); join
+       "resets": fork test_resets(); join
+       "crossing": fork test_crossing(); join
+-      "sensor": fork test_sensor(); join
 +      "sensor", "alarm_hold", "alarm_clear_present", "alarm_clear_race", "alarm_blind_clear", "alarm_read_clear",
-+      "alarm_core_reset", "alarm_reset_window", "alarm_ring_reset": alarm_tests(test_name);
-       "config": test_config();
-       "random": test_random();
-       "four_state": test_four_state();
++      "alarm_core_reset", "alarm_reset_window", "alarm_ring_reset": fork alarm_tests(test_name); join
+       "config": fork test_config(); join
+       "random": fork test_random(); join
+       "four_state": fork test_four_state(); join
