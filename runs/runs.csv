@@ -54,3 +54,7 @@ release_1_0_1,b50e20c,rdl_sequencer,final,63.7,0.0,9.5,17,0,16421,,58.2
 release_1_0_1,b50e20c,rdl_unit,eco,69.2,0.0,8.5,0,0,14682,,73.4
 release_1_1_eco,ea8d7de,rdl_unit,alarm_eco,69.2,0.0,8.5,,0,14682,,73.4
 release_1_1,fa0e32e,rdl_unit,alarm_eco,69.2,0.0,8.5,,0,14682,,73.4
+release_1_1_1,eacdb17,rdl_lane,final,106.6,0.0,7.4,0,0,10127,,56.8
+release_1_1_1,eacdb17,rdl_sequencer,final,63.7,0.0,9.5,17,0,16421,,58.2
+release_1_1_1,eacdb17,rdl_unit,eco,69.2,0.0,8.5,0,0,14682,,73.4
+release_1_1_1,eacdb17,rdl_unit,alarm_eco,69.2,0.0,8.5,,0,14682,,73.4
