@@ -19,7 +19,8 @@ Runs
 * ``signoff run signoff/CONFIG.toml --release`` on all four configurations, in
   the same clone, from 14:17 to 15:15.
 * CI (``.ci/run`` with an empty HOME) on a clean clone at eacdb17: 11 steps
-  passed in 14 minutes, beside the ``make signoff`` above.
+  passed in 14 minutes, beside the ``make signoff`` above. On a clean clone at
+  d609fe2, which adds only these records, 11 steps passed in 15 minutes.
 * ``signoff run CONFIG --only design,bench,coverage,mutants`` on all four
   configurations during development, at eacdb17.
 
