@@ -32,7 +32,7 @@ gds_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),flow/gds.py $
 UNIT_STAGE ?= $(if $(filter alarm_eco,$(CHECK_STAGE)),alarm_eco,eco)
 SIGNOFF_NAME_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),rdl_unit_eco,rdl_unit)
 VIEWS_FOLDER_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),views_alarm_eco,views)
-signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))
+signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))$(if $(VARIANT),_$(VARIANT))
 
 # VIEWS
 # A level's views come from its last stage, and the unit's model is written
@@ -42,13 +42,13 @@ views_stage = $(if $(filter rdl_unit,$(1)),$(UNIT_STAGE),final)
 views_dir = $(call layout_dir,$(1))/$(or $(VIEWS_FOLDER_$(1)),views)
 VIEWS_MODES_rdl_unit := func shift
 # Only the layout that the sign-off reads can take its extraction.
-views_signoff_parasitics = $(if $(filter build/$(1)/layout,$(call layout_dir,$(1))),build/signoff/$(call signoff_name,$(1))/parasitics)
+views_signoff_parasitics = $(if $(filter $(SIGNOFF_ROOT)/$(1)/layout,$(call layout_dir,$(1))),build/signoff/$(call signoff_name,$(1))/parasitics)
 views_names = $(foreach c,$(VIEW_CORNERS),$(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),$(1)_$(m)_$(c)),$(1)_$(c)))
 
 # $(call views_session,LEVEL,CORNER,MODE[,FOLDER,SDC]) writes the views of one
 # corner, and of one mode at the top, in a session of its own.
 views_session = { mkdir -p $(or $(4),$(call views_dir,$(1))) && \
-  LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) \
+  LEVEL=$(1) VARIANT=$(VARIANT) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) \
   VIEWS_STAGE=$(call views_stage,$(1)) VIEWS_MODE=$(3) VIEWS_DIR=$(or $(4),$(call views_dir,$(1))) \
   FLOW_SDC=$(or $(5),$(if $(3),constraints/$(1)_$(3).sdc,$(SDC_$(1)))) SIGNOFF_PARASITICS=$(call views_signoff_parasitics,$(1)) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(call extra_libs,$(1),$(2))" \
@@ -132,7 +132,7 @@ $(foreach p,$(PARTITIONS),$(eval $(call checksum_rule,$(call views_dir,$(p))/$(p
 # A round on the routed top, timed with the sign-off's own extraction where it
 # exists. It writes its own database, DEF, netlist and GDS beside the finish
 # stage's, which stay as they are.
-SIGNOFF_PARASITICS_rdl_unit ?= build/signoff/rdl_unit/parasitics
+SIGNOFF_PARASITICS_rdl_unit ?= build/signoff/$(call signoff_name,rdl_unit)/parasitics
 ECO_DIR := $(call layout_dir,rdl_unit)
 
 .PHONY: eco-rdl_unit

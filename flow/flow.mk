@@ -9,6 +9,19 @@ VIEW_CORNERS := SS TT FF
 SENSOR_LEF ?= views/droop_temp_sensor.lef
 sensor_lib = views/droop_temp_sensor_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
 
+# DERIVATIVES
+# VARIANT=compact lays out the compact derivative of release 1.2: the frozen
+# partitions' netlists on outlines of their own, and a top synthesized from
+# the patched sources, so that it holds release 1.1's alarm from synthesis on.
+# Its layouts go to build/compact, and its settings to flow/levels/compact.
+VARIANT ?=
+ifeq ($(VARIANT),compact)
+LAYOUT_ROOT ?= build/compact
+NETLIST_rdl_unit := build/rdl_unit_eco/synth/synth.v
+endif
+SIGNOFF_ROOT := $(if $(VARIANT),build/$(VARIANT),build)
+variant_settings = $(if $(VARIANT),flow/levels/$(VARIANT)/$(1).tcl)
+
 # A trial layout can go to a folder of its own, beside the one that sign-off reads.
 LAYOUT_ROOT ?= build
 
@@ -31,7 +44,7 @@ extra_libs = $(if $(filter rdl_unit,$(1)),$(call sensor_lib,$(2)) $(foreach p,$(
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 stage_libs = $(or $(STAGE_LIBS_$(1)_$(2)),$(call extra_libs,$(1),$(or $(3),SS)))
 stage = mkdir -p $(call layout_dir,$(1)) && \
-  LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+  LEVEL=$(1) VARIANT=$(VARIANT) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
   CORNER=$(or $(3),SS) NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(call stage_libs,$(1),$(2),$(3))" \
   $(PNR) $(PNR_OPTIONS) -log $(call layout_dir,$(1))/$(2)$(3).log flow/$(2).tcl
@@ -45,9 +58,9 @@ sdc_sourced = $(foreach file,$(filter %.sdc %.tcl,$(subst ],,$(shell sed -n 's/^
   $(if $(filter /%,$(file)),$(file),$(dir $(1))$(file)))
 sdc_files = $(1) $(foreach file,$(call sdc_sourced,$(1)),$(call sdc_files,$(file)))
 sensor_views = $(if $(filter rdl_unit,$(1)),$(SENSOR_LEF) $(foreach c,$(2),$(call sensor_lib,$(c))))
-session_files = flow/setup.tcl flow/levels/$(1).tcl $(call sensor_views,$(1),$(2))
-session_settings = $(1) $(PLATFORM_DIR) $(THREADS) $(PNR) $(PNR_OPTIONS) $(EXTRA_LEFS_$(1))
-grid_script = flow/$(shell sed -n 's/^set grid_script *//p' flow/levels/$(1).tcl)
+session_files = flow/setup.tcl flow/levels/$(1).tcl $(call variant_settings,$(1)) $(call sensor_views,$(1),$(2))
+session_settings = $(1) $(VARIANT) $(PLATFORM_DIR) $(THREADS) $(PNR) $(PNR_OPTIONS) $(EXTRA_LEFS_$(1))
+grid_script = flow/$(lastword $(shell sed -n 's/^set grid_script *//p' flow/levels/$(1).tcl $(call variant_settings,$(1))))
 layout_record = $(call layout_dir,$(1))/$(2).inputs.sha256
 
 # $(call stage_inputs,LEVEL,STAGE,CORNERS,FILES[,SETTINGS]) gives FORCE when the
@@ -116,7 +129,7 @@ CHECK_STAGE ?= place
 # another is given, and leaves its log beside the DEF that it read.
 check_def = $(or $(2),$(call layout_dir,$(1))/$(CHECK_STAGE).def)
 check_log = $(dir $(call check_def,$(1),$(3)))check_$(2).log
-check = LEVEL=$(1) DEF=$(call check_def,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+check = LEVEL=$(1) VARIANT=$(VARIANT) DEF=$(call check_def,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_STAGE=$(if $(filter eco alarm_eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
   $(OPENROAD) -exit -no_init -no_splash scripts/check_$(2).tcl > $(call check_log,$(1),$(2),$(3)) 2>&1; \
   status=$$?; grep -v '^\[\|^read \|^generated-by' $(call check_log,$(1),$(2),$(3)); exit $$status

@@ -7,6 +7,11 @@ file mkdir $layout_dir
 
 source [file join [file dirname [info script]] levels $level.tcl]
 
+# A derivative of the unit changes some of the level's settings.
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source [file join [file dirname [info script]] levels $::env(VARIANT) $level.tcl]
+}
+
 # TECHNOLOGY AND CELLS
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {

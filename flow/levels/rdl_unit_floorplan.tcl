@@ -48,6 +48,30 @@ $sensor setPlacementStatus FIRM
 set north_lane_y [expr {$sensor_y + $sensor_height}]
 set south_lane_y [expr {$sensor_y - $lane_height}]
 set sequencer_x [snap [expr {($die_width - $sequencer_width) / 2}] $grid_x]
+
+# A level can stand the sequencer with its broadcast pins straight over the
+# central channel instead of centring it, so that the broadcast makes no turn
+# in the north channel.
+if {[info exists broadcast_over_channel] && $broadcast_over_channel} {
+  set pins_x1 1e9
+  set pins_x2 -1e9
+  foreach mterm [[[ord::get_db] findMaster $sequencer_master] getMTerms] {
+    if {![string match broadcast_* [$mterm getName]]} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set pins_x1 [expr {min($pins_x1, double([$shape xMin]) / $dbu)}]
+        set pins_x2 [expr {max($pins_x2, double([$shape xMax]) / $dbu)}]
+      }
+    }
+  }
+  if {$pins_x2 < $pins_x1} {
+    error "floorplan: the sequencer has no broadcast pin"
+  }
+  set channel_middle [expr {($west_x + $lane_width + $east_x) / 2}]
+  set sequencer_x [snap [expr {$channel_middle - ($pins_x1 + $pins_x2) / 2}] $grid_x]
+}
 set sequencer_y [expr {$north_lane_y + $lane_height + $channel}]
 if {$south_lane_y < $core_margin + 10 || $sequencer_y + $sequencer_height > $die_height - $core_margin} {
   error "the partitions do not fit the outline"
@@ -76,8 +100,12 @@ puts [format "floorplan: die %.3f x %.3f um, sensor at %.3f um, south strip %.3f
 # broadcast stages, the middle channel keeps room beside the sensor for its
 # registers, and the strip under the foot of the central channel stays free for
 # the wires that enter it.
-create_blockage -region [list $sequencer_x [expr {$north_lane_y + $lane_height}] \
-  [expr {$sequencer_x + $sequencer_width}] $sequencer_y]
+if {[info exists north_channel_blocked] && $north_channel_blocked eq "die"} {
+  create_blockage -region [list $west_x [expr {$north_lane_y + $lane_height}] [expr {$east_x + $lane_width}] $sequencer_y]
+} else {
+  create_blockage -region [list $sequencer_x [expr {$north_lane_y + $lane_height}] \
+    [expr {$sequencer_x + $sequencer_width}] $sequencer_y]
+}
 create_blockage -region [list $east_x $sensor_y [expr {$east_x + $lane_width}] $north_lane_y]
 set central_x [expr {$west_x + $lane_width}]
 create_blockage -region [list $central_x [expr {$south_lane_y + $lane_height}] $east_x \
