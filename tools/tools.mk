@@ -6,6 +6,11 @@ EQUIV := eqcheck
 TOOL_THREADS ?= 4
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
+# VERSIONS
+# The stage records name the version that each of these prints.
+SYNTH_VERSION_COMMAND := $(SYNTH) --version
+PNR_VERSION_COMMAND := $(PNR) --version
+
 # LAYOUT
 PNR_OPTIONS := -exit -no_init -no_splash
 PNR_HOOKS := tools/pnr_hooks.tcl
