@@ -15,16 +15,39 @@ PARTITIONS := rdl_lane rdl_sequencer
 # so make -n still shows what would be redone. Results inside the build folder
 # stay prerequisites by date.
 
+# The record's first line is the hash that make compares. The lines below it
+# name the version of each tool that the stage ran and the checksum of each kit
+# file that it read, and the hash covers them too.
+
 # $(call inputs_hash,FILES,SETTINGS)
 inputs_hash = $(firstword $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum))
 
-# $(call inputs_changed,RECORD,FILES,SETTINGS) gives FORCE unless the record
-# holds the hash of the files and settings.
-inputs_changed = $(eval HASH_$(1) := $(call inputs_hash,$(2),$(3)))$(if \
+# $(call inputs_changed,RECORD,FILES,SETTINGS[,TOOLS,KIT_FILES]) gives FORCE
+# unless the record holds the hash of the files, settings, tool versions and kit
+# checksums. TOOLS are stems of make variables, such as PNR for PNR_VERSION_COMMAND.
+inputs_changed = $(eval RECORD_TOOLS_$(1) := $(4))$(eval RECORD_KIT_$(1) := $(call kit_checksums,$(5)))$(eval \
+  HASH_$(1) := $(call inputs_hash,$(2),$(3) $(foreach tool,$(4),$(call tool_version,$(tool))) $(RECORD_KIT_$(1))))$(if \
   $(filter $(HASH_$(1)),$(firstword $(shell cat $(1) 2>/dev/null))),,FORCE)
 
 # $(call record_inputs,RECORD) is the last step of a stage's recipe.
-record_inputs = echo $(HASH_$(1)) > $(1)
+record_inputs = { echo $(HASH_$(1)); \
+  $(foreach tool,$(RECORD_TOOLS_$(1)),echo '$(firstword $($(tool)_VERSION_COMMAND))  $(call tool_version,$(tool))';) \
+  $(if $(RECORD_KIT_$(1)),printf '%s  %s\n' $(RECORD_KIT_$(1));) } > $(1)
+
+# TOOL VERSIONS AND KIT CHECKSUMS
+# Each is read once per make call, when a record first asks for it. A version
+# that prints nothing and a kit file that can't be read stop make, so no record
+# holds an empty one.
+PYTHON_VERSION_COMMAND := python3 --version
+
+tool_version = $(or $(TOOL_VERSION_$(1)),$(eval TOOL_VERSION_$(1) := $(or $(shell $($(1)_VERSION_COMMAND) 2>/dev/null | head -1),\
+  $(error no version from '$($(1)_VERSION_COMMAND)')))$(TOOL_VERSION_$(1)))
+
+kit_checksum = $(or $(KIT_SUM_$(1)),$(eval KIT_SUM_$(1) := $(or $(firstword $(shell sha256sum $(1) 2>/dev/null)),\
+  $(error kit file $(1) is missing or unreadable)))$(KIT_SUM_$(1)))
+
+# $(call kit_checksums,FILES) gives pairs of checksum and path, by path.
+kit_checksums = $(foreach file,$(sort $(1)),$(call kit_checksum,$(file)) $(file))
 
 # CHECKSUMS
 # Some results are written anew whenever their stage runs, often with the same
@@ -105,7 +128,8 @@ $(foreach l,$(LEVELS),$(eval SDC_$(l) := $(or $(wildcard constraints/$(l)_flow.s
 # SYNTHESIS
 synth_inputs = $(FILES_$(1)) $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc $(SDC_HELPER_DIR)/sdc.tcl) $(MACRO_LIBS_$(1)) \
   $(MACRO_LEFS) $(SYNTH_TOOL_FILES)
-synth_settings = $(1) $(CLOCKS_$(1)) $(RESETS_$(1)) $(BLACKBOXES_$(1)) $(PLATFORM_DIR) $(SYNTH_TOOL_SETTINGS)
+synth_settings = $(1) $(CLOCKS_$(1)) $(RESETS_$(1)) $(BLACKBOXES_$(1)) $(PLATFORM_DIR)
+synth_kit = $(TECH_LEF) $(CELL_LEFS) $(call kit_libs,SS) $(filter $(PLATFORM_DIR)/%,$(MACRO_LIBS_$(1)) $(MACRO_LEFS))
 
 .PHONY: all synth clean FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
 
@@ -115,7 +139,8 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(foreach l,$(LEVELS),$(eval synth-$(l): build/$(l)/synth/synth.v))
 
-synth_changed = $(call inputs_changed,build/$(1)/synth/inputs.sha256,$(call synth_inputs,$(1)),$(call synth_settings,$(1)))
+synth_changed = $(call inputs_changed,build/$(1)/synth/inputs.sha256,$(call synth_inputs,$(1)),$(call synth_settings,$(1)),\
+  SYNTH,$(call synth_kit,$(1)))
 $(foreach l,$(LEVELS),$(eval build/$(l)/synth/synth.v: $(call synth_changed,$(l)) \
   $(call checksum_missing,build/$(l)/synth/synth.v.sha256)))
 

@@ -16,9 +16,10 @@ handoff_libs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITIO
 # shows the end of its log when it fails.
 handoff_run = $(3) $(PNR) $(PNR_OPTIONS) $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 
-# $(call handoff_inputs,RECORD,FILES,SETTINGS) judges a result of the hand-off
-# work by the content of its committed inputs, as the layout stages are judged.
-handoff_inputs = $(call inputs_changed,$(1),$(2),$(PNR) $(PNR_OPTIONS) $(3))
+# $(call handoff_inputs,RECORD,FILES,SETTINGS[,KIT_FILES[,TOOLS]]) judges a
+# result of the hand-off work by the content of its committed inputs and kit
+# files and by the tools' versions, as the layout stages are judged.
+handoff_inputs = $(call inputs_changed,$(1),$(2),$(PNR) $(PNR_OPTIONS) $(3),PNR $(5),$(4))
 
 # NETLISTS, PARASITICS AND CONSTRAINTS
 # The constraints are written out from the level's database, so that the port
@@ -32,7 +33,7 @@ $(HANDOFF_WORK)/$(1)/$(1)_power.v: $(call handoff_layout,$(1)).odb \
 	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/netlist.inputs.sha256)
 
 $(HANDOFF_WORK)/$(1)/parasitics.txt: $(call handoff_layout,$(1)).def \
-  $(call inputs_changed,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256,scripts/handoff_parasitics.sh,$(1) $(call signoff_name,$(1)))
+  $(call inputs_changed,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256,scripts/handoff_parasitics.sh,$(1) $(call signoff_name,$(1)),PYTHON)
 	@mkdir -p $$(@D) && scripts/handoff_parasitics.sh $(1) $$< $$(@D) $(call signoff_name,$(1)) > $$@.new && mv $$@.new $$@
 	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/parasitics.inputs.sha256)
 
@@ -43,7 +44,7 @@ define handoff_constraints_rule
 $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(call handoff_layout,$(1)).odb $(HANDOFF_WORK)/$(1)/parasitics.txt $(PARTITION_CHECKSUMS_$(1)) \
   $(call handoff_inputs,$(HANDOFF_WORK)/$(1)/constraints_$(2).inputs.sha256,scripts/handoff_constraints.tcl \
   scripts/read_cells.tcl $(call sdc_files,constraints/$(1)_$(2).sdc) $(call sensor_lib,SS),$(1) $(2) $(PLATFORM_DIR) \
-  $(call handoff_libs,$(1)))
+  $(call handoff_libs,$(1)),$(call kit_libs,SS) $(KIT_MACRO_LIBS))
 	@$$(call handoff_run,scripts/handoff_constraints.tcl,$$(@D)/constraints_$(2).log,DATABASE=$$< \
 	  SPEF=$$(@D)/$(1)_SS.spef SDC=constraints/$(1)_$(2).sdc OUT=$$@ CORNER=SS \
 	  PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBS="$(call handoff_libs,$(1))")
@@ -80,8 +81,12 @@ LATENCY_FILES = $(call sdc_files,$(FLAT_SDC_func)) $(addprefix scripts/,flat_tim
   export_level.tcl boundary_skew.py) $(SENSOR_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call sensor_lib,$(corner)))
 LATENCY_SETTINGS = $(HANDOFF_CORNERS) $(CHECK_PLATFORM_DIR) $(CHECK_THREADS) $(TOP_STAGE) $(CHECK_LEFS)
 
+# A level without its finished layout is extracted anew, so the extraction's
+# kit files count as well.
+LATENCY_KIT = $(KIT_LEFS) $(KIT_MACRO_LIBS) $(foreach corner,$(HANDOFF_CORNERS) TT,$(call kit_libs,$(corner))) $(KIT_EXTRACTION)
+
 $(UNIT_LATENCY): $(foreach l,$(LEVELS),$(call handoff_layout,$(l)).spef) \
-  $(call handoff_inputs,$(HANDOFF_WORK)/rdl_unit/latency.inputs.sha256,$(LATENCY_FILES),$(LATENCY_SETTINGS))
+  $(call handoff_inputs,$(HANDOFF_WORK)/rdl_unit/latency.inputs.sha256,$(LATENCY_FILES),$(LATENCY_SETTINGS),$(LATENCY_KIT),PYTHON)
 	@mkdir -p $(@D) && rm -rf $(HANDOFF_WORK)/flat && $(flat_inputs) && \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call flat_session,func,$(corner),$(FLAT_SDC_func),$(HANDOFF_WORK)/flat/$(corner)); ) \
 	  for corner in $(HANDOFF_CORNERS); do \

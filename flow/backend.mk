@@ -1,4 +1,5 @@
 KLAYOUT ?= klayout
+KLAYOUT_VERSION_COMMAND = $(KLAYOUT) -v
 BACKEND_SCRIPTS := flow/corners.tcl flow/report.tcl
 
 # GDS
@@ -8,19 +9,21 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_EMPTY := fakeram_.*|fakeregfile_.*|droop_temp_sensor
 GDS_PARTS_rdl_unit = $(foreach p,$(PARTITIONS),$(call layout_dir,$(p))/final.gds)
 
 # $(call merge_gds,LEVEL,LOG) streams the rule's DEF into the rule's target.
 merge_gds = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd top=$(1) -rd out=$@ \
-  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(EXTRA_LEFS_$(1))" \
+  -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS) $(EXTRA_LEFS_$(1))" \
   -rd gds="$(CELL_GDS) $(GDS_PARTS_$(1))" -rd empty='$(GDS_EMPTY)' > $(call layout_dir,$(1))/$(2).log 2>&1 \
   || { tail -20 $(call layout_dir,$(1))/$(2).log; exit 1; }
 
 # $(call gds_inputs,LEVEL,LOG) records the merge's script, the sensor's LEF at
-# the top and the merge's settings. The partitions' layouts count by date.
+# the top, the merge's settings, KLayout's version and the kit files that the
+# merge reads. The partitions' layouts count by date.
 gds_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),flow/gds.py $(call sensor_views,$(1)),\
-  $(1) $(KLAYOUT) $(PLATFORM_DIR) $(GDS_EMPTY) $(EXTRA_LEFS_$(1)) $(GDS_PARTS_$(1)))
+  $(1) $(KLAYOUT) $(PLATFORM_DIR) $(GDS_EMPTY) $(EXTRA_LEFS_$(1)) $(GDS_PARTS_$(1)),KLAYOUT,$(GDS_TECH) $(GDS_LEFS) $(CELL_GDS))
 
 .PHONY: $(foreach s,cts route final gds,$(addprefix $(s)-,$(LEVELS))) $(addprefix views-,$(LEVELS))
 
@@ -119,7 +122,7 @@ STAGE_LIBS_rdl_unit_cts = $(call sensor_lib,SS) $(foreach p,$(PARTITIONS),$(TREE
 
 define tree_view_rule
 $(TREE_VIEWS_DIR)/$(1)_$(2).lib: $(call views_checksum,$(1)) \
-  $(call inputs_changed,$(TREE_VIEWS_DIR)/$(1)_$(2).inputs.sha256,scripts/tree_views.py,$(PARTITION_VIEWS_$(1))/$(1)_$(2).lib)
+  $(call inputs_changed,$(TREE_VIEWS_DIR)/$(1)_$(2).inputs.sha256,scripts/tree_views.py,$(PARTITION_VIEWS_$(1))/$(1)_$(2).lib,PYTHON)
 	@mkdir -p $$(@D) && python3 scripts/tree_views.py $(PARTITION_VIEWS_$(1))/$(1)_$(2).lib $$@
 	@$$(call record_inputs,$(TREE_VIEWS_DIR)/$(1)_$(2).inputs.sha256)
 endef

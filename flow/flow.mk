@@ -50,11 +50,34 @@ session_settings = $(1) $(PLATFORM_DIR) $(THREADS) $(PNR) $(PNR_OPTIONS) $(EXTRA
 grid_script = flow/$(shell sed -n 's/^set grid_script *//p' flow/levels/$(1).tcl)
 layout_record = $(call layout_dir,$(1))/$(2).inputs.sha256
 
+# Every session reads the LEFs, the memories' Liberty and the cell Liberty of
+# its corners. The stages that time wires read setRC.tcl, those that extract
+# them rcx_patterns.rules, and the floorplan make_tracks.tcl.
+KIT_MACROS := fakeram_256x128 fakeregfile_64x64
+KIT_LIB_GROUPS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_MACRO_LIBS = $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+kit_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,$(KIT_LIB_GROUPS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group))))
+KIT_RC = $(PLATFORM_DIR)/setRC.tcl
+KIT_EXTRACTION = $(KIT_RC) $(PLATFORM_DIR)/rcx_patterns.rules
+
+KIT_floorplan = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+$(foreach s,place abstract cts route,$(eval KIT_$(s) = $$(KIT_RC)))
+$(foreach s,finish eco eco_sensor_alarm,$(eval KIT_$(s) = $$(KIT_EXTRACTION)))
+stage_kit = $(KIT_LEFS) $(KIT_MACRO_LIBS) $(foreach c,$(2),$(call kit_libs,$(c))) $(KIT_$(1))
+
+# The views stage runs the margin script in python3.
+TOOLS_views := PNR PYTHON
+stage_tools = $(or $(TOOLS_$(1)),PNR)
+
 # $(call stage_inputs,LEVEL,STAGE,CORNERS,FILES[,SETTINGS]) gives FORCE when the
 # stage's result was made from other inputs. The stages that read corners.tcl
 # also read the FF views.
 stage_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),$(call session_files,$(1),$(3)) $(4),\
-  $(call session_settings,$(1)) $(3) $(foreach c,$(3),$(call stage_libs,$(1),$(2),$(c))) $(5))
+  $(call session_settings,$(1)) $(3) $(foreach c,$(3),$(call stage_libs,$(1),$(2),$(c))) $(5),\
+  $(call stage_tools,$(2)),$(call stage_kit,$(2),$(3)))
 record_stage = $(call record_inputs,$(call layout_record,$(1),$(2)))
 
 # PARTITION VIEWS

@@ -70,6 +70,104 @@ What stays by date or outside the records
   date.
 * The top's ECO stage and the hand-off's parasitics read the sign-off's
   extraction when it exists, without a record of it.
-* The tools' versions and the kit's files by content are not in the records.
-  A new tool version or an edited kit file needs an empty build folder.
 * Each call of make takes about 0.65 s longer to read its rules.
+
+Tool versions and kit files
+---------------------------
+
+The records above counted the kit only by the path of its folder and the
+tools only by their command names, so a new tool version or an edited kit
+file needed an empty build folder. A record now also names the version of
+each tool that ran the stage and the checksum of each kit file that the stage
+read. Its first line is still the hash that make compares, and that hash now
+covers the versions and checksums as well. In the lane floorplan's record
+the second line holds the layout tool's command name and the version that it
+printed, and 24 lines of checksums follow::
+
+  4bfe6c44ae28aca0377f64390073df781c97b684de24e55fbeaa912669759991
+  (layout tool and version)
+  7694bf4f8ef2f9745e4579f454788a0cf048e8605320f32d1d83ec540ed4ca41  /var/cache/rdl-records/platform/lef/asap7_tech_1x_201209.lef
+  e67875d5e9962de35080924af6601d7efda8f4f87008cb5f4e656b774c87d62d  /var/cache/rdl-records/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  66d0d9e47fba22e76210629dfeb188081b518584a08cceff8b64d2d5d4aa53b4  /var/cache/rdl-records/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  ...
+  a4600cc2ac812e1fc715328b44bd8fe7427e9cbefb4ca06e62d2360bd4e630cd  /var/cache/rdl-records/platform/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+  ...
+  e28fc92bff8066e8a3e194db7b4afc5aec7247cf8e52f4def7ed5208e39b51e5  /var/cache/rdl-records/platform/lib/NLDM/fakeregfile_64x64.lib
+  4693c8fc81cf9095ed7fba61e778ec81c16c3cadc747f9ce388acf38f8331632  /var/cache/rdl-records/platform/openRoad/make_tracks.tcl
+
+The kit files follow from what each session reads, as make lists built from
+PLATFORM_DIR. Below, the LEFs are the technology LEF, the cell LEFs of the
+three Vts and the memories' LEFs, and the Liberty is that of the cells and the
+memories.
+
+=========================== ================================================= =====
+Record                      Kit files                                         Files
+=========================== ================================================= =====
+synthesis                   LEFs, Liberty at SS                               23
+floorplan                   LEFs, Liberty at SS, make_tracks.tcl              24
+grid, placed netlist        LEFs, Liberty at SS                               23
+place, cts, route           LEFs, Liberty at SS and FF, setRC.tcl             39
+abstract                    LEFs, Liberty at SS, TT and FF, setRC.tcl         54
+finish, ECO, alarm ECO      LEFs, Liberty at SS and FF, setRC.tcl,            40
+                            rcx_patterns.rules
+views                       LEFs, Liberty at SS, TT and FF                    53
+GDS merge                   asap7.lyt, LEFs, cell GDS of the three Vts        10
+hand-off constraints        Liberty at SS                                     17
+clock latency               LEFs, Liberty at SS, TT and FF, setRC.tcl,        55
+                            rcx_patterns.rules
+=========================== ================================================= =====
+
+The layout stages and the hand-off's layout sessions name the layout tool,
+the views stage and the clock latency also python3, the GDS merges KLayout,
+synthesis its own tool, and the tree views and the hand-off's parasitics
+python3. The simulator runs no recorded stage. Make reads each version and each checksum
+once per call. A version command that prints nothing, or a kit file that is
+missing, stops make with an error.
+
+Proof
+~~~~~
+
+We built a skeleton of release 1.1.1's build folder, with every record copied
+and every other file empty at its own date. The old rules found nothing to do
+for synthesis, the partitions' final, GDS and views stages, the top's ECO
+stage and the hand-off abstract, nor with ``UNIT_STAGE=alarm_eco`` for the
+alarm ECO and the top's views. The new rules redo all of them, each from its
+first stage: 34 and 33 stages in the two ``make -n`` calls, 37 records in all
+(synthesis of every level, every layout stage, merge and views, the tree
+views and the hand-off abstract).
+
+On a copy of the platform (``PLATFORM_DIR=/var/cache/rdl-records/platform``)
+with the lane's netlist copied from that build, ``make
+build/rdl_lane/layout/floorplan.odb THREADS=4`` synthesized the lane again,
+giving the same netlist checksum, and laid out its floorplan. ``make -n`` then
+found nothing to do. A comment line appended to one file of the copy at a time
+gave:
+
+================================== ==================================
+Kit file changed                   Redone by ``make -n``
+================================== ==================================
+SEQ RVT Liberty at TT              nothing
+make_tracks.tcl                    floorplan
+SEQ RVT Liberty at SS              synthesis and floorplan
+RVT cell LEF                       synthesis and floorplan
+make_tracks.tcl removed            make error, kit file missing
+``PNR=no-such-tool``                make error, no version
+``KLAYOUT=false``                  make error, no version
+================================== ==================================
+
+With the LEF comment left in place, the real run redid both stages, the
+record's first line and the LEF's checksum line changed, and ``make -n`` was
+empty again.
+
+Reading the rules now takes about 1 s longer (``make -n synth``: 3.8 to 4.1 s
+against 2.8 to 3.0 s), mostly for ``klayout -v`` and python3's start.
+
+Not covered
+~~~~~~~~~~~
+
+* Only the lane's synthesis and floorplan ran with the new rules. The other
+  stages were seen only through ``make -n``.
+* The hand-off's parasitics can run the sign-off's extraction, whose version
+  is not recorded.
+* The sensor's and partitions' views, and all other files inside the
+  repository or the build folder, count as before.
