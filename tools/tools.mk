@@ -4,7 +4,6 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 TOOL_THREADS ?= 4
-SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 # VERSIONS
 # The stage records name the version that each of these prints.
@@ -23,7 +22,6 @@ SIM_VERILATE := $(SIM) verilate
 # $(call synthesize,LEVEL,FOLDER) reads the level's settings from the Makefile.
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
-SYNTH_TOOL_SETTINGS = $(SYNTH_VERSION)
 synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(TOOL_THREADS) \
   SYNTH_FILES="$(FILES_$(1))" SYNTH_SDC=$(SDC_$(1)) SYNTH_RESETS="$(RESETS_$(1))" \
   SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
