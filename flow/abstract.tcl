@@ -9,7 +9,7 @@ file mkdir $abstract_dir
 # when timing_views is set.
 set ::timing_views 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef

@@ -1,5 +1,5 @@
 KLAYOUT ?= klayout
-BACKEND_SCRIPTS := flow/corners.tcl flow/report.tcl
+BACKEND_SCRIPTS := flow/corners.tcl flow/report.tcl flow/layer_rc.tcl
 
 # GDS
 # The memories and the sensor have no layout in the kit, so they stay empty

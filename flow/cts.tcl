@@ -6,7 +6,7 @@ read_db $layout_dir/place.odb
 set block [ord::get_db_block]
 
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 # The platform's clock estimate of 51 ohm/um is far above the M5 that clock
 # wires mostly use.
 set_wire_rc -clock -layer M5

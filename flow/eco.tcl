@@ -6,7 +6,7 @@ read_db $layout_dir/final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 
 # PARASITICS
 # Each scene takes the sign-off extraction of its corner where it was made from
@@ -51,7 +51,7 @@ proc extracted_capacitances {spef} {
 
 proc read_extraction {} {
   global layout_dir platform_dir signoff_spefs finished_capacitances changed_share
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   write_spef $layout_dir/eco.spef
   if {![dict size $signoff_spefs]} {
     read_spef $layout_dir/eco.spef

@@ -18,7 +18,7 @@ set hold_floor 10.0               ;# on placement estimates, which read the shor
 # beside those of the changed one, and both are timed with the flow's
 # extraction, so that each path is compared like for like.
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set modes {func shift}
 set scene_corners {SS FF}
 foreach mode $modes {

@@ -6,7 +6,7 @@ read_db $layout_dir/route.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so this is a record only.
@@ -38,7 +38,7 @@ write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_spef $layout_dir/final.spef
 read_spef $layout_dir/final.spef
 report_stage final

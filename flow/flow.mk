@@ -87,7 +87,7 @@ $(call layout_dir,$(1))/grid.odb: $(call layout_dir,$(1))/floorplan.odb \
 	@$$(call record_stage,$(1),grid)
 
 $(call layout_dir,$(1))/place.odb: $(call layout_dir,$(1))/grid.odb $(call stage_inputs,$(1),place,SS FF,\
-  $(addprefix flow/,place.tcl corners.tcl report.tcl scan.tcl spares.tcl) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
+  $(addprefix flow/,place.tcl corners.tcl report.tcl scan.tcl spares.tcl layer_rc.tcl) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$$(call stage,$(1),place)
 	@$$(call record_stage,$(1),place)
 endef
@@ -96,7 +96,7 @@ define abstract_rules
 abstract-$(1): $(call layout_dir,$(1))/abstract/$(1).lef
 
 $(call layout_dir,$(1))/abstract/$(1).lef: $(call layout_dir,$(1))/place.odb $(call checksum_missing,$(call layout_dir,$(1))/abstract/$(1).views.sha256) \
-  $(call stage_inputs,$(1),abstract,$(VIEW_CORNERS),flow/abstract.tcl $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
+  $(call stage_inputs,$(1),abstract,$(VIEW_CORNERS),flow/abstract.tcl flow/layer_rc.tcl $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$(foreach c,$(VIEW_CORNERS),$$(call stage,$(1),abstract,$(c)) && ) true
 	@$$(call record_views,$$(@D),$(1))
 	@$$(call record_stage,$(1),abstract)

@@ -13,7 +13,7 @@ set sdc_messages [utl::teeStringEnd]
 if {[regexp -line {^.*(not found|matches nothing).*$} $sdc_messages line]} {
   error "constraints: $line"
 }
-source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 

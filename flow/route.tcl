@@ -6,7 +6,7 @@ read_db $layout_dir/cts.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
