@@ -28,6 +28,7 @@ proc scaled_rules {source target factors} {
   set output [open $target w]
   set layer ""
   set table ""
+  set scaled {}
   while {[gets $input line] >= 0} {
     if {[regexp {^Metal (\d+) (\S+)} $line -> number table]} {
       set layer M$number
@@ -36,11 +37,17 @@ proc scaled_rules {source target factors} {
       lassign $line distance coupling ground resistance
       set factor [dict get $factors $layer]
       set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$ground * $factor}] $resistance]
+      dict set scaled $layer 1
     }
     puts $output $line
   }
   close $input
   close $output
+  foreach layer [dict keys $factors] {
+    if {![dict exists $scaled $layer]} {
+      error "layer_rc: the rules in $source have no capacitance table of $layer"
+    }
+  }
   return $target
 }
 
