@@ -9,6 +9,9 @@ if {[file extension $layout_file] eq ".def"} {
   set level $::env(LEVEL)
   set root_dir [file dirname [file dirname [file normalize [info script]]]]
   source $root_dir/flow/levels/$level.tcl
+  if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+    source $root_dir/flow/levels/$::env(VARIANT)/$level.tcl
+  }
   proc fail {message} {
     puts "FAIL: $message"
     exit 1

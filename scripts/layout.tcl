@@ -4,6 +4,9 @@ set def_file $::env(DEF)
 set platform_dir $::env(PLATFORM_DIR)
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/levels/$level.tcl
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source $root_dir/flow/levels/$::env(VARIANT)/$level.tcl
+}
 
 proc read_views {db} {
   global platform_dir
