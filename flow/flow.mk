@@ -116,16 +116,34 @@ CHECK_STAGE ?= place
 # another is given, and leaves its log beside the DEF that it read.
 check_def = $(or $(2),$(call layout_dir,$(1))/$(CHECK_STAGE).def)
 check_log = $(dir $(call check_def,$(1),$(3)))check_$(2).log
-check = LEVEL=$(1) DEF=$(call check_def,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+check = LEVEL=$(1) VARIANT=$(VARIANT) DEF=$(call check_def,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_STAGE=$(if $(filter eco alarm_eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
   $(OPENROAD) -exit -no_init -no_splash scripts/check_$(2).tcl > $(call check_log,$(1),$(2),$(3)) 2>&1; \
   status=$$?; grep -v '^\[\|^read \|^generated-by' $(call check_log,$(1),$(2),$(3)); exit $$status
 
+# Checks that need the router's own database, with its guides, read the
+# level's .odb of CHECK_STAGE in a layout session and must end with PASS.
+# $(call database_check,LEVEL,CHECK[,DATABASE,LOG_DIR])
+VARIANT ?=
+DATABASE_CHECKS := channel_traffic
+check_database = $(or $(2),$(call layout_dir,$(1))/$(CHECK_STAGE).odb)
+database_check_log = $(or $(4),$(patsubst %/,%,$(dir $(call check_database,$(1),$(3)))))/check_$(2).log
+database_check = LEVEL=$(1) VARIANT=$(VARIANT) LAYOUT=$(call check_database,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" $(PNR) $(PNR_OPTIONS) scripts/check_$(2).tcl > $(call database_check_log,$(1),$(2),$(3),$(4)) 2>&1; \
+  status=$$?; grep -v '^\[\|^read \|^generated-by' $(call database_check_log,$(1),$(2),$(3),$(4)); \
+  [ $$status -eq 0 ] && tail -1 $(call database_check_log,$(1),$(2),$(3),$(4)) | grep -q '^PASS$$'
+
 define check_rules
 check-$(1): $(addprefix check-$(1)-,$(CHECKS_$(1)))
-$(foreach c,$(CHECKS_$(1)),check-$(1)-$(c)):
+$(foreach c,$(filter-out $(DATABASE_CHECKS),$(CHECKS_$(1))),check-$(1)-$(c)):
 	$$(call check,$(1),$$(patsubst check-$(1)-%,%,$$@))
 endef
+
+# Channel traffic at each channel's busiest cut, against the level's
+# channel_traffic_limit. The release 1.1 list leaves it out.
+.PHONY: check-rdl_unit-channel_traffic
+check-rdl_unit-channel_traffic:
+	@$(call database_check,rdl_unit,channel_traffic)
 
 .PHONY: check $(addprefix check-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
