@@ -144,7 +144,8 @@ layout_fault = mkdir -p $(FAULTS_DIR)/$(2) && \
   $(if $(filter %.awk,$(3)),awk,sed) -f $(3) $(call check_def,$(1)) > $(FAULTS_DIR)/$(2)/$(1).def && \
   $(call expect_failure,( $(call check,$(1),$(2),$(FAULTS_DIR)/$(2)/$(1).def) ),$(4))
 
-LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share check-fault-floorplan check-fault-channels check-fault-keepout
+LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share check-fault-floorplan check-fault-channels check-fault-keepout \
+  check-fault-channel-traffic
 .PHONY: $(LAYOUT_FAULTS)
 
 # The bad copies are made from the partitions' signed-off DEFs and from the
@@ -171,6 +172,16 @@ check-fault-channels:
 # A droop register of the sensor interface lies 1 um from the sensor.
 check-fault-keepout:
 	@$(call layout_fault,rdl_unit,sensor_keepout,tests/cases/sensor_register_in_keepout.awk,keep-out)
+
+# The top's last stage against a limit of 30%, and the placed top, which has
+# no wires.
+check-fault-channel-traffic: override CHECK_STAGE := $(UNIT_STAGE)
+check-fault-channel-traffic:
+	@mkdir -p $(FAULTS_DIR)/channel_traffic/limit $(FAULTS_DIR)/channel_traffic/unrouted && \
+	  $(call expect_failure,( EXTRA_SETTINGS=tests/cases/channel_traffic_limit_30.tcl \
+	    $(call database_check,rdl_unit,channel_traffic,,$(FAULTS_DIR)/channel_traffic/limit) ),channel traffic over the limit) && \
+	  $(call expect_failure,( $(call database_check,rdl_unit,channel_traffic,$(call layout_dir,rdl_unit)/place.odb,\
+	    $(FAULTS_DIR)/channel_traffic/unrouted) ),channel traffic without wires)
 
 check-faults: $(LAYOUT_FAULTS)
 
