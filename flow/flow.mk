@@ -18,9 +18,10 @@ VARIANT ?=
 ifeq ($(VARIANT),compact)
 LAYOUT_ROOT ?= build/compact
 NETLIST_rdl_unit := build/rdl_unit_eco/synth/synth.v
+VARIANT_SOURCES_rdl_unit := flow/levels/compact/extraction.tcl
 endif
 SIGNOFF_ROOT := $(if $(VARIANT),build/$(VARIANT),build)
-variant_settings = $(if $(VARIANT),flow/levels/$(VARIANT)/$(1).tcl)
+variant_settings = $(if $(VARIANT),flow/levels/$(VARIANT)/$(1).tcl $(VARIANT_SOURCES_$(1)))
 
 # A trial layout can go to a folder of its own, beside the one that sign-off reads.
 LAYOUT_ROOT ?= build
@@ -146,6 +147,9 @@ OPENROAD ?= openroad
 CHECKS_rdl_lane := utilization vt_share floorplan
 CHECKS_rdl_sequencer := utilization vt_share floorplan
 CHECKS_rdl_unit := utilization vt_share floorplan channels sensor_keepout
+ifeq ($(VARIANT),compact)
+CHECKS_rdl_unit += channel_traffic
+endif
 CHECK_STAGE ?= place
 
 # $(call check,LEVEL,CHECK[,DEF]) reads the level's DEF of CHECK_STAGE unless
@@ -160,7 +164,6 @@ check = LEVEL=$(1) VARIANT=$(VARIANT) DEF=$(call check_def,$(1),$(3)) PLATFORM_D
 # Checks that need the router's own database, with its guides, read the
 # level's .odb of CHECK_STAGE in a layout session and must end with PASS.
 # $(call database_check,LEVEL,CHECK[,DATABASE,LOG_DIR])
-VARIANT ?=
 DATABASE_CHECKS := channel_traffic
 check_database = $(or $(2),$(call layout_dir,$(1))/$(CHECK_STAGE).odb)
 database_check_log = $(or $(4),$(patsubst %/,%,$(dir $(call check_database,$(1),$(3)))))/check_$(2).log

@@ -18,6 +18,19 @@ if {$supply_pin_layer ne $top_supply_layer} {
 set top_routing_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
 set top_supply_level [[[$block getTech] findLayer $top_supply_layer] getRoutingLevel]
 
+# OUTLINE
+set die_width [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]
+set die_height [expr {double([$die dy]) / [$block getDbUnitsPerMicron]}]
+puts [format "outline: %.3f x %.3f um, %.0f um2, height over width %.4f" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_height / $die_width}]]
+if {[info exists die_area_limit] && $die_width * $die_height > $die_area_limit} {
+  lappend failures [format "die area %.0f um2 over %.0f" [expr {$die_width * $die_height}] $die_area_limit]
+}
+# The height is snapped up to the row and pin grid of 2.16 um.
+if {[info exists die_aspect] && abs($die_height - $die_aspect * $die_width) > 2.16} {
+  lappend failures [format "height %.3f um is not %.2f times the width" $die_height $die_aspect]
+}
+
 # PINS
 proc matches_any {name patterns} {
   foreach pattern $patterns {

@@ -1,6 +1,6 @@
 # OUTLINE
 # The outline follows from the compact partitions, with the side strips and
-# channels of release 1.1.
+# channels of release 1.1, and must stay within the derivative's area.
 set die_area_limit 85000.0
 
 # The strip over the sequencer holds the update and status port buffers, the
@@ -49,3 +49,11 @@ set north_channel_blocked die
 # global routing there stood 2 to 3 tracks a cell over the capacity that the
 # release 1.1 adjustments leave. A twentieth more of M2 and M4 is given to it.
 set layer_adjustments {M2 0.25 M3 0.20 M4 0.20 M5 0.10 M6 0.20 M7 0.10}
+
+# CHECKS
+set channel_traffic_limit 0.72    ;# of the free tracks at each channel's busiest cut
+
+# PARASITICS
+# The estimates and the routed extraction follow the sign-off's extraction of
+# the top's long wires (run record "Extraction correlation").
+source [file join [file dirname [info script]] extraction.tcl]
