@@ -2,7 +2,7 @@
 # Release 1.1 hands over the top from its alarm ECO (make handoff
 # UNIT_STAGE=alarm_eco), into folders of its own, so that the set of release
 # 1.0.1 can still be built beside it.
-handoff_suffix := $(if $(filter alarm_eco,$(UNIT_STAGE)),_alarm_eco)
+handoff_suffix := $(if $(filter alarm_eco,$(UNIT_STAGE)),_alarm_eco)$(if $(VARIANT),_$(VARIANT))
 HANDOFF_DIR := build/handoff$(handoff_suffix)
 HANDOFF_WORK := build/handoff_work$(handoff_suffix)
 HANDOFF_MODES := func shift

@@ -1,10 +1,10 @@
 # SETTINGS
 # The own checks of release 1.1's alarm ECO keep their results apart.
-CHECKS_DIR := build/checks$(if $(filter alarm_eco,$(UNIT_STAGE)),/alarm_eco)
+CHECKS_DIR := build/checks$(if $(filter alarm_eco,$(UNIT_STAGE)),/alarm_eco)$(if $(VARIANT),/$(VARIANT))
 CHECK_THREADS ?= 4
 CHECK_PLATFORM_DIR = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 SIGNOFF_LEVELS := rdl_lane rdl_sequencer rdl_unit
-SIGNOFF_THREADS ?= 12
+SIGNOFF_THREADS ?= 7
 LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
 CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECK_PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHECK_PLATFORM_DIR)/lef/fakeregfile_64x64.lef views/droop_temp_sensor.lef
@@ -13,7 +13,7 @@ CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
 # PREFIXCLOCK_TREE_BUILT in the recipe's shell, from the finished layout or else
 # from the latest database of the flow. The top is read at TOP_STAGE where that
 # is set.
-level_files = files=$$(TIMED_STAGE=$(if $(filter rdl_unit,$(1)),$(TOP_STAGE)) PNR="$(PNR) $(PNR_OPTIONS)" \
+level_files = files=$$(TIMED_STAGE=$(if $(filter rdl_unit,$(1)),$(TOP_STAGE)) PNR="$(PNR) $(PNR_OPTIONS)" LAYOUT_ROOT=$(LAYOUT_ROOT) \
   PLATFORM_DIR=$(CHECK_PLATFORM_DIR) scripts/level_files.sh $(1) $(CHECKS_DIR)/$(1) $(2)) && eval "$$files"
 layout_session = PLATFORM_DIR=$(CHECK_PLATFORM_DIR) THREADS=$(CHECK_THREADS) $(PNR) $(PNR_OPTIONS)
 
@@ -92,12 +92,12 @@ boundary-skew: flat-sessions
 IR_BUMP_PITCH := 50
 IR_BUMP_SIZE := 16
 IR_PARTITIONS := $(foreach lane,$(LANE_INSTANCES),$(lane)=rdl_lane) u_sequencer=rdl_sequencer
-IR_PARTITION_REPORT ?= build/signoff/{level}/report.json
+IR_PARTITION_REPORT ?= build/signoff/{level}$(if $(VARIANT),_$(VARIANT))/report.json
 
 # $(call sensor_ir,FOLDER,SOURCES)
 sensor_ir = rm -f $(1)/session.log && $(call level_files,rdl_unit,) && mkdir -p $(1) && \
   power=$$(python3 scripts/partition_power.py $(addprefix --partition ,$(IR_PARTITIONS)) \
-  --report $(IR_PARTITION_REPORT)) && \
+  --report $(IR_PARTITION_REPORT) --netlist $(LAYOUT_ROOT)/{level}/layout/final.v) && \
   DATABASE=$$DATABASE SPEF=$$SPEF CLOCK_TREE_BUILT=$$CLOCK_TREE_BUILT SDC=$(FLAT_SDC_func) OUT_DIR=$(1) \
   PARTITION_POWER="$$power" SOURCES=$(2) BUMP_PITCH=$(IR_BUMP_PITCH) BUMP_SIZE=$(IR_BUMP_SIZE) \
   $(layout_session) scripts/sensor_ir.tcl > $(1)/session.log 2>&1; status=$$?; \
@@ -186,50 +186,79 @@ check-fault-channel-traffic:
 check-faults: $(LAYOUT_FAULTS)
 
 # SIGN-OFF
-# Each level in turn is built to GDS and views, then gets the sign-off
+# Each configuration in turn is built to GDS and views, then gets the sign-off
 # command's whole run and the project's own checks, and every check runs even
-# after another has failed. The top is laid out only after the partitions'
+# after another has failed. A top is laid out only after its partitions'
 # sign-off, so that it is built against the views that their sign-off's
 # extraction gives, as it is signed off with them. Release 1.1's alarm ECO of
-# the top comes last, with its own configuration, after the patched sources
-# are made and synthesized, and its four-state run takes the patched sources.
+# the top comes after the top, with its own configuration, and its four-state
+# run takes the patched sources. The compact derivative is a second group that
+# runs beside release 1.1's, after the synthesis that both read, each group
+# with its own share of the threads.
+SIGNOFF_GROUPS := release compact
+SIGNOFF_CONFIGS_release := rdl_lane rdl_sequencer rdl_unit rdl_unit_eco
+SIGNOFF_CONFIGS_compact := rdl_lane_compact rdl_sequencer_compact rdl_unit_compact
+
 own_checks_rdl_lane := check-rdl_lane scan-shift-rdl_lane
 own_checks_rdl_sequencer := check-rdl_sequencer scan-shift-rdl_sequencer
 own_checks_rdl_unit := check-rdl_unit scan-shift-rdl_unit four-state flat-timing boundary-skew sensor-ir
 own_checks_rdl_unit_eco = $(patsubst four-state,four-state-eco,$(own_checks_rdl_unit))
+own_checks_rdl_lane_compact = $(own_checks_rdl_lane) placed-utilization-rdl_lane
+own_checks_rdl_sequencer_compact = $(own_checks_rdl_sequencer) placed-utilization-rdl_sequencer
+own_checks_rdl_unit_compact = $(patsubst four-state,four-state-eco,$(own_checks_rdl_unit))
 
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
 signoff_layout_rdl_unit := eco-rdl_unit views-rdl_unit
 signoff_layout_rdl_unit_eco := synth-rdl_unit_eco alarm-eco views-rdl_unit UNIT_STAGE=alarm_eco
+signoff_layout_rdl_lane_compact := $(signoff_layout_rdl_lane) VARIANT=compact
+signoff_layout_rdl_sequencer_compact := $(signoff_layout_rdl_sequencer) VARIANT=compact
+signoff_layout_rdl_unit_compact := $(signoff_layout_rdl_unit) VARIANT=compact
+
+check_settings_rdl_lane := CHECK_STAGE=final
+check_settings_rdl_sequencer := CHECK_STAGE=final
+check_settings_rdl_unit := CHECK_STAGE=eco
+check_settings_rdl_unit_eco := CHECK_STAGE=alarm_eco
+# The compact top's four-state run builds its own copy of the patched sources,
+# so that it never meets release 1.1's copy while the groups run side by side.
+check_settings_rdl_lane_compact := CHECK_STAGE=final VARIANT=compact
+check_settings_rdl_sequencer_compact := CHECK_STAGE=final VARIANT=compact
+check_settings_rdl_unit_compact := CHECK_STAGE=eco VARIANT=compact ECO_SOURCE_DIR=build/compact/eco/src
+
+# Utilization of a partition once placed with scan, beside its figure at the
+# end of the flow, which the level's check list judges.
+.PHONY: $(addprefix placed-utilization-,$(PARTITIONS))
+$(addprefix placed-utilization-,$(PARTITIONS)):
+	@$(MAKE) --no-print-directory $(patsubst placed-utilization-%,check-%-utilization,$@) CHECK_STAGE=place
 
 # The levels are built by make called from the loop, through a variable of
 # its own, so that make -n prints the loop and starts no sign-off run.
 signoff_make = $(MAKE) --no-print-directory
+SIGNOFF_FAILURES = build/signoff/failed_$(1).txt
+
+# $(call signoff_config,CONFIGURATION) adds each failure to the shell's list.
+signoff_config = echo "== $(1)"; \
+  $(signoff_make) $(signoff_layout_$(1)) || { failed="$$failed layout:$(1)"; echo "$$failed" > $(call SIGNOFF_FAILURES,$(2)); exit 1; }; \
+  signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$(1)"; \
+  for check in $(own_checks_$(1)); do \
+    echo "== $(1) $$check"; \
+    $(signoff_make) $$check $(check_settings_$(1)) || failed="$$failed $(1):$$check"; \
+  done;
+
+.PHONY: signoff $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
+$(addprefix signoff-group-,$(SIGNOFF_GROUPS)):
+	@failed=""; mkdir -p build/signoff; \
+	$(foreach c,$(SIGNOFF_CONFIGS_$(patsubst signoff-group-%,%,$@)),$(call signoff_config,$(c),$(patsubst signoff-group-%,%,$@))) \
+	echo "$$failed" > $(call SIGNOFF_FAILURES,$(patsubst signoff-group-%,%,$@))
 
 signoff:
-	@failed=""; \
-	for level in $(SIGNOFF_LEVELS) rdl_unit_eco; do \
-	  case $$level in \
-	    rdl_lane) layout="$(signoff_layout_rdl_lane)";; \
-	    rdl_sequencer) layout="$(signoff_layout_rdl_sequencer)";; \
-	    rdl_unit) layout="$(signoff_layout_rdl_unit)";; \
-	    rdl_unit_eco) layout="$(signoff_layout_rdl_unit_eco)";; \
-	  esac; \
-	  $(signoff_make) $$layout || exit 1; \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$$level"; \
-	  case $$level in \
-	    rdl_lane) checks="$(own_checks_rdl_lane)"; stage=final;; \
-	    rdl_sequencer) checks="$(own_checks_rdl_sequencer)"; stage=final;; \
-	    rdl_unit) checks="$(own_checks_rdl_unit)"; stage=eco;; \
-	    rdl_unit_eco) checks="$(own_checks_rdl_unit_eco)"; stage=alarm_eco;; \
-	  esac; \
-	  for check in $$checks; do \
-	    echo "== $$check"; \
-	    $(signoff_make) $$check CHECK_STAGE=$$stage || failed="$$failed $$check"; \
-	  done; \
+	@rm -f $(foreach g,$(SIGNOFF_GROUPS),$(call SIGNOFF_FAILURES,$(g))) && $(signoff_make) synth synth-rdl_unit_eco
+	@$(signoff_make) -j $(words $(SIGNOFF_GROUPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)); \
+	failed=""; for group in $(SIGNOFF_GROUPS); do \
+	  [ -f build/signoff/failed_$$group.txt ] || failed="$$failed group:$$group"; \
+	  failed="$$failed$$(cat build/signoff/failed_$$group.txt 2>/dev/null)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED:$$failed"; exit 1; fi; \
+	if [ -n "$$(echo $$failed)" ]; then echo "SIGNOFF FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF AND OWN CHECKS PASSED"
 
 # ABSTRACT
@@ -337,3 +366,24 @@ check-faults: check-fault-partition-views check-fault-unit-model
 cell-counts:
 	@python3 scripts/cell_counts.py $(foreach p,$(PARTITIONS),--level $(p)=$(call layout_dir,$(p))/final.def) \
 	  --level rdl_unit=$(ECO_DIR)/eco.def --copies rdl_lane=$(words $(LANE_INSTANCES))
+
+# RELEASE 1.1 LAYOUTS
+# Release 1.1's layouts must not move when a script that they share with the
+# compact derivative changes. The list holds the sha256sum of the DEF, netlist
+# and parasitics of every level and ECO stage, from the clean run of release
+# 1.1.1.
+RELEASE_LAYOUTS := runs/release_1_1_layouts.sha256
+release_layouts = sha256sum --check --strict --quiet $(1) && echo "RELEASE 1.1 LAYOUTS UNCHANGED"
+
+.PHONY: release-layouts check-fault-release-layouts
+release-layouts:
+	@$(call release_layouts,$(RELEASE_LAYOUTS))
+
+own_checks_rdl_unit_eco += release-layouts
+
+# The lane's DEF is given a checksum of zeros.
+check-fault-release-layouts:
+	@mkdir -p $(FAULTS_DIR)/release && sed -f tests/cases/release_layouts_zero.sed $(RELEASE_LAYOUTS) > $(FAULTS_DIR)/release/layouts.sha256 && \
+	  $(call expect_failure,( $(call release_layouts,$(FAULTS_DIR)/release/layouts.sha256) ),release layouts)
+
+check-faults: check-fault-release-layouts

@@ -74,12 +74,12 @@ gds-$(1): $(call layout_dir,$(1))/final.gds
 views-$(1): $(call views_dir,$(1))/$(1).parasitics
 
 $(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place.odb $(CTS_LIBS_$(1)) $(call stage_inputs,$(1),cts,SS FF,\
-  flow/cts.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
+  flow/cts.tcl flow/ports.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$$(call stage,$(1),cts)
 	@$$(call record_stage,$(1),cts)
 
 $(call layout_dir,$(1))/route.odb: $(call layout_dir,$(1))/cts.odb $(call stage_inputs,$(1),route,SS FF,\
-  flow/route.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
+  flow/route.tcl flow/ports.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_$(1))),$(SDC_$(1)))
 	$$(call stage,$(1),route)
 	@$$(call record_stage,$(1),route)
 

@@ -24,37 +24,8 @@ foreach clock [all_clocks] {
 }
 
 # PORT BUFFERS
-# The sign-off wants a buffer between every switching port and the logic, so
-# each port whose net reaches anything else gets one of its own.
-proc is_buffer {inst} {
-  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-  return [expr {$cell ne "" && [[lindex $cell 0] is_buffer]}]
-}
-
-set port_buffer BUFx2_ASAP7_75t_R
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net in $clock_nets || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![is_buffer [$iterm getInst]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_input -net_name port_input
-  } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
-      -buffer_name port_output -net_name port_output
-  }
-  incr buffered
-}
+source $flow_dir/ports.tcl
+set buffered [buffer_bare_ports $block $clock_nets]
 puts "cts: $buffered ports buffered"
 detailed_placement
 
@@ -292,6 +263,8 @@ unset_dont_use {HB*xp67_ASAP7_75t_R}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set buffered [buffer_bare_ports $block $clock_nets]
+puts "cts: $buffered ports buffered again after repair"
 detailed_placement
 check_placement -verbose
 

@@ -157,7 +157,8 @@ CHECK_STAGE ?= place
 check_def = $(or $(2),$(call layout_dir,$(1))/$(CHECK_STAGE).def)
 check_log = $(dir $(call check_def,$(1),$(3)))check_$(2).log
 check = LEVEL=$(1) VARIANT=$(VARIANT) DEF=$(call check_def,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
-  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_STAGE=$(if $(filter eco alarm_eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
+  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_ROOT=$(LAYOUT_ROOT) \
+  PARTITION_STAGE=$(if $(filter eco alarm_eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
   $(OPENROAD) -exit -no_init -no_splash scripts/check_$(2).tcl > $(call check_log,$(1),$(2),$(3)) 2>&1; \
   status=$$?; grep -v '^\[\|^read \|^generated-by' $(call check_log,$(1),$(2),$(3)); exit $$status
 

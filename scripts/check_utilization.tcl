@@ -19,8 +19,14 @@ if {![info exists target_utilization]} {
   puts "utilization: no target for $level"
   exit 0
 }
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.1f%% is outside %.1f +- %.1f%%" [expr {100 * $utilization}] \
-    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+if {[info exists utilization_range]} {
+  lassign $utilization_range lowest highest
+} else {
+  set lowest [expr {$target_utilization - $utilization_tolerance}]
+  set highest [expr {$target_utilization + $utilization_tolerance}]
+}
+if {$utilization < $lowest - 1e-9 || $utilization > $highest + 1e-9} {
+  fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" [expr {100 * $utilization}] \
+    [expr {100 * $lowest}] [expr {100 * $highest}]]
 }
 puts "PASS"

@@ -3,7 +3,7 @@ set -eu
 level=$1
 folder=$2
 prefix=${3:-}
-layout=build/$level/layout
+layout=${LAYOUT_ROOT:-build}/$level/layout
 mkdir -p "$folder"
 
 # The finished layout, after its ECO where there is one, unless the flow has

@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", action="append", required=True, help="INSTANCE=LEVEL")
     parser.add_argument("--report", default="build/signoff/{level}/report.json")
+    parser.add_argument("--netlist", default="build/{level}/layout/final.v")
     arguments = parser.parse_args()
 
     figures = []
@@ -25,7 +26,7 @@ def main():
         except (OSError, KeyError, ValueError) as error:
             sys.exit(f"partition power: {level} has no power figures in {report} ({error})")
 
-        with open(f"build/{level}/layout/final.v") as stream:
+        with open(arguments.netlist.format(level=level)) as stream:
             netlist = stream.read()
         memories_mw = 0.0
         for memory, milliwatts in MEMORY_POWER_MW.items():

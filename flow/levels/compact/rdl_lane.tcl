@@ -5,6 +5,9 @@
 # their height: 2 um of lane width gives 3 um of height to share.
 set target_utilization 0.72
 set utilization_tolerance 0.02
+# The check holds at least 70% once placed with scan, and allows the tree and
+# hold buffers up to 77% after routing.
+set utilization_range {0.70 0.77}
 set core_aspect 0.97
 
 # PINS

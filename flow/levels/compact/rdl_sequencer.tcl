@@ -1,6 +1,9 @@
 # SIZE
 set target_utilization 0.72
 set utilization_tolerance 0.02
+# The check holds at least 70% once placed with scan, and allows the tree and
+# hold buffers up to 77% after routing.
+set utilization_range {0.70 0.77}
 
 # PINS
 # At 72% the ways' channels narrow to 19 um, and the two inner ways stand back
