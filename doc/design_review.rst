@@ -360,3 +360,86 @@ release 1.1's ``make signoff`` (run record "Release 1.1").
        are generated again for 1.1.
      - ``four_state``; ECO sign-off run
      - passes
+
+Review of the compact derivative
+--------------------------------
+
+The compact derivative changes the floorplan, so its plan (plan, section
+Compact derivative) was reviewed the same way, by reading the requirements
+and that plan alone and recomputing its figures. The outlines, the area and
+the stack of heights, the SRAM rows, the pin densities against the spans, the
+broadcast's and the ready notice's cycles, the channel figures and the grid's
+resistances were recomputed and hold. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - The plan gave the lane's rows as 99.4 um in a 103.7 um die, which
+       leaves 3.2 um between the rows and the south edge that faces the
+       sensor, under the 4 um keep-out.
+     - serious
+     - The 99.4 um was the core before the keep-out band was added. The rows
+       stand 4.3 um above the south edge and measure 98.6 um; the plan now
+       gives the rows and the band.
+     - keep-out check on the compact top (4.04 um to the nearest row end
+       cell)
+     - passes
+   * - The plan gave the sequencer 6 um east of the die's centre and its
+       broadcast pins at 113 to 129 um, which cannot both hold, and 139 pins
+       need 13.3 um against the central channel's 9.9 um.
+     - moderate
+     - One position, from the floorplan: the pins' middle over the channel's
+       middle, the sequencer at x = 63.5 um. The outer broadcast wires jog up
+       to 3 um in the north channel, and the ``cfg_`` pins stand 4 to 9 um
+       east of the channel; the channel traffic check counts both.
+     - floorplan check; channel traffic check on the routed compact top
+     - passes
+   * - The north channel's busiest cut (370 nets) fills 99.7% of what global
+       routing may use with release 1.1's layer adjustments, and 95% with the
+       compact top's. The 72% target equals the router's capacity there, and
+       the lower reserve leaves the rest to detailed routing.
+     - moderate
+     - No change to the floorplan: detailed routing of the compact top ends
+       with no violation, and the cut is 70.7% of the free tracks, under the
+       target. Taking lane 0's results down the central channel and along
+       the middle channel would bring the north channel to about 44% and
+       those two to about 56% and 59%. It is listed as an open item, not
+       built.
+     - channel traffic check; the router's violation count in the route and
+       finish stages of the compact top
+     - open item
+   * - No IR figure exists for the compact die. It has 35 bump sites a rail
+       on a 50 um grid against 40, so the bump-fed part of VSS's 1.95% could
+       reach about 2.1%.
+     - moderate
+     - The bump study runs as an own check on the compact top, the whole die
+       and the sensor's pins against 2.0% a rail, and each partition's IR is
+       judged by its own sign-off.
+     - sensor IR check, from bumps; partition sign-off (ir)
+     - see the run record
+   * - The die is 1.508 times as tall as wide, not 1.5.
+     - minor
+     - The height is rounded up to the 2.16 um grid, as in release 1.1
+       (1.504). The plan says so and the floorplan check allows one step.
+     - floorplan check
+     - passes
+   * - The plan compared a routed broadcast length of release 1.1 with a
+       Manhattan one of the derivative, and named lane 1 as the farthest.
+     - minor
+     - Manhattan on both sides, lane 3 farthest: about 200 um against 230.
+     - flat timing of the compact top
+     - passes
+   * - "Every target of release 1.1 stays" conflicts with the derivative's
+       utilization and its lane pin sides.
+     - minor
+     - Each check reads the settings of the variant it judges: the compact
+       partitions' utilization window and pin groups come from
+       flow/levels/compact.
+     - utilization and floorplan checks of both variants
+     - passes

@@ -521,3 +521,174 @@ rdl_sequencer   172.8 x 92.9    170.6 x 90.7    2,542          6,320       57.7%
 Utilization was 56.9% and 56.8% after placement with scan, and the clock tree
 and hold buffers added a little over one point. Both lie within the 3 points
 that the project's check allows around 56%.
+
+Compact derivative
+------------------
+
+The chip carries eight units, so the unit's area is paid eight times. Release
+1.2 adds a compact derivative of the same unit for the next tape-out: the
+frozen partitions' netlists on smaller outlines, and a top synthesized from
+the frozen RTL with release 1.1's patches applied, so that the held alarm is
+in its netlist from synthesis on. Function, names of modules, instances,
+ports, clocks and modes, spare cells and every target of release 1.1 other
+than the utilization stay as they are. Release 1.1 keeps its outlines and layouts, and ``make
+VARIANT=compact`` lays out the derivative in build/compact from the settings
+in flow/levels/compact, which add to each level's own.
+
+The derivative's own targets are below. Each is held by one of the project's
+checks, and the specification's die-area goals still bound every level.
+
+======================= =============================================== ===========================
+Item                    Target                                          Check
+======================= =============================================== ===========================
+Partition utilization   at least 70% once placed with scan, lane and    utilization, at place and
+                        sequencer                                       at the end of the flow
+Top outline             at most 85,000 um2, 1.5 times as tall as wide,  floorplan
+                        every pin group on its release 1.1 edge
+Channels                at most 10 um outside the sensor's site         channels
+Channel traffic         busiest cut of every channel between            channel traffic
+                        partitions at most 72% of its free tracks
+Static IR drop          2.0% at the top over the whole die and at the   sensor IR, from bumps
+                        sensor's pins, fed by 16 um bumps on a 50 um
+                        grid
+======================= =============================================== ===========================
+
+Outlines
+~~~~~~~~
+
+The partitions are sized as before, from the synthesized area with scan
+flops, the taps and the macros, but for 72% instead of 56%, which leaves two
+points for the spread between the floorplan's estimate and the placed
+design:
+
+============== ============================ ================== ================ ============
+Level          Content at the floorplan     Rows (um)          Die (um)         Release 1.1
+============== ============================ ================== ================ ============
+rdl_lane       cells 1,730, macros 5,618    102.8 x 98.6       105.0 x 103.7    117.5 x 118.8
+rdl_sequencer  cells 2,288, macros 6,320    132.6 x 90.7       134.8 x 92.9     172.8 x 92.9
+rdl_unit       five partitions and sensor   234.1 x 354.2      236.3 x 356.4    261.4 x 393.1
+============== ============================ ================== ================ ============
+
+Cells are the synthesized area with scan flops. The lane's rows start 4.3 um
+above its south edge, which faces the sensor, and end 1.1 um under its north
+edge, so no cell of lanes 0 and 2 comes within 4 um of the sensor; the
+keep-out check measures 4.04 um to the nearest row end cell.
+
+The top's width is two lane columns, the 10 um central channel and the 8 um
+side strips, and its height 1.5 times the width, so every um of lane width
+adds 2 um to the die's width, 3 um to its height and about 1,400 um2 to its
+area. The height is rounded up to the 2.16 um grid of rows and M4 pins, so
+it is 1.508 times the width (356.4 against 354.5 um), as release 1.1's was
+1.504, and the floorplan check allows one grid step. From north to south the
+height holds the strip over the sequencer, the sequencer (92.9 um, set by its
+84 um memories), the north channel (10 um), two lanes (103.7 um each), the
+middle channel with the sensor (10 um) and the south strip, whatever is left.
+A square lane core leaves a south strip of about 23 um and an area of 82,300
+um2. A core 3% wider than tall (aspect 0.97) makes the lane 1.3 um wider and
+2.2 um shorter, and the die 2.6 um wider and, after rounding, 4.3 um taller.
+With the two lanes 4.3 um shorter that gives 8.6 um, which takes the strip
+over the sequencer from 4.3 to 8.6 um and the south strip from 23.2 to 27.5
+um, for 84,219 um2. The lanes' rows then measure 102.8 x 98.6 um over their
+SRAM row of 66.9 um and two 17.7 um channels between the facing ways. The sequencer's ways stand in channels of
+19.0 um, against 32 um in release 1.1.
+
+Pins and data flow
+~~~~~~~~~~~~~~~~~~
+
+The compact outlines keep release 1.1's floorplan but move four groups of
+pins, each after a global routing that overflowed (run record "Compact
+derivative"):
+
+* The lane's orders enter at the west end of its north edge (0.02 to 0.17 of
+  the edge) and its results leave at the east end (0.80 to 0.98). In release
+  1.1 they used the lane's west and east edges, so lane 1's orders and lane
+  0's results shared the north end of the central channel with the broadcast
+  (432 of 599 free tracks, 72.1%). On the compact die the SRAM row reaches
+  0.84 of the lane's height, and those edges have no room above it. Lanes 0
+  and 1 now take their orders and give their results straight from and to
+  the north channel, and the mirrored lanes 2 and 3 from and to the south
+  strip. The top's order and result pins move along their edges to face
+  them.
+* The sequencer's broadcast pins leave over the channel between its first
+  pair of ways (0.345 to 0.465 of its south edge), where their output
+  registers stand. Under the middle of the edge the two inner ways stand back
+  to back, and the 6.5 um strip beneath them could not take the registers and
+  their wires.
+* The sequencer stands with the middle of those pins over the middle of the
+  central channel, at x = 63.5 um, 12.7 um east of the die's centre, so that
+  the broadcast drops into the channel. The pins span 16.2 um (139 pins at two
+  M5 tracks need 13.3 um) against the channel's 9.9 um, so their outer wires
+  jog up to 3 um in the north channel. Its ``cfg_`` pins move to 0.47 to 0.51
+  of its south edge (x = 126.9 to 132.2 um), just east of the broadcast, where
+  the bus comes up the central channel from lanes 1 and 3, instead of running
+  along the north channel to the west end of the edge.
+* The unit's update and status pins stand over the sequencer's own pins, and
+  the strip above the sequencer is 8.6 um tall. It holds the update inputs'
+  port and hold buffers and their registers for 227 pins in 78 um of width.
+  At 4.3 um they overflowed into the corner of the west flank.
+
+The north channel is free of logic over the whole width of the die while the
+top is placed, not only under the sequencer, because lane 1's order registers
+and the first broadcast stage otherwise stood in its west end. The flanks
+beside the sequencer, 55 um to the west and 38 um to the east of the side
+strips, hold the order
+and result registers of lanes 0 and 1 and the status registers.
+
+The broadcast keeps its three stages at the top. From the sequencer's pins
+at (110 to 126, 255) um to the farthest lane's broadcast pins, at (190 to 211,
+131) um on lane 3, the Manhattan distance is about 200 um, against about 230
+um in release 1.1, so its fixed cycles hold at the higher utilization. The
+north end of the central channel keeps 25 um for the stages. The first
+stage's notice travels about 310 um to the ready registers of lanes 2 and 3 in
+the south strip, about 500 ps with repeaters.
+
+Channel traffic
+~~~~~~~~~~~~~~~
+
+Nets at the busiest cut of each channel between partitions, from the routed
+top of each release (project's channel traffic check; release 1.1.1 on its
+ECO layout, the derivative on the layout of run "compact top"):
+
+========= ==================== ==================== ==========================================
+Channel   Release 1.1.1        Compact              Groups at the busiest cut, compact
+========= ==================== ==================== ==========================================
+North     269 of 510 (52.8%)   370 of 523 (70.7%)   lane 1 orders, lane 0 results, broadcast
+                                                    notice and scan
+Central   432 of 599 (72.1%)   214 of 581 (36.8%)   broadcast, ``cfg_`` to lanes 1 and 3
+Middle    168 of 508 (33.1%)   162 of 523 (31.0%)   broadcast, sensor
+========= ==================== ==================== ==========================================
+
+The north channel is now the busiest: lane 1's orders and lane 0's results
+both cross it over the east end of lane 0. Its global routing stood 2 to 3
+tracks a cell over capacity with release 1.1's layer adjustments, so the
+compact top keeps back a quarter of M2 and a fifth of M4 instead of 30% and a
+quarter.
+
+Parasitics
+~~~~~~~~~~
+
+The compact top's estimates and routed extraction take per-layer values that
+were fitted net by net on release 1.1.1's top against the sign-off's
+extraction, on the 267 nets longer than 100 um (run record "Extraction
+correlation"). For the nets mainly on M6 and M7, the placement estimate reads
+capacitance and resistance within 2% of the sign-off's (medians), the global
+routing estimate capacitance within 0.3% and resistance 7.5% high on M6 and
+5.4% low on M7, and the routed extraction every layer's median within 0.3%.
+The partitions and release 1.1's levels keep the kit's values, which leaves
+release 1.1's layouts as they were.
+
+============================ ============== ==============
+Top, nets over 100 um        Kit's values   Fitted values
+============================ ============== ==============
+Placement, M6 and M7, C      1.057, 1.188   0.996, 1.016
+Placement, M6 and M7, R      1.893, 2.036   0.998, 1.004
+Global route, M6 and M7, C   1.184, 1.012   0.997, 0.997
+Global route, M6 and M7, R   1.445, 1.234   1.075, 0.946
+Routed, M6 and M7, C         0.983, 0.993   1.000, 1.001
+Setup at SS, placement       -11.0 ps       -7.8 ps
+Setup at SS, global route    -14.6 ps       -5.3 ps
+Setup at SS, routed          -4.2 ps        -3.1 ps
+============================ ============== ==============
+
+Ratios are medians, flow over sign-off. A setup figure is the median of flow
+minus sign-off over the worst 20 paths of either parasitics.

@@ -152,3 +152,16 @@ $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb ;
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def $(GDS_PARTS_rdl_unit) $(PARTITION_CHECKSUMS_rdl_unit) $(call gds_inputs,rdl_unit,eco_gds)
 	$(call merge_gds,rdl_unit,eco_gds)
 	@$(call record_stage,rdl_unit,eco_gds)
+
+# PICTURES
+# doc/images holds a picture of each level's last layout, written by
+# make picture-LEVEL (with VARIANT=compact for the derivative's).
+picture_name = doc/images/$(1)$(if $(VARIANT),_$(VARIANT)).png
+picture_def = $(call layout_dir,$(1))/$(call views_stage,$(1)).def
+picture_lefs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p).lef))
+
+.PHONY: $(addprefix picture-,$(LEVELS))
+$(addprefix picture-,$(LEVELS)):
+	DEF=$(call picture_def,$(patsubst picture-%,%,$@)) PLATFORM_DIR=$(PLATFORM_DIR) WIDTH=700 \
+	  EXTRA_LEFS="$(call picture_lefs,$(patsubst picture-%,%,$@))" IMAGE=$(call picture_name,$(patsubst picture-%,%,$@)) \
+	  $(PYTHON_EXE) scripts/layout_picture.py

@@ -49,10 +49,23 @@ step place-rdl_lane make build/rdl_lane/layout/place.v
 step equiv-rdl_lane make equiv-rdl_lane EQUIV_NETLIST=build/rdl_lane/layout/place.v EQUIV_REMOVE_PORTS=scan_out
 step floorplan-checks make check-rdl_lane
 
+# COMPACT DERIVATIVE
+# The compact lane through placement and its checks, and the top's netlist
+# from the patched sources.
+step place-compact-rdl_lane make VARIANT=compact build/compact/rdl_lane/layout/place.odb
+step floorplan-checks-compact make VARIANT=compact CHECK_STAGE=place check-rdl_lane
+step synth-rdl_unit_eco make synth-rdl_unit_eco
+
 # EARLY SIGN-OFF OF EVERY LEVEL
 step early-rdl_lane verdict signoff/rdl_lane.toml build/ci/early-rdl_lane --early build/rdl_lane/layout/place.def
 step early-rdl_sequencer verdict signoff/rdl_sequencer.toml build/ci/early-rdl_sequencer --early build/rdl_sequencer/synth/synth.v
 step early-rdl_unit verdict signoff/rdl_unit.toml build/ci/early-rdl_unit --early build/rdl_unit/synth/synth.v
+step early-rdl_lane_compact verdict signoff/rdl_lane_compact.toml build/ci/early-rdl_lane_compact \
+  --early build/compact/rdl_lane/layout/place.def
+step early-rdl_sequencer_compact verdict signoff/rdl_sequencer_compact.toml build/ci/early-rdl_sequencer_compact \
+  --early build/rdl_sequencer/synth/synth.v
+step early-rdl_unit_compact verdict signoff/rdl_unit_compact.toml build/ci/early-rdl_unit_compact \
+  --early build/rdl_unit_eco/synth/synth.v
 
 echo
 if [ "$failed" -gt 0 ]; then
