@@ -20,6 +20,27 @@ rdl_lane,setup_slack_ns,0.111936
 rdl_lane,synth_cells,7670
 rdl_lane,timed_endpoints,15620
 rdl_lane,wire_length_um,121602
+rdl_lane_compact,bench_cycles,3840
+rdl_lane_compact,bench_lookup_latency_cycles,6
+rdl_lane_compact,bench_lookup_latency_spread_cycles,0
+rdl_lane_compact,bench_lookups_per_cycle,3.501
+rdl_lane_compact,bench_race_update_latency_cycles,11
+rdl_lane_compact,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_lane_compact,bench_update_latency_cycles,11
+rdl_lane_compact,bench_workload_end_ns,6518
+rdl_lane_compact,bench_workload_start_ns,2677
+rdl_lane_compact,cell_area_um2,1987.92
+rdl_lane_compact,core_area_um2,10132.5
+rdl_lane_compact,die_area_um2,10883.9
+rdl_lane_compact,excepted_endpoints,0
+rdl_lane_compact,exceptions,2
+rdl_lane_compact,hold_slack_ns,0.006993
+rdl_lane_compact,period_ns,1
+rdl_lane_compact,power_mw,27.9897
+rdl_lane_compact,setup_slack_ns,0.090726
+rdl_lane_compact,synth_cells,7670
+rdl_lane_compact,timed_endpoints,15620
+rdl_lane_compact,wire_length_um,115163
 rdl_sequencer,bench_cycles,3840
 rdl_sequencer,bench_lookup_latency_cycles,6
 rdl_sequencer,bench_lookup_latency_spread_cycles,0
@@ -41,6 +62,27 @@ rdl_sequencer,setup_slack_ns,0.074098
 rdl_sequencer,synth_cells,12780
 rdl_sequencer,timed_endpoints,16398
 rdl_sequencer,wire_length_um,180071
+rdl_sequencer_compact,bench_cycles,3840
+rdl_sequencer_compact,bench_lookup_latency_cycles,6
+rdl_sequencer_compact,bench_lookup_latency_spread_cycles,0
+rdl_sequencer_compact,bench_lookups_per_cycle,3.501
+rdl_sequencer_compact,bench_race_update_latency_cycles,11
+rdl_sequencer_compact,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_sequencer_compact,bench_update_latency_cycles,11
+rdl_sequencer_compact,bench_workload_end_ns,6518
+rdl_sequencer_compact,bench_workload_start_ns,2677
+rdl_sequencer_compact,cell_area_um2,2625.67
+rdl_sequencer_compact,core_area_um2,12031.6
+rdl_sequencer_compact,die_area_um2,12518.7
+rdl_sequencer_compact,excepted_endpoints,0
+rdl_sequencer_compact,exceptions,2
+rdl_sequencer_compact,hold_slack_ns,0.009975
+rdl_sequencer_compact,period_ns,1
+rdl_sequencer_compact,power_mw,50.6454
+rdl_sequencer_compact,setup_slack_ns,0.092538
+rdl_sequencer_compact,synth_cells,12780
+rdl_sequencer_compact,timed_endpoints,16398
+rdl_sequencer_compact,wire_length_um,173396
 rdl_unit,bench_cycles,3840
 rdl_unit,bench_lookup_latency_cycles,6
 rdl_unit,bench_lookup_latency_spread_cycles,0
