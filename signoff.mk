@@ -18,7 +18,8 @@ level_files = files=$$(TIMED_STAGE=$(if $(filter rdl_unit,$(1)),$(TOP_STAGE)) PN
 layout_session = PLATFORM_DIR=$(CHECK_PLATFORM_DIR) THREADS=$(CHECK_THREADS) $(PNR) $(PNR_OPTIONS)
 
 .PHONY: signoff $(addprefix scan-shift-,$(SIGNOFF_LEVELS)) flat-sessions flat-timing boundary-skew sensor-ir \
-  check-faults check-fault-scan check-fault-flat-timing check-fault-boundary-skew check-fault-sensor-ir
+  check-faults check-fault-scan check-fault-flat-timing check-fault-boundary-skew check-fault-sensor-ir \
+  check-fault-bump-pitch
 
 # SCAN SHIFT
 # $(call scan_shift,LEVEL,NETLISTS,FOLDER) traces every chain of the level and
@@ -86,22 +87,28 @@ boundary-skew: flat-sessions
 	@python3 scripts/boundary_skew.py judge $(foreach period,$(FLAT_PERIODS),--period $(period)) \
 	  $(addsuffix /arrivals.txt,$(FLAT_FOLDERS))
 
-# SENSOR IR DROP
-# Sources come from the top's sign-off configuration when it names them, else
-# each rail has a bump on M9 every 50 um.
+# IR DROP
+# Every supply node of the top, the partitions' pins and the sensor's among
+# them, is held to the top's share of the rail budget. Sources come from the
+# top's sign-off configuration when it names them, else each rail has a bump
+# on M9 every 50 um.
 IR_BUMP_PITCH := 50
 IR_BUMP_SIZE := 16
 IR_PARTITIONS := $(foreach lane,$(LANE_INSTANCES),$(lane)=rdl_lane) u_sequencer=rdl_sequencer
 IR_PARTITION_REPORT ?= build/signoff/{level}/report.json
 
-# $(call sensor_ir,FOLDER,SOURCES)
+# $(call sensor_ir,FOLDER,SOURCES[,PITCH]) reads the DEF beside the top's database.
 sensor_ir = rm -f $(1)/session.log && $(call level_files,rdl_unit,) && mkdir -p $(1) && \
   power=$$(python3 scripts/partition_power.py $(addprefix --partition ,$(IR_PARTITIONS)) \
   --report $(IR_PARTITION_REPORT)) && \
-  DATABASE=$$DATABASE SPEF=$$SPEF CLOCK_TREE_BUILT=$$CLOCK_TREE_BUILT SDC=$(FLAT_SDC_func) OUT_DIR=$(1) \
-  PARTITION_POWER="$$power" SOURCES=$(2) BUMP_PITCH=$(IR_BUMP_PITCH) BUMP_SIZE=$(IR_BUMP_SIZE) \
-  $(layout_session) scripts/sensor_ir.tcl > $(1)/session.log 2>&1; status=$$?; \
-  grep -sE '^sensor IR|^SENSOR IR' $(1)/session.log || tail -5 $(1)/session.log 2>/dev/null; exit $$status
+  DEF=$${DATABASE%.odb}.def SPEF=$$SPEF CLOCK_TREE_BUILT=$$CLOCK_TREE_BUILT SDC=$(FLAT_SDC_func) OUT_DIR=$(1) \
+  PARTITION_LEFS="$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p).lef)" \
+  PARTITION_LIBS="$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p)_TT.lib)" \
+  PARTITION_POWER="$$power" SOURCES=$(2) BUMP_PITCH=$(or $(3),$(IR_BUMP_PITCH)) BUMP_SIZE=$(IR_BUMP_SIZE) \
+  PLATFORM_DIR=$(CHECK_PLATFORM_DIR) THREADS=$(CHECK_THREADS) \
+  $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/sensor_ir.tcl > $(1)/session.log 2>&1; \
+  status=$$?; grep -sE '^IR drop|^IR DROP' $(1)/session.log || tail -5 $(1)/session.log 2>/dev/null; \
+  [ $$status -eq 0 ] && grep -q '^IR DROP PASS' $(1)/session.log
 
 sensor-ir:
 	@mkdir -p $(CHECKS_DIR)/ir && python3 scripts/power_sources.py signoff/$(call signoff_name,rdl_unit).toml \
@@ -135,7 +142,16 @@ check-fault-boundary-skew:
 check-fault-sensor-ir:
 	@$(call expect_failure,( $(call sensor_ir,$(FAULTS_DIR)/ir,tests/cases/sensor_ir_north_bumps.txt) ),sensor IR)
 
-check-faults: check-fault-scan check-fault-flat-timing check-fault-boundary-skew check-fault-sensor-ir
+# Bumps on a 100 um pitch leave the sensor within the limit but not the
+# sequencer's pins. The fault counts only where a rail fails on its worst node
+# alone and no rail on the sensor.
+ir_pitch_log := $(FAULTS_DIR)/ir_pitch/session.log
+check-fault-bump-pitch:
+	@$(call expect_failure,( $(call sensor_ir,$(FAULTS_DIR)/ir_pitch,,100) || ! grep -q 'FAIL .worst.$$' $(ir_pitch_log) \
+	  || grep -q 'FAIL .sensor' $(ir_pitch_log) ),bump pitch IR)
+
+check-faults: check-fault-scan check-fault-flat-timing check-fault-boundary-skew check-fault-sensor-ir \
+  check-fault-bump-pitch
 
 # LAYOUT CHECK FAULTS
 # $(call layout_fault,LEVEL,CHECK,SCRIPT,NAME) runs the check on a copy of the

@@ -451,6 +451,17 @@ The figures above come from a study of the grid on the layout of run
 ``top_eco`` in the sign-off's own resistances; the whole sign-off of the new
 top gives the figure that counts (README, targets).
 
+The project's own IR check (``make sensor-ir``) holds the bump-fed grid to the
+same share. It feeds each rail from 16 um bumps on a 50 um grid, the ground
+grid shifted by half a pitch in both directions, and loads every partition
+with the power of its own sign-off run and the sensor with 0.6 mW. Every
+supply node of the top, the partitions' pins and the sensor's included, must
+stay within 2.0% of the supply, and so must the sensor's pins. The analysis
+takes the kit's resistances from ``setRC.tcl``, with M8 and M9 at M7's
+0.40 ohm a square, and joins each partition pin at its middle, as the
+sign-off's analysis does. Fed over the M9 pins instead, it gives the
+sign-off's 5.12 mV on release 1.1.1's top.
+
 Spare cells
 -----------
 

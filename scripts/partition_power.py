@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import re
 import sys
-
-# The specification's figures for each memory, in mW.
-MEMORY_POWER_MW = {"fakeram_256x128": 3.5, "fakeregfile_64x64": 1.2}
 
 
 def main():
@@ -14,6 +10,9 @@ def main():
     parser.add_argument("--report", default="build/signoff/{level}/report.json")
     arguments = parser.parse_args()
 
+    # The sign-off's power of a partition already holds its memories at the
+    # specification's figures on top of their workload power, so it is taken
+    # whole.
     figures = []
     for item in arguments.partition:
         instance, level = item.split("=")
@@ -21,18 +20,12 @@ def main():
         try:
             with open(report) as stream:
                 measured = json.load(stream)["figures"]
-            cells_mw = measured["power_mw"] - measured["macro_power_mw"]
+            total = measured["power_mw"]
+            macros = measured["macro_power_mw"]
         except (OSError, KeyError, ValueError) as error:
             sys.exit(f"partition power: {level} has no power figures in {report} ({error})")
-
-        with open(f"build/{level}/layout/final.v") as stream:
-            netlist = stream.read()
-        memories_mw = 0.0
-        for memory, milliwatts in MEMORY_POWER_MW.items():
-            memories_mw += milliwatts * len(re.findall(rf"^\s*{memory}\s", netlist, flags=re.M))
-        total = cells_mw + memories_mw
-        print(f"partition power: {instance} ({level}) {total:.2f} mW, cells {cells_mw:.2f} mW from its sign-off "
-              f"run, memories {memories_mw:.1f} mW", file=sys.stderr)
+        print(f"partition power: {instance} ({level}) {total:.2f} mW from its sign-off run, memories "
+              f"{macros:.2f} mW of it", file=sys.stderr)
         figures.append(f"{instance} {total:.3f}")
     print(" ".join(figures))
 
