@@ -459,8 +459,8 @@ supply node of the top, the partitions' pins and the sensor's included, must
 stay within 2.0% of the supply, and so must the sensor's pins. The analysis
 takes the kit's resistances from ``setRC.tcl``, with M8 and M9 at M7's
 0.40 ohm a square, and joins each partition pin at its middle, as the
-sign-off's analysis does. Fed over the M9 pins instead, it gives the
-sign-off's 5.12 mV on release 1.1.1's top.
+sign-off's analysis does. A session with the same settings, fed over the
+M9 pins instead, gave the sign-off's 5.12 mV on release 1.1.1's top.
 
 Spare cells
 -----------
