@@ -105,6 +105,28 @@ rdl_unit,setup_slack_ns,0.074941
 rdl_unit,synth_cells,7082
 rdl_unit,timed_endpoints,18080
 rdl_unit,wire_length_um,268320
+rdl_unit_compact,bench_cycles,3840
+rdl_unit_compact,bench_lookup_latency_cycles,6
+rdl_unit_compact,bench_lookup_latency_spread_cycles,0
+rdl_unit_compact,bench_lookups_per_cycle,3.501
+rdl_unit_compact,bench_race_update_latency_cycles,11
+rdl_unit_compact,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_unit_compact,bench_update_latency_cycles,11
+rdl_unit_compact,bench_workload_end_ns,6518
+rdl_unit_compact,bench_workload_start_ns,2677
+rdl_unit_compact,cell_area_um2,2074.22
+rdl_unit_compact,core_area_um2,82943.2
+rdl_unit_compact,die_area_um2,84218.7
+rdl_unit_compact,excepted_endpoints,332
+rdl_unit_compact,exceptions,8
+rdl_unit_compact,hold_slack_ns,0.009528
+rdl_unit_compact,max_delays_ns,1
+rdl_unit_compact,period_ns,1
+rdl_unit_compact,power_mw,168.548
+rdl_unit_compact,setup_slack_ns,0.082088
+rdl_unit_compact,synth_cells,6986
+rdl_unit_compact,timed_endpoints,18080
+rdl_unit_compact,wire_length_um,262458
 rdl_unit_eco,bench_cycles,3840
 rdl_unit_eco,bench_lookup_latency_cycles,6
 rdl_unit_eco,bench_lookup_latency_spread_cycles,0
