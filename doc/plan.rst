@@ -703,3 +703,38 @@ Setup at SS, routed          -4.2 ps        -3.1 ps
 
 Ratios are medians, flow over sign-off. A setup figure is the median of flow
 minus sign-off over the worst 20 paths of either parasitics.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The denser partitions draw the same currents from less area: the lane's
+standard cells from 4,500 um2 of rows outside its memories instead of 7,500,
+the sequencer's from 5,700 instead of 9,200, so its power density rises from
+3.2 to 4.0 W/mm2. The grids are built by query from the outlines, the
+memories and the partitions' pins, with release 1.1's pitches, and were kept:
+the partitions' straps every 5.4 um (2.7 um of M5 over the memories) and the
+top's M7 pairs on every partition's midline with M8 and M9 at the partitions'
+pin pitch. The die has 35 VDD and 40 VSS bump sites on the 50 um grid of the
+bump study, against 40 and 48, so a bump carries 14 to 20% more current on
+average.
+
+Static drop at the typical corner, from the whole sign-off of each compact
+level (fed over the M9 pins) and the project's IR check on the compact top
+(fed from 16 um bumps on a 50 um grid, runs of "compact top"):
+
+============================ ================= ================= =======
+Grid                         Release 1.1.1     Compact           Limit
+============================ ================= ================= =======
+Lane, sign-off               0.56%             0.45%             1.0%
+Sequencer, sign-off          0.66%             0.66%             1.0%
+Top, sign-off                0.73%             0.74%             2.0%
+Top from bumps, VDD          0.94%             0.88%             2.0%
+Top from bumps, VSS          1.80%             1.68%             2.0%
+Sensor's pins from bumps     0.51%, 0.80%      0.52%, 0.57%      2.0%
+============================ ================= ================= =======
+
+The worst node from bumps stays at the sequencer's supply pins, where the
+analysis joins the partition at each pin's middle. It falls slightly on the
+compact die in spite of the fewer bumps; we have not separated the causes
+(the sequencer's shorter pins and the bumps' places against its midline both
+changed).
