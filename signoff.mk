@@ -161,6 +161,7 @@ layout_fault = mkdir -p $(FAULTS_DIR)/$(2) && \
   $(call expect_failure,( $(call check,$(1),$(2),$(FAULTS_DIR)/$(2)/$(1).def) ),$(4))
 
 LAYOUT_FAULTS := check-fault-utilization check-fault-vt-share check-fault-floorplan check-fault-channels check-fault-keepout \
+  check-fault-outline \
   check-fault-channel-traffic
 .PHONY: $(LAYOUT_FAULTS)
 
@@ -184,6 +185,12 @@ check-fault-floorplan:
 # Lane 2 sits 2.16 um too far south, so the middle channel is 12.16 um wide.
 check-fault-channels:
 	@$(call layout_fault,rdl_unit,channels,tests/cases/lane2_moved_south.awk,channels)
+
+# The top's die is 20 um wider than its rows and pins, which breaks its aspect
+# ratio, and with VARIANT=compact its area as well.
+check-fault-outline: override CHECK_STAGE := $(UNIT_STAGE)
+check-fault-outline:
+	@$(call layout_fault,rdl_unit,floorplan,tests/cases/die_wider.awk,outline)
 
 # A droop register of the sensor interface lies 1 um from the sensor.
 check-fault-keepout:
