@@ -507,3 +507,62 @@ it:
   partitions to their pins only.
 * DRC and LVS of the unit ran with the memories and the sensor as empty cells.
   Their own layouts are checked once assembly merges them.
+
+Compact derivative
+------------------
+
+Release 1.2 adds a compact derivative of the unit, ``rdl_unit`` with the same
+function, ports, registers, clocks, modes, port budgets and supplies, on an
+outline of 236.304 x 356.400 um (84,219 um2) instead of 261.36 x 393.12 um
+(plan, section Compact derivative). It holds release 1.1's held alarm, taken
+from the patched sources at synthesis. ``make handoff VARIANT=compact`` builds
+its hand-off set into build/handoff_compact/, with the same files as release
+1.1's and a manifest, and ``make integration-tables VARIANT=compact`` writes
+the tables below from it.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+What chip assembly must change against release 1.1:
+
+* The outline, and with it every placement of the eight copies. The origin is
+  still the south-west corner, and the abstract has ``SYMMETRY X Y``. The
+  orientation rules of release 1.1 hold unchanged.
+* Every pin group stays on its edge, but most move along it. The lanes take
+  their orders and give their results at the north channel for lanes 0 and 1
+  and at the south strip for lanes 2 and 3, so the ``order0``, ``order1``,
+  ``result0`` and ``result1`` pins stand level with the north channel and the
+  sequencer's flanks, and the ``order2``, ``order3``, ``result2`` and
+  ``result3`` pins within 41 um of the south edge. The update and status pins
+  stand over the sequencer, which is not centred. Take the positions from the compact abstract, never from release
+  1.1's. Pins are on the kit's tracks by the same rule.
+* The M9 straps keep their width, pitch and first x centres (5.346 um for VSS,
+  8.046 um for VDD), so a chip grid that meets release 1.1's straps meets the
+  compact's in the same orientations. There are 43 straps of each net, and the
+  M8 straps start at another y.
+* The sensor stands R0 at (53.568, 131.188) um. The memories are the same
+  cells in the same numbers.
+* The unit draws 168.5 mW at TT in the compact top's sign-off run (241 mA
+  from VDD), as release 1.1 does. Its own drop is 0.74% over its M9 pins, with
+  the lanes' 0.45% and the sequencer's 0.66% inside. Fed from 16 um bumps on a
+  50 um grid, the project's own analysis reads 0.88% on VDD and 1.68% on VSS,
+  worst at the sequencer's pins, and 0.52% and 0.57% at the sensor's pins.
+
+Pins of the compact derivative:
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Supply straps of the compact derivative:
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+Clock insertion of the compact derivative:
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks

@@ -135,7 +135,9 @@ $(foreach p,$(PARTITIONS),$(eval $(call checksum_rule,$(call views_dir,$(p))/$(p
 # A round on the routed top, timed with the sign-off's own extraction where it
 # exists. It writes its own database, DEF, netlist and GDS beside the finish
 # stage's, which stay as they are.
-SIGNOFF_PARASITICS_rdl_unit ?= build/signoff/$(call signoff_name,rdl_unit)/parasitics
+# The ECO stage is the same for release 1.1's top and its alarm ECO, so it
+# reads the parasitics of the top's own sign-off whatever UNIT_STAGE says.
+SIGNOFF_PARASITICS_rdl_unit ?= build/signoff/rdl_unit$(if $(VARIANT),_$(VARIANT))/parasitics
 ECO_DIR := $(call layout_dir,rdl_unit)
 
 .PHONY: eco-rdl_unit

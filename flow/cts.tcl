@@ -263,8 +263,10 @@ unset_dont_use {HB*xp67_ASAP7_75t_R}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set buffered [buffer_bare_ports $block $clock_nets]
-puts "cts: $buffered ports buffered again after repair"
+if {[info exists rebuffer_ports] && $rebuffer_ports} {
+  set buffered [buffer_bare_ports $block $clock_nets]
+  puts "cts: $buffered ports buffered again after repair"
+}
 detailed_placement
 check_placement -verbose
 

@@ -1,8 +1,10 @@
 # PORT BUFFERS
 # The sign-off wants a buffer between every switching port and the logic, so
 # each port whose net reaches anything else gets one of its own. Repair can
-# take such a buffer into the logic that it rebuilds, so the stages that
-# repair look again afterwards.
+# take such a buffer into the logic that it rebuilds, so a level whose
+# settings give rebuffer_ports has the stages that repair look again
+# afterwards. Release 1.1's levels leave it out, so that their layouts keep
+# their checksums.
 proc is_buffer {inst} {
   set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
   return [expr {$cell ne "" && [[lindex $cell 0] is_buffer]}]

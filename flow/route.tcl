@@ -52,9 +52,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-source $flow_dir/ports.tcl
-set buffered [buffer_bare_ports [ord::get_db_block] [clock_port_nets [ord::get_db_block]]]
-puts "route: $buffered ports buffered again after repair"
+if {[info exists rebuffer_ports] && $rebuffer_ports} {
+  source $flow_dir/ports.tcl
+  set buffered [buffer_bare_ports [ord::get_db_block] [clock_port_nets [ord::get_db_block]]]
+  puts "route: $buffered ports buffered again after repair"
+}
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt

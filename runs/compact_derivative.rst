@@ -105,3 +105,61 @@ The compact sequencer's first sign-off failed the port buffer check on nine
 timing repair then rebuilt the logic behind those ports and took the buffers
 into it. The tree and route stages now look again after repair and buffer any
 port left bare. Release 1.1's layouts have none, so they do not move.
+
+Sign-off
+--------
+
+The compact partitions passed their first whole sign-off (runs
+``compact_partitions``), and after the port buffer fix the top, laid out
+against their views from the sign-off's extraction, passed its own (run
+``compact_top``). The release run at 650f077 reproduced these layouts: the
+DEF and netlist checksums of both compact partitions and of the compact top's
+ECO stage equal those of the development runs.
+
+============================ ==================== ==================== ==============
+Figure                       Release 1.1.1        Compact              Limit
+============================ ==================== ==================== ==============
+Unit outline                 261.4 x 393.1 um,    236.3 x 356.4 um,    85,000 um2
+                             102,746 um2          84,219 um2
+Lane die                     117.5 x 118.8 um     105.0 x 103.7 um
+Sequencer die                172.8 x 92.9 um      134.8 x 92.9 um
+Utilization, placed          lane 56.9%,          lane 73.7%,          70% or more
+                             sequencer 56.8%      sequencer 73.4%
+Setup at SS                  lane +111.9,         lane +90.7,          0
+                             sequencer +74.1,     sequencer +92.5,
+                             top +74.9 ps         top +82.1 ps
+Hold at FF                   +7.2, +9.1, +7.9 ps  +7.0, +10.0, +9.5 ps 0
+Flat timing                  +60.2 ps setup,      +84.5 ps setup,      0
+                             +7.4 ps hold         +8.5 ps hold
+Boundary skew, worst         22.1 ps at SS        12.7 ps at SS        50 ps
+IR, sign-off                 0.56%, 0.66%, 0.73%  0.45%, 0.66%, 0.74%  1%, 1%, 2%
+IR from bumps, VDD and VSS   0.94%, 1.80%         0.88%, 1.68%         2%
+Busiest channel cut          central 72.1%        north 70.0%          72%
+Top power at TT              169.0 mW             168.5 mW
+Placed cells                 lane 10,123,         lane 10,439,
+                             sequencer 16,414,    sequencer 16,286,
+                             top 14,676           top 14,146
+============================ ==================== ==================== ==============
+
+Release 1.1.1's figures are those of its release run and of the own checks on
+its layouts (the channel and bump figures from the checks of this release,
+run on 1.1.1's layouts). The lane's setup slack falls by 21 ps with its
+narrower channels; the sequencer's rises by 18 ps, and the top's by 7 ps,
+on shorter wires. The partitions' hold stays within 3 ps.
+
+Sign-off lines of the development runs::
+
+  SIGNOFF PASS rdl_lane_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rdl_sequencer_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rdl_unit_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  IR drop: VDD sensor 3.65 mV 0.522%, worst 6.18 mV 0.883% at u_sequencer (130.90, 300.05), limit 2.0% of 0.70 V, ok
+  IR drop: VSS sensor 3.98 mV 0.568%, worst 11.73 mV 1.675% at u_sequencer (130.90, 299.66), limit 2.0% of 0.70 V, ok
+  channel traffic: north    x =  125.0 um   366 nets   523 free  69.98%  ok
+  channel traffic: central  y =  240.0 um   203 nets   581 free  34.94%  ok
+  channel traffic: middle   x =  110.0 um   163 nets   523 free  31.17%  ok
+  flat timing: func SS, worst setup slack 84.5 ps, worst hold slack 25.0 ps
+  flat timing: func FF, worst setup slack 269.6 ps, worst hold slack 8.5 ps
+
+Those runs recorded their figures in runs/signoff.csv (``--record``), which
+the record check of every later run compares.

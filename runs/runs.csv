@@ -58,3 +58,19 @@ release_1_1_1,eacdb17,rdl_lane,final,106.6,0.0,7.4,0,0,10127,,56.8
 release_1_1_1,eacdb17,rdl_sequencer,final,63.7,0.0,9.5,17,0,16421,,58.2
 release_1_1_1,eacdb17,rdl_unit,eco,69.2,0.0,8.5,0,0,14682,,73.4
 release_1_1_1,eacdb17,rdl_unit,alarm_eco,69.2,0.0,8.5,,0,14682,,73.4
+compact_first,3ae06d7+,rdl_lane,final,114.3,0.0,8.8,0,0,10263,,72.5
+compact_first,3ae06d7+,rdl_sequencer,groute,,,,864,,,,
+compact_sequencer_broadcast_over_channel,3ae06d7+,rdl_sequencer,groute,,,,318,,,,
+compact_sequencer_reserve_15pct,3ae06d7+,rdl_sequencer,final,91.3,0.0,9.8,7,0,16572,,74.8
+compact_top_1_release_1_1_floorplan,3ae06d7+,rdl_unit,groute,,,,22,,,82286,72.6
+compact_top_2_lane_pins_north,3ae06d7+,rdl_unit,groute,,,,260,,,82286,72.6
+compact_top_3_sequencer_over_channel,3ae06d7+,rdl_unit,groute,,,,287,,,82286,72.6
+compact_top_4_update_pins_over_sequencer,3ae06d7+,rdl_unit,groute,,,,255,,,82286,72.6
+compact_top_5_update_pins_spread,3ae06d7+,rdl_unit,groute,,,,552,,,82286,72.6
+compact_top_6_strip_8um,3ae06d7+,rdl_unit,groute,,,,29,,,84219,70.5
+compact_top_7_reserve_m2_m4,3ae06d7+,rdl_unit,groute,,,,11,,,84219,70.5
+compact_top_8_cfg_beside_broadcast,f11e132,rdl_unit,eco,61.1,0.0,7.9,0,0,13909,84219,70.5
+compact_top_fitted_parasitics,934ab00,rdl_unit,eco,78.9,0.0,10.7,0,0,13626,84219,70.5
+compact_partitions,648bae4,rdl_lane,final,84.5,0.0,10.2,0,0,10443,10884,73.3
+compact_partitions,648bae4,rdl_sequencer,final,87.4,0.0,9.8,3,0,16293,12519,74.8
+compact_top,648bae4,rdl_unit,eco,92.3,0.0,8.8,0,0,14152,84219,70.5

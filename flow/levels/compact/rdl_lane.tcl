@@ -25,3 +25,7 @@ set pin_groups {
   {bottom 0.64 0.84 {broadcast_*}}
   {top 0.80 0.98 {result_*}}
 }
+
+# REPAIR
+# Ports that timing repair leaves without their buffer get one again.
+set rebuffer_ports 1

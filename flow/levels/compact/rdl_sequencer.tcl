@@ -24,3 +24,7 @@ set pin_groups {
 
 # ROUTING
 set layer_adjustments {M2 0.15 M4 0.15 M6 0.15}
+
+# REPAIR
+# Ports that timing repair leaves without their buffer get one again.
+set rebuffer_ports 1

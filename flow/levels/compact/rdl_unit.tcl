@@ -57,3 +57,7 @@ set channel_traffic_limit 0.72    ;# of the free tracks at each channel's busies
 # The estimates and the routed extraction follow the sign-off's extraction of
 # the top's long wires (run record "Extraction correlation").
 source [file join [file dirname [info script]] extraction.tcl]
+
+# REPAIR
+# Ports that timing repair leaves without their buffer get one again.
+set rebuffer_ports 1
