@@ -365,11 +365,13 @@ Review of the compact derivative
 --------------------------------
 
 The compact derivative changes the floorplan, so its plan (plan, section
-Compact derivative) was reviewed the same way, by reading the requirements
+Compact derivative) was reviewed the same way, once its first layouts stood, by reading the requirements
 and that plan alone and recomputing its figures. The outlines, the area and
 the stack of heights, the SRAM rows, the pin densities against the spans, the
 broadcast's and the ready notice's cycles, the channel figures and the grid's
-resistances were recomputed and hold. The faults found:
+resistances were recomputed and hold. A status gives the result of the clean
+``make signoff`` of release 1.2 (run record "Compact derivative"). The faults
+found:
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +402,15 @@ resistances were recomputed and hold. The faults found:
        east of the channel; the channel traffic check counts both.
      - floorplan check; channel traffic check on the routed compact top
      - passes
-   * - The north channel's busiest cut (370 nets) fills 99.7% of what global
+   * - The north channel's busiest cut (370 nets in the reviewed plan) fills
+       99.7% of what global
        routing may use with release 1.1's layer adjustments, and 95% with the
        compact top's. The 72% target equals the router's capacity there, and
        the lower reserve leaves the rest to detailed routing.
      - moderate
      - No change to the floorplan: detailed routing of the compact top ends
-       with no violation, and the cut is 70.7% of the free tracks, under the
-       target. Taking lane 0's results down the central channel and along
+       with no violation, and the cut is 366 nets, 70.0% of the free tracks,
+       under the target. Taking lane 0's results down the central channel and along
        the middle channel would bring the north channel to about 44% and
        those two to about 56% and 59%. It is listed as an open item, not
        built.
@@ -421,8 +424,9 @@ resistances were recomputed and hold. The faults found:
      - The bump study runs as an own check on the compact top, the whole die
        and the sensor's pins against 2.0% a rail, and each partition's IR is
        judged by its own sign-off.
-     - sensor IR check, from bumps; partition sign-off (ir)
-     - see the run record
+     - IR check from bumps (VDD 0.88%, VSS 1.68%, sensor 0.52% and 0.57%);
+       partition sign-off (lane 0.45%, sequencer 0.66%)
+     - passes
    * - The die is 1.508 times as tall as wide, not 1.5.
      - minor
      - The height is rounded up to the 2.16 um grid, as in release 1.1

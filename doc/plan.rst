@@ -658,15 +658,15 @@ Channel traffic
 
 Nets at the busiest cut of each channel between partitions, from the routed
 top of each release (project's channel traffic check; release 1.1.1 on its
-ECO layout, the derivative on the layout of run "compact top"):
+ECO layout, the derivative on the ECO layout of release 1.2's clean run):
 
 ========= ==================== ==================== ==========================================
 Channel   Release 1.1.1        Compact              Groups at the busiest cut, compact
 ========= ==================== ==================== ==========================================
-North     269 of 510 (52.8%)   370 of 523 (70.7%)   lane 1 orders, lane 0 results, broadcast
+North     269 of 510 (52.8%)   366 of 523 (70.0%)   lane 1 orders, lane 0 results, broadcast
                                                     notice and scan
-Central   432 of 599 (72.1%)   214 of 581 (36.8%)   broadcast, ``cfg_`` to lanes 1 and 3
-Middle    168 of 508 (33.1%)   162 of 523 (31.0%)   broadcast, sensor
+Central   432 of 599 (72.1%)   203 of 581 (34.9%)   broadcast, ``cfg_`` to lanes 1 and 3
+Middle    168 of 508 (33.1%)   163 of 523 (31.2%)   broadcast, sensor
 ========= ==================== ==================== ==========================================
 
 The north channel is now the busiest: lane 1's orders and lane 0's results

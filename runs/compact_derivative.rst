@@ -163,3 +163,64 @@ Sign-off lines of the development runs::
 
 Those runs recorded their figures in runs/signoff.csv (``--record``), which
 the record check of every later run compares.
+
+Release runs
+------------
+
+* ``make signoff`` on a clean clone at 650f077 beside the reference copy of
+  the limits, with an empty build folder, from 17:36 to 19:34 (layout at four
+  threads, sign-off at seven in each of the two groups). Every configuration
+  gave SIGNOFF PASS, and every own check passed but one:
+
+  ::
+
+    SIGNOFF PASS rdl_lane_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdl_sequencer_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdl_sequencer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdl_unit_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rdl_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rdl_unit_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    build/rdl_unit/layout/eco.def: FAILED
+    ...
+    SIGNOFF FAILED: rdl_unit_eco:release-layouts
+
+  The partitions of release 1.1 kept their checksums, but the top's tree stage
+  logged ``cts: 2 ports buffered again after repair``: the second port buffer
+  pass, added for the compact sequencer's nine configuration inputs, also
+  buffered two ports of release 1.1's top and moved its tree, routing and both
+  ECO stages. The alarm ECO step also ran the top's ECO stage again, because
+  the path of the sign-off parasitics that the stage reads had come to follow
+  the configuration's name. The whole sign-off passed on the moved layouts,
+  but they are not release 1.1's.
+* At b1fc8cb the second pass runs only where a level's settings give
+  ``rebuffer_ports``, which only the compact levels do, and the ECO stage
+  reads the top's own sign-off parasitics as in release 1.1. Every layout was
+  built again in a clean clone at b1fc8cb with the partitions' sign-off
+  parasitics of the clean run. Release 1.1's twelve files (the partitions'
+  final DEF, netlist and parasitics, the top's ECO and alarm ECO) have release
+  1.1.1's checksums, and the derivative's nine have those of the clean run at
+  650f077. ``signoff run --release`` of rdl_unit and rdl_unit_eco and their
+  own checks then ran on that build.
+* ``signoff run CONFIG --release`` of the five other configurations on the
+  clean run's build at 650f077, whose layouts are those of b1fc8cb. All seven
+  release runs passed, and runs/signoff_CONFIG.txt hold their output.
+* CI (``.ci/run`` with an empty HOME) on a clean clone at 650f077: 17 steps
+  passed in 1,113 s, beside the ``make signoff`` above. The compact lane's
+  placement and checks and the early sign-off of the three compact
+  configurations are new steps.
+* ``make handoff VARIANT=compact`` on the clean run's build: 45 files in
+  build/handoff_compact with a manifest that names 650f077 and a clean tree,
+  and ``make integration-tables VARIANT=compact`` wrote
+  doc/integration_tables_compact.rst from it.
+
+Not run
+-------
+
+* A whole ``make signoff`` from a clean checkout at b1fc8cb. The release
+  evidence at b1fc8cb rests on the layouts' checksums, as described above.
+* ``make check-faults`` as a whole. The new fault targets (outline, channel
+  traffic, bump pitch, release layouts) were each run once and failed as they
+  must; the older ones were not run again.
+* The bump study's bump positions are a regular grid; no chip bump map exists.
+* Hold at FF, the TT corner and shift mode in the extraction correlation.

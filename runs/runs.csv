@@ -74,3 +74,8 @@ compact_top_fitted_parasitics,934ab00,rdl_unit,eco,78.9,0.0,10.7,0,0,13626,84219
 compact_partitions,648bae4,rdl_lane,final,84.5,0.0,10.2,0,0,10443,10884,73.3
 compact_partitions,648bae4,rdl_sequencer,final,87.4,0.0,9.8,3,0,16293,12519,74.8
 compact_top,648bae4,rdl_unit,eco,92.3,0.0,8.8,0,0,14152,84219,70.5
+release_1_2,650f077,rdl_lane,final,111.9,0.0,7.2,,0,10123,13959,58.3
+release_1_2,650f077,rdl_sequencer,final,74.1,0.0,9.1,,0,16414,16050,58.2
+release_1_2,650f077,rdl_lane_compact,final,90.7,0.0,7.0,,0,10439,10884,75.5
+release_1_2,650f077,rdl_sequencer_compact,final,92.5,0.0,10.0,,0,16286,12519,74.6
+release_1_2,650f077,rdl_unit_compact,eco,82.1,0.0,9.5,,0,14146,84219,70.5
