@@ -200,13 +200,23 @@ Release runs
   parasitics of the clean run. Release 1.1's twelve files (the partitions'
   final DEF, netlist and parasitics, the top's ECO and alarm ECO) have release
   1.1.1's checksums, and the derivative's nine have those of the clean run at
-  650f077. ``signoff run --release`` of rdl_unit and rdl_unit_eco and their
-  own checks then ran on that build.
+  650f077. The top's sign-off reads the partitions' GDS and their own
+  sign-off runs, and a GDS holds time stamps, so the partitions' GDS and
+  sign-off folders of the clean run (whose DEF, netlist and parasitics are
+  the same) were put into that build and the top's GDS merged again. Then
+  ``signoff run --release`` of rdl_unit and rdl_unit_eco and their own checks
+  ran on it. A first try of the two release runs without the partitions'
+  runs failed on the levels check ("no run of its own has judged this GDS")
+  and on the recorded power, which counts the partitions' runs; every other
+  check passed.
 * ``signoff run CONFIG --release`` of the five other configurations on the
   clean run's build at 650f077, whose layouts are those of b1fc8cb. All seven
   release runs passed, and runs/signoff_CONFIG.txt hold their output.
-* CI (``.ci/run`` with an empty HOME) on a clean clone at 650f077: 17 steps
-  passed in 1,113 s, beside the ``make signoff`` above. The compact lane's
+* CI (``.ci/run`` with an empty HOME) on clean clones: at 650f077, 17 steps
+  passed in 1,113 s beside the ``make signoff`` above; at b1fc8cb, 17 passed
+  in 1,249 s beside two release runs at seven threads each, over the 20
+  minutes that CI aims at; at 279f550 (b1fc8cb's code with records), 17
+  passed in 1,018 s beside two release runs. The compact lane's
   placement and checks and the early sign-off of the three compact
   configurations are new steps.
 * ``make handoff VARIANT=compact`` on the clean run's build: 45 files in
