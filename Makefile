@@ -122,11 +122,12 @@ BLACKBOXES_rdl_unit := droop_temp_sensor $(PARTITIONS)
 $(foreach l,$(LEVELS),$(eval MACRO_LIBS_$(l) := $(MACRO_LIBS)))
 
 # Each level is synthesized against its flow constraints, or against a bare
-# 1000 ps clock until those exist.
-$(foreach l,$(LEVELS),$(eval SDC_$(l) := $(or $(wildcard constraints/$(l)_flow.sdc),build/$(l)/synth/clock.sdc)))
+# 1000 ps clock until those exist. A derivative's layout constraints never
+# reach synthesis, so its netlists stay release 1.1's.
+$(foreach l,$(LEVELS),$(eval SYNTH_SDC_$(l) := $(or $(wildcard constraints/$(l)_flow.sdc),build/$(l)/synth/clock.sdc)))
 
 # SYNTHESIS
-synth_inputs = $(FILES_$(1)) $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc $(SDC_HELPER_DIR)/sdc.tcl) $(MACRO_LIBS_$(1)) \
+synth_inputs = $(FILES_$(1)) $(SYNTH_SDC_$(1)) $(wildcard constraints/$(1)_*.sdc $(SDC_HELPER_DIR)/sdc.tcl) $(MACRO_LIBS_$(1)) \
   $(MACRO_LEFS) $(SYNTH_TOOL_FILES)
 synth_settings = $(1) $(CLOCKS_$(1)) $(RESETS_$(1)) $(BLACKBOXES_$(1)) $(PLATFORM_DIR)
 synth_kit = $(TECH_LEF) $(CELL_LEFS) $(call kit_libs,SS) $(filter $(PLATFORM_DIR)/%,$(MACRO_LIBS_$(1)) $(MACRO_LEFS))
@@ -145,7 +146,7 @@ $(foreach l,$(LEVELS),$(eval build/$(l)/synth/synth.v: $(call synth_changed,$(l)
   $(call checksum_missing,build/$(l)/synth/synth.v.sha256)))
 
 # The layout follows the netlist through its checksum.
-build/%/synth/synth.v: | $$(SDC_$$*)
+build/%/synth/synth.v: | $$(SYNTH_SDC_$$*)
 	$(call synthesize,$*,$(@D))
 	@$(call record_checksum,$(@D),synth.v,synth.v.sha256)
 	@$(call record_inputs,$(@D)/inputs.sha256)

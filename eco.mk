@@ -54,7 +54,7 @@ $(ALARM_ECO_DIR)/alarm_eco.odb: $(ALARM_ECO_DIR)/eco.odb $(ALARM_ECO_DIR)/eco.sp
 
 $(ALARM_ECO_DIR)/alarm_eco.def $(ALARM_ECO_DIR)/alarm_eco.v $(ALARM_ECO_DIR)/alarm_eco.spef: $(ALARM_ECO_DIR)/alarm_eco.odb ;
 
-$(ALARM_ECO_DIR)/alarm_eco.gds: $(ALARM_ECO_DIR)/alarm_eco.def $(GDS_PARTS_rdl_unit) $(PARTITION_CHECKSUMS_rdl_unit) \
+$(ALARM_ECO_DIR)/alarm_eco.gds: $(ALARM_ECO_DIR)/alarm_eco.def $(GDS_CHECKSUMS_rdl_unit) $(PARTITION_CHECKSUMS_rdl_unit) \
   $(call gds_inputs,rdl_unit,alarm_eco_gds)
 	$(call merge_gds,rdl_unit,alarm_eco_gds)
 	@$(call record_stage,rdl_unit,alarm_eco_gds)

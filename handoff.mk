@@ -43,10 +43,10 @@ endef
 define handoff_constraints_rule
 $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(call handoff_layout,$(1)).odb $(HANDOFF_WORK)/$(1)/parasitics.txt $(PARTITION_CHECKSUMS_$(1)) \
   $(call handoff_inputs,$(HANDOFF_WORK)/$(1)/constraints_$(2).inputs.sha256,scripts/handoff_constraints.tcl \
-  scripts/read_cells.tcl $(call sdc_files,constraints/$(1)_$(2).sdc) $(call sensor_lib,SS),$(1) $(2) $(PLATFORM_DIR) \
+  scripts/read_cells.tcl $(call sdc_files,$(CONSTRAINTS_DIR)/$(1)_$(2).sdc) $(call sensor_lib,SS),$(1) $(2) $(PLATFORM_DIR) \
   $(call handoff_libs,$(1)),$(call kit_libs,SS) $(KIT_MACRO_LIBS))
 	@$$(call handoff_run,scripts/handoff_constraints.tcl,$$(@D)/constraints_$(2).log,DATABASE=$$< \
-	  SPEF=$$(@D)/$(1)_SS.spef SDC=constraints/$(1)_$(2).sdc OUT=$$@ CORNER=SS \
+	  SPEF=$$(@D)/$(1)_SS.spef SDC=$(CONSTRAINTS_DIR)/$(1)_$(2).sdc OUT=$$@ CORNER=SS \
 	  PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LIBS="$(call handoff_libs,$(1))")
 	@$$(call record_inputs,$(HANDOFF_WORK)/$(1)/constraints_$(2).inputs.sha256)
 

@@ -4,7 +4,7 @@ CHECKS_DIR := build/checks$(if $(filter alarm_eco,$(UNIT_STAGE)),/alarm_eco)$(if
 CHECK_THREADS ?= 4
 CHECK_PLATFORM_DIR = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 SIGNOFF_LEVELS := rdl_lane rdl_sequencer rdl_unit
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 5
 LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
 CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECK_PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHECK_PLATFORM_DIR)/lef/fakeregfile_64x64.lef views/droop_temp_sensor.lef
@@ -45,9 +45,10 @@ scan-shift-rdl_unit:
 # registers on the partitions' port paths.
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-FLAT_SDC_func := constraints/rdl_unit_func.sdc
-FLAT_SDC_shift := constraints/rdl_unit_shift.sdc
-FLAT_PERIODS := func=1000 shift=10000
+FLAT_SDC_func := $(CONSTRAINTS_DIR)/rdl_unit_func.sdc
+FLAT_SDC_shift := $(CONSTRAINTS_DIR)/rdl_unit_shift.sdc
+FUNC_PERIOD_PS := $(if $(filter fast,$(VARIANT)),909,1000)
+FLAT_PERIODS := func=$(FUNC_PERIOD_PS) shift=10000
 
 # $(call flat_session,MODE,CORNER,SDC,FOLDER) leaves FOLDER/status at 0 when the slack is met.
 flat_session = mkdir -p $(4) && rm -f $(4)/slack.txt $(4)/arrivals.txt && \
@@ -136,7 +137,7 @@ check-fault-flat-timing:
 check-fault-boundary-skew:
 	@$(flat_inputs) && \
 	  $(call flat_session,func,SS,tests/cases/late_lane_clock.sdc,$(FAULTS_DIR)/skew/func_SS) && \
-	  $(call expect_failure,python3 scripts/boundary_skew.py judge --period func=1000 $(FAULTS_DIR)/skew/func_SS/arrivals.txt,boundary skew)
+	  $(call expect_failure,python3 scripts/boundary_skew.py judge --period func=$(FUNC_PERIOD_PS) $(FAULTS_DIR)/skew/func_SS/arrivals.txt,boundary skew)
 
 # The whole unit is fed from five pairs of bumps along its north edge.
 check-fault-sensor-ir:
@@ -217,10 +218,11 @@ check-faults: $(LAYOUT_FAULTS)
 # the top comes after the top, with its own configuration, and its four-state
 # run takes the patched sources. The compact derivative is a second group that
 # runs beside release 1.1's, after the synthesis that both read, each group
-# with its own share of the threads.
-SIGNOFF_GROUPS := release compact
+# with its own share of the threads, and the 1.1 GHz grade is a third.
+SIGNOFF_GROUPS := release compact fast
 SIGNOFF_CONFIGS_release := rdl_lane rdl_sequencer rdl_unit rdl_unit_eco
 SIGNOFF_CONFIGS_compact := rdl_lane_compact rdl_sequencer_compact rdl_unit_compact
+SIGNOFF_CONFIGS_fast := rdl_lane_fast rdl_sequencer_fast rdl_unit_fast
 
 own_checks_rdl_lane := check-rdl_lane scan-shift-rdl_lane
 own_checks_rdl_sequencer := check-rdl_sequencer scan-shift-rdl_sequencer
@@ -229,6 +231,9 @@ own_checks_rdl_unit_eco = $(patsubst four-state,four-state-eco,$(own_checks_rdl_
 own_checks_rdl_lane_compact = $(own_checks_rdl_lane) placed-utilization-rdl_lane
 own_checks_rdl_sequencer_compact = $(own_checks_rdl_sequencer) placed-utilization-rdl_sequencer
 own_checks_rdl_unit_compact = $(patsubst four-state,four-state-eco,$(own_checks_rdl_unit))
+own_checks_rdl_lane_fast = $(own_checks_rdl_lane_compact)
+own_checks_rdl_sequencer_fast = $(own_checks_rdl_sequencer_compact)
+own_checks_rdl_unit_fast = $(own_checks_rdl_unit_compact) same-abstract
 
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
@@ -237,6 +242,9 @@ signoff_layout_rdl_unit_eco := synth-rdl_unit_eco alarm-eco views-rdl_unit UNIT_
 signoff_layout_rdl_lane_compact := $(signoff_layout_rdl_lane) VARIANT=compact
 signoff_layout_rdl_sequencer_compact := $(signoff_layout_rdl_sequencer) VARIANT=compact
 signoff_layout_rdl_unit_compact := $(signoff_layout_rdl_unit) VARIANT=compact
+signoff_layout_rdl_lane_fast := $(signoff_layout_rdl_lane) VARIANT=fast
+signoff_layout_rdl_sequencer_fast := $(signoff_layout_rdl_sequencer) VARIANT=fast
+signoff_layout_rdl_unit_fast := $(signoff_layout_rdl_unit) VARIANT=fast
 
 check_settings_rdl_lane := CHECK_STAGE=final
 check_settings_rdl_sequencer := CHECK_STAGE=final
@@ -247,6 +255,9 @@ check_settings_rdl_unit_eco := CHECK_STAGE=alarm_eco
 check_settings_rdl_lane_compact := CHECK_STAGE=final VARIANT=compact
 check_settings_rdl_sequencer_compact := CHECK_STAGE=final VARIANT=compact
 check_settings_rdl_unit_compact := CHECK_STAGE=eco VARIANT=compact ECO_SOURCE_DIR=build/compact/eco/src
+check_settings_rdl_lane_fast := CHECK_STAGE=final VARIANT=fast
+check_settings_rdl_sequencer_fast := CHECK_STAGE=final VARIANT=fast
+check_settings_rdl_unit_fast := CHECK_STAGE=eco VARIANT=fast ECO_SOURCE_DIR=build/fast/eco/src
 
 # Utilization of a partition once placed with scan, beside its figure at the
 # end of the flow, which the level's check list judges.
@@ -308,6 +319,26 @@ check-fault-abstract: $$(UNIT_ABSTRACT)
 
 own_checks_rdl_unit += check-abstract
 check-faults: check-fault-abstract
+
+# SAME ABSTRACT
+# The 1.1 GHz grade takes the compact unit's slot, so its abstract must equal
+# release 1.2's line for line. The copy in runs/ names its source on its first
+# line.
+COMPACT_ABSTRACT := runs/rdl_unit_compact.lef
+same_abstract = grep -v '^\#' $(COMPACT_ABSTRACT) | diff - $(1) > $(2); status=$$?; \
+  if [ $$status -eq 0 ]; then echo "SAME ABSTRACT PASS"; else head -20 $(2); echo "SAME ABSTRACT FAIL"; fi; exit $$status
+
+.PHONY: same-abstract check-fault-same-abstract
+same-abstract: $$(UNIT_ABSTRACT)
+	@mkdir -p $(ABSTRACT_CHECK_DIR) && $(call same_abstract,$(UNIT_ABSTRACT),$(ABSTRACT_CHECK_DIR)/same.diff)
+
+# The clk pin one M5 track along the south edge, as in the abstract check's fault.
+check-fault-same-abstract: $$(UNIT_ABSTRACT)
+	@mkdir -p $(FAULTS_DIR)/same_abstract && \
+	  awk -f tests/cases/abstract_clock_pin_moved.awk $(UNIT_ABSTRACT) > $(FAULTS_DIR)/same_abstract/rdl_unit.lef && \
+	  $(call expect_failure,( $(call same_abstract,$(FAULTS_DIR)/same_abstract/rdl_unit.lef,$(FAULTS_DIR)/same_abstract/same.diff) ),same abstract)
+
+check-faults: check-fault-same-abstract
 
 # TIMING VIEWS
 # Every partition port is timed in the top twice, with the partitions linked
@@ -390,19 +421,22 @@ cell-counts:
 	@python3 scripts/cell_counts.py $(foreach p,$(PARTITIONS),--level $(p)=$(call layout_dir,$(p))/final.def) \
 	  --level rdl_unit=$(ECO_DIR)/eco.def --copies rdl_lane=$(words $(LANE_INSTANCES))
 
-# RELEASE 1.1 LAYOUTS
-# Release 1.1's layouts must not move when a script that they share with the
-# compact derivative changes. The list holds the sha256sum of the DEF, netlist
-# and parasitics of every level and ECO stage, from the clean run of release
-# 1.1.1.
-RELEASE_LAYOUTS := runs/release_1_1_layouts.sha256
-release_layouts = sha256sum --check --strict --quiet $(1) && echo "RELEASE 1.1 LAYOUTS UNCHANGED"
+# RELEASED LAYOUTS
+# Release 1.1's and release 1.2's layouts must not move when a script that
+# they share with a later derivative changes. Each list holds the sha256sum of
+# the DEF, netlist and parasitics of every level and ECO stage, from the clean
+# run of release 1.1.1, and of release 1.2 at 650f077. With VARIANT=compact
+# the check reads release 1.2's list.
+RELEASED := $(if $(filter compact,$(VARIANT)),1.2,1.1)
+RELEASE_LAYOUTS := runs/release_$(subst .,_,$(RELEASED))_layouts.sha256
+release_layouts = sha256sum --check --strict --quiet $(1) && echo "RELEASE $(RELEASED) LAYOUTS UNCHANGED"
 
 .PHONY: release-layouts check-fault-release-layouts
 release-layouts:
 	@$(call release_layouts,$(RELEASE_LAYOUTS))
 
 own_checks_rdl_unit_eco += release-layouts
+own_checks_rdl_unit_compact += release-layouts
 
 # The lane's DEF is given a checksum of zeros.
 check-fault-release-layouts:

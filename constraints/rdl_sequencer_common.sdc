@@ -1,8 +1,12 @@
 # CLOCK
+# The 1.1 GHz grade's constraints set func_period ahead of this file.
+if {![info exists func_period]} {
+  set func_period 1000
+}
 if {$sdc_mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1000
+  set core_period $func_period
 }
 
 create_clock -name clk -period $core_period [get_ports clk]

@@ -1,9 +1,13 @@
 # CLOCKS
+# The 1.1 GHz grade's constraints set func_period ahead of this file.
+if {![info exists func_period]} {
+  set func_period 1000
+}
 if {$sdc_mode eq "shift"} {
   set core_period 10000
   set ring_period 10000
 } else {
-  set core_period 1000
+  set core_period $func_period
   set ring_period 5000
 }
 
@@ -114,17 +118,17 @@ if {$sdc_mode eq "flow"} {
 # The ring bridge's held words and handshakes cross into clk only behind a
 # two-register synchronizer. Bound them to one core period to keep the held
 # word settled before the synchronized handshake reads it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The synchronizer takes a crossing at either edge, so it has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The same bound holds for the response and handshake that cross back into ring_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The synchronizer takes a crossing at either edge, so it has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n reach only the first stage of the reset synchronizers,
 # which must see them within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The reset synchronizers take an edge in any cycle, so the raw resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

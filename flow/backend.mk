@@ -12,6 +12,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_EMPTY := fakeram_.*|fakeregfile_.*|droop_temp_sensor
 GDS_PARTS_rdl_unit = $(foreach p,$(PARTITIONS),$(call layout_dir,$(p))/final.gds)
+GDS_CHECKSUMS_rdl_unit = $(addsuffix .sha256,$(GDS_PARTS_rdl_unit))
 
 # $(call merge_gds,LEVEL,LOG) streams the rule's DEF into the rule's target.
 merge_gds = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd top=$(1) -rd out=$@ \
@@ -21,7 +22,8 @@ merge_gds = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd top=$(1) -rd out=$
 
 # $(call gds_inputs,LEVEL,LOG) records the merge's script, the sensor's LEF at
 # the top, the merge's settings, KLayout's version and the kit files that the
-# merge reads. The partitions' layouts count by date.
+# merge reads. The partitions' layouts count by their checksums, because the
+# merge writes no time stamps.
 gds_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),flow/gds.py $(call sensor_views,$(1)),\
   $(1) $(KLAYOUT) $(PLATFORM_DIR) $(GDS_EMPTY) $(EXTRA_LEFS_$(1)) $(GDS_PARTS_$(1)),KLAYOUT,$(GDS_TECH) $(GDS_LEFS) $(CELL_GDS))
 
@@ -53,7 +55,7 @@ views_names = $(foreach c,$(VIEW_CORNERS),$(if $(VIEWS_MODES_$(1)),$(foreach m,$
 views_session = { mkdir -p $(or $(4),$(call views_dir,$(1))) && \
   LEVEL=$(1) VARIANT=$(VARIANT) LAYOUT_DIR=$(call layout_dir,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) \
   VIEWS_STAGE=$(call views_stage,$(1)) VIEWS_MODE=$(3) VIEWS_DIR=$(or $(4),$(call views_dir,$(1))) \
-  FLOW_SDC=$(or $(5),$(if $(3),constraints/$(1)_$(3).sdc,$(SDC_$(1)))) SIGNOFF_PARASITICS=$(call views_signoff_parasitics,$(1)) \
+  FLOW_SDC=$(or $(5),$(if $(3),$(CONSTRAINTS_DIR)/$(1)_$(3).sdc,$(SDC_$(1)))) SIGNOFF_PARASITICS=$(call views_signoff_parasitics,$(1)) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(call extra_libs,$(1),$(2))" \
   $(PNR) $(PNR_OPTIONS) -log $(call views_log,$(1),$(2),$(3),$(4)) flow/views.tcl > /dev/null \
   || { tail -5 $(call views_log,$(1),$(2),$(3),$(4)); false; }; }
@@ -61,7 +63,7 @@ views_log = $(or $(4),$(call views_dir,$(1)))/$(1)$(if $(3),_$(3))_$(2).log
 
 # The views stage reads the constraints of each mode, the margin script and
 # the sensor's views at every corner.
-views_sdc = $(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),constraints/$(1)_$(m).sdc),$(SDC_$(1)))
+views_sdc = $(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),$(CONSTRAINTS_DIR)/$(1)_$(m).sdc),$(SDC_$(1)))
 views_inputs = $(call stage_inputs,$(1),views,$(VIEW_CORNERS),flow/views.tcl scripts/view_margin.py \
   $(foreach sdc,$(call views_sdc,$(1)),$(call sdc_files,$(sdc))),$(call views_stage,$(1)) $(VIEWS_MODES_$(1)) \
   $(call views_sdc,$(1)) $(call views_signoff_parasitics,$(1)))
@@ -91,10 +93,13 @@ $(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/route.odb $(call stag
 $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v $(call layout_dir,$(1))/final.spef: \
   $(call layout_dir,$(1))/final.odb ;
 
-$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(GDS_PARTS_$(1)) $(PARTITION_CHECKSUMS_$(1)) \
-  $(call gds_inputs,$(1),gds)
+$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def $(GDS_CHECKSUMS_$(1)) $(PARTITION_CHECKSUMS_$(1)) \
+  $(call gds_inputs,$(1),gds) $(call checksum_missing,$(call layout_dir,$(1))/final.gds.sha256)
 	$$(call merge_gds,$(1),gds)
+	@$$(call record_checksum,$(call layout_dir,$(1)),final.gds,final.gds.sha256)
 	@$$(call record_stage,$(1),gds)
+
+$(call checksum_rule,$(call layout_dir,$(1))/final.gds.sha256,$(call layout_dir,$(1))/final.gds)
 
 # The record of the parasitics that each view was written from stands for
 # them all, because the abstract is not rewritten for a new extraction.
@@ -151,7 +156,7 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/final.odb $(call stage_inputs,rdl_unit,eco,SS FF,
 
 $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb ;
 
-$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def $(GDS_PARTS_rdl_unit) $(PARTITION_CHECKSUMS_rdl_unit) $(call gds_inputs,rdl_unit,eco_gds)
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def $(GDS_CHECKSUMS_rdl_unit) $(PARTITION_CHECKSUMS_rdl_unit) $(call gds_inputs,rdl_unit,eco_gds)
 	$(call merge_gds,rdl_unit,eco_gds)
 	@$(call record_stage,rdl_unit,eco_gds)
 

@@ -142,7 +142,11 @@ foreach group $pin_groups {
   }
   set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side [expr {$from * $length}] [expr {$to * $length}]]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+if {![info exists pin_min_distance]} {
+  set pin_min_distance 2          ;# tracks
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance \
+  -min_distance_in_tracks -corner_avoidance 2
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -20,6 +20,17 @@ LAYOUT_ROOT ?= build/compact
 NETLIST_rdl_unit := build/rdl_unit_eco/synth/synth.v
 VARIANT_SOURCES_rdl_unit := flow/levels/compact/extraction.tcl
 endif
+# VARIANT=fast lays out the 1.1 GHz grade of the compact unit in build/fast,
+# from the same netlists, against the constraints in constraints/fast. Its
+# settings start from the compact derivative's and change what the grade needs.
+ifeq ($(VARIANT),fast)
+LAYOUT_ROOT ?= build/fast
+NETLIST_rdl_unit := build/rdl_unit_eco/synth/synth.v
+CONSTRAINTS_DIR := constraints/fast
+$(foreach l,$(LEVELS),$(eval VARIANT_SOURCES_$(l) := flow/levels/compact/$(l).tcl))
+VARIANT_SOURCES_rdl_unit += flow/levels/compact/extraction.tcl
+endif
+CONSTRAINTS_DIR ?= constraints
 SIGNOFF_ROOT := $(if $(VARIANT),build/$(VARIANT),build)
 variant_settings = $(if $(VARIANT),flow/levels/$(VARIANT)/$(1).tcl $(VARIANT_SOURCES_$(1)))
 
@@ -29,9 +40,9 @@ LAYOUT_ROOT ?= build
 NETLIST_rdl_lane ?= build/rdl_lane/synth/synth.v
 NETLIST_rdl_sequencer ?= build/rdl_sequencer/synth/synth.v
 NETLIST_rdl_unit ?= build/rdl_unit/synth/synth.v
-SDC_rdl_lane ?= constraints/rdl_lane_flow.sdc
-SDC_rdl_sequencer ?= constraints/rdl_sequencer_flow.sdc
-SDC_rdl_unit ?= constraints/rdl_unit_flow.sdc
+SDC_rdl_lane ?= $(CONSTRAINTS_DIR)/rdl_lane_flow.sdc
+SDC_rdl_sequencer ?= $(CONSTRAINTS_DIR)/rdl_sequencer_flow.sdc
+SDC_rdl_unit ?= $(CONSTRAINTS_DIR)/rdl_unit_flow.sdc
 
 # The top reads the routed partitions' views; the placed abstracts serve only
 # a first look before the partitions are routed.
@@ -147,7 +158,7 @@ OPENROAD ?= openroad
 CHECKS_rdl_lane := utilization vt_share floorplan
 CHECKS_rdl_sequencer := utilization vt_share floorplan
 CHECKS_rdl_unit := utilization vt_share floorplan channels sensor_keepout
-ifeq ($(VARIANT),compact)
+ifneq ($(filter compact fast,$(VARIANT)),)
 CHECKS_rdl_unit += channel_traffic
 endif
 CHECK_STAGE ?= place

@@ -90,5 +90,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(out)
+# The stream carries no time stamps, so that the same inputs give the same
+# file and the levels above can follow it by its content.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"gds: wrote {out} with {merged.cells()} cells")

@@ -1,0 +1,3 @@
+set func_period 909
+set sdc_mode shift
+source [file join [file dirname [info script]] ../rdl_unit_common.sdc]

@@ -1,0 +1,15 @@
+# The grade keeps the compact unit's outline and pins.
+source [file join [file dirname [info script]] .. compact rdl_unit.tcl]
+
+# ROUTING
+# Global routing keeps back what release 1.1 did, so that repair and later
+# metal changes find room in the channels.
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.25 M5 0.10 M6 0.20 M7 0.10}
+
+# CHECKS
+set channel_traffic_limit 0.65    ;# of the free tracks at each channel's busiest cut
+
+# LANE 0 RESULTS
+# Height of the east strip that holds lane 0's 145 result registers, centred
+# on the middle channel.
+set lane0_results_room 40.0
