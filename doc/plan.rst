@@ -738,3 +738,134 @@ analysis joins the partition at each pin's middle. It falls slightly on the
 compact die in spite of the fewer bumps; we have not separated the causes
 (the sequencer's shorter pins and the bumps' places against its midline both
 changed).
+
+Speed grade
+-----------
+
+A lookup takes 6 cycles from pin to pin, so a faster clock shortens the time
+an order waits in the unit. Release 1.3 adds a 1.1 GHz grade of the compact
+unit (``make VARIANT=fast``, layouts in build/fast, settings in
+flow/levels/fast over the compact derivative's): ``clk`` at 909 ps in mode
+func, on the compact unit's die and abstract, so that chip assembly can take
+either unit into one slot. The RTL, the netlists, every name and every other
+clock stay as they are. Shift stays at 100 MHz, ``ring_clk`` at 5 ns and the
+uncertainty at 30 ps for setup and 8 ps for hold.
+
+Every port budget of the unit stays in picoseconds (400 ps on the orders, 450
+on the results, 550 on updates and status, 500 on the alarm, 2.25 ns on the
+ring), because the parser's, the risk gate's and the venue side's own paths do
+not shrink with our clock. The crossings and the raw resets keep one core
+period, now 909 ps. The partitions keep their 400 ps of outside delay, which
+leaves each 479 ps inside instead of 570.
+
+Targets
+~~~~~~~
+
+The compact derivative's targets stand, with these changes:
+
+======================= =============================================== ===========================
+Item                    Target                                          Check
+======================= =============================================== ===========================
+Setup and hold          slack at least 0 at 909 ps on every level and   sign-off, flat timing
+                        in flat timing
+Boundary skew           at most 5% of the period, 45.5 ps               boundary skew
+Channel traffic         busiest cut of every channel at most 65% of     channel traffic
+                        its free tracks, with release 1.1's global
+                        routing reserves (30% of M2, 25% of M4)
+Abstract                the compact unit's, line for line               same abstract
+Partition utilization   at least 70% once placed                        utilization
+======================= =============================================== ===========================
+
+Paths at 1.0 GHz
+~~~~~~~~~~~~~~~~
+
+The worst 50 setup paths of each compact level at SS, from release 1.2's
+sign-off, fall into few groups. At 909 ps each loses 91 ps, since the port
+budgets do not scale:
+
+================= ========================================= ====== ============ =============
+Level             Group                                     Paths  Worst slack  At 909 ps
+================= ========================================= ====== ============ =============
+rdl_lane          compare and select after the SRAM read    23     +90.7 ps     -0.3 ps
+rdl_lane          ``cfg_`` and reset ports to the register  15     +116.2 ps    +25.2 ps
+                  block's clock gates
+rdl_lane          broadcast ports to the write registers    12     +117.3 ps    +26.3 ps
+rdl_sequencer     update ports to the input queue           21     +92.5 ps     +1.5 ps
+rdl_sequencer     ``cfg_`` ports to the register block      21     +108.5 ps    +17.5 ps
+rdl_sequencer     stash slot enables and the decision       6      +97.8 ps     +6.8 ps
+rdl_unit          update ports to their registers           49     +82.1 ps     -8.9 ps
+rdl_unit          register block to the lanes' ``cfg_``      1      +85.7 ps     -5.3 ps
+================= ========================================= ====== ============ =============
+
+Hold at FF (lane +7.0 ps, sequencer +10.0 ps, top +9.5 ps) does not depend on
+the period, but every cell made faster for setup can cost it.
+
+The lane's compare and select takes the four records' fields one cycle after
+the registered SRAM data, 16 levels of AO and OA cells on the worst path, all
+but the last four in LVT. The sequencer's update ports reach the input queue
+through the write enable's decode. The top's update ports reach their
+registers in the strip over the sequencer through the port buffer and four
+hold buffers (about 210 ps at SS), and those registers are clocked 70 ps
+before the mean arrival that the budget counts from; the same paths keep
+38 ps of hold at FF against the 8 ps that they need.
+
+Means
+~~~~~
+
+We take the means in this order, each for its reason:
+
+#. Sizing and timing repair at the new period, with SLVT allowed. It changes
+   no netlist function, and the first layouts of the partitions at 909 ps
+   already met setup at the flow's estimate (lane +62.2 ps, sequencer +48.2
+   ps, placement runs of "speed grade").
+#. SLVT on critical cells only, by repair and by the ECO stage's threshold
+   swaps. The compact levels hold under 1% SLVT against the 35% allowed.
+   SLVT leaks about ten times RVT at TT and shortens hold paths, so the hold
+   margin of the repair (10 ps) stays, and the plan's power table gives each
+   level's share and its leakage.
+#. Repeaters on the top's long nets, which repair places along the channels.
+   The broadcast keeps its three stages over about 200 um.
+#. Synthesis at the new period only if a partition misses after repair. A new
+   netlist needs its own equivalence proof and brings new register names into
+   the scan chains, and the repair above already recovers the 91 ps.
+#. Useful skew at the partition ports only within the 45.5 ps target, and
+   not planned.
+#. Placement of the top's registers: the update registers stay beside their
+   pins, and hold repair keeps its 10 ps margin, so that the update paths do
+   not carry hold buffers that their hold does not need.
+
+A path that closes only with an RTL change stays open, and this section then
+gives the path, the change and its cost in latency.
+
+North channel
+~~~~~~~~~~~~~
+
+The compact top's north channel carries lane 1's orders and lane 0's results
+together over the east end of lane 0, 366 of its 523 free tracks (70.0%), and
+routes only with its global routing reserve lowered to 25% of M2 and 20% of
+M4. A faster clock needs room there for repair buffers, and a later metal
+change needs room too.
+
+The grade moves the lane's results to its east edge above the SRAMs (0.875 to
+0.975 of the edge, 10.4 um for 145 pins on neighbouring M4 tracks), as in
+release 1.1, and holds lane 0's 145 result registers in the east strip at the
+middle channel (a fence 40 um tall). Lane 0's results then enter the central
+channel below the north channel, run down it and east along the middle
+channel, and the registers drive the result pins up the east strip. That
+route is 20 to 50 um shorter than one through the north channel, so global
+routing takes it. Lane 1 gives its results straight to the east strip, and
+the mirrored lanes 2 and 3 to the central channel's foot and the east strip
+by the south strip, as before. The expected traffic at the busiest cuts:
+
+========= ============ ========================================== ============
+Channel   Compact      Grade: groups                              Expected
+========= ============ ========================================== ============
+North     366 (70.0%)  lane 1's orders, notice, scan              about 44%
+Central   203 (34.9%)  broadcast, ``cfg_``, lane 0's results      about 60%
+Middle    163 (31.2%)  broadcast, sensor, lane 0's results        about 59%
+========= ============ ========================================== ============
+
+The result path from lane 0 to its registers grows from about 130 um to about
+230 um, and from the registers to the pins to about 150 um. Both are whole
+cycles at 909 ps (the lane's output takes its 400 ps outside, the result
+port's 450 ps budget leaves 429 ps inside), so repeaters alone close them.
