@@ -747,8 +747,10 @@ an order waits in the unit. Release 1.3 adds a 1.1 GHz grade of the compact
 unit (``make VARIANT=fast``, layouts in build/fast, settings in
 flow/levels/fast over the compact derivative's): ``clk`` at 909 ps in mode
 func, on the compact unit's die and abstract, so that chip assembly can take
-either unit into one slot. The RTL, the netlists, every name and every other
-clock stay as they are. Shift stays at 100 MHz, ``ring_clk`` at 5 ns and the
+either unit into one slot. The RTL, the synthesized netlists, every name and
+every other clock stay as they are. Layout changes the netlists by sizing,
+threshold swaps and buffers, and the sign-off proves each layout netlist
+equal to the RTL as before. Shift stays at 100 MHz, ``ring_clk`` at 5 ns and the
 uncertainty at 30 ps for setup and 8 ps for hold.
 
 Every port budget of the unit stays in picoseconds (400 ps on the orders, 450
@@ -768,7 +770,7 @@ Item                    Target                                          Check
 ======================= =============================================== ===========================
 Setup and hold          slack at least 0 at 909 ps on every level and   sign-off, flat timing
                         in flat timing
-Boundary skew           at most 5% of the period, 45.5 ps               boundary skew
+Boundary skew           at most 5% of the period, 45.45 ps              boundary skew
 Channel traffic         busiest cut of every channel at most 65% of     channel traffic
                         its free tracks, with release 1.1's global
                         routing reserves (30% of M2, 25% of M4)
@@ -847,13 +849,18 @@ M4. A faster clock needs room there for repair buffers, and a later metal
 change needs room too.
 
 The grade moves the lane's results to its east edge above the SRAMs (0.875 to
-0.975 of the edge, 10.4 um for 145 pins on neighbouring M4 tracks), as in
-release 1.1, and holds lane 0's 145 result registers in the east strip at the
-middle channel (a fence 40 um tall). Lane 0's results then enter the central
-channel below the north channel, run down it and east along the middle
-channel, and the registers drive the result pins up the east strip. That
-route is 20 to 50 um shorter than one through the north channel, so global
-routing takes it. Lane 1 gives its results straight to the east strip, and
+0.975 of the edge, 10.4 um or 216 M4 tracks), as in release 1.1. Release 1.2
+had moved them to the north edge because the SRAM row of the compact lane
+leaves only that band on the east edge, and 145 pins on every second track
+need 13.9 um. On neighbouring tracks they need 7.0 um, so the grade lets the
+pins stand one track apart. Lane 0's 145 result registers are held at the
+east end of the middle channel, under lane 1 (a fence 40 um long). Lane 0's
+results then enter the central channel below the north channel, run down it
+and east along the middle channel, and the registers drive the result pins up
+over lane 1 on M7 and the east strip. That route is 20 to 40 um shorter than
+one through the north channel, so global routing takes it. A first trial with
+the registers in the east strip itself overflowed there by 25 tracks, where
+lane 1's results climb the same strip. Lane 1 gives its results straight to the east strip, and
 the mirrored lanes 2 and 3 to the central channel's foot and the east strip
 by the south strip, as before. The expected traffic at the busiest cuts:
 

@@ -34,13 +34,12 @@ fence sensor_readings {^u_sensor_interface\.(temperature|droop|alarm)} \
   [list $sensor_east $sensor_y [expr {$sensor_east + $sensor_register_room}] $north_lane_y]
 
 # LANE 0 RESULTS
-# A level can hold lane 0's result registers in the east strip at the middle
-# channel, so that lane 0's results take the central and middle channels and
-# climb the east strip to their pins, and never the north channel.
-if {[info exists lane0_results_room] && $lane0_results_room > 0} {
-  set strip_x [expr {$east_x + $lane_width}]
-  set middle_y [expr {($sensor_y + $north_lane_y) / 2}]
-  fence lane0_results {^g_lane\[0\]\.u_result_port\.} \
-    [list $strip_x [expr {$middle_y - $lane0_results_room / 2}] [expr {$die_width - $core_margin}] \
-      [expr {$middle_y + $lane0_results_room / 2}]]
+# A level can hold lane 0's result registers at the east end of the middle
+# channel, under lane 1, so that lane 0's results take the central and middle
+# channels, and the registers drive their pins over lane 1 on M7, never along
+# the north channel.
+if {[info exists lane0_results_width] && $lane0_results_width > 0} {
+  set lane1_east [expr {$east_x + $lane_width}]
+  fence lane0_results {^g_lane\\?\[0\\?\]\.u_result_port\.} \
+    [list [expr {$lane1_east - $lane0_results_width}] $sensor_y $lane1_east $north_lane_y]
 }

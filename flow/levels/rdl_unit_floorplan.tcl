@@ -106,7 +106,11 @@ if {[info exists north_channel_blocked] && $north_channel_blocked eq "die"} {
   create_blockage -region [list $sequencer_x [expr {$north_lane_y + $lane_height}] \
     [expr {$sequencer_x + $sequencer_width}] $sequencer_y]
 }
-create_blockage -region [list $east_x $sensor_y [expr {$east_x + $lane_width}] $north_lane_y]
+set middle_blocked_x2 [expr {$east_x + $lane_width}]
+if {[info exists lane0_results_width] && $lane0_results_width > 0} {
+  set middle_blocked_x2 [expr {$middle_blocked_x2 - $lane0_results_width}]
+}
+create_blockage -region [list $east_x $sensor_y $middle_blocked_x2 $north_lane_y]
 set central_x [expr {$west_x + $lane_width}]
 create_blockage -region [list $central_x [expr {$south_lane_y + $lane_height}] $east_x \
   [expr {$north_lane_y + $lane_height - $broadcast_stage_room}]]

@@ -10,6 +10,6 @@ set layer_adjustments {M2 0.30 M3 0.20 M4 0.25 M5 0.10 M6 0.20 M7 0.10}
 set channel_traffic_limit 0.65    ;# of the free tracks at each channel's busiest cut
 
 # LANE 0 RESULTS
-# Height of the east strip that holds lane 0's 145 result registers, centred
-# on the middle channel.
-set lane0_results_room 40.0
+# Width of the middle channel's east end that holds lane 0's 145 result
+# registers instead of staying free of cells.
+set lane0_results_width 40.0
