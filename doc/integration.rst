@@ -486,13 +486,13 @@ Sign-off and open items
 -----------------------
 
 Every level passes its final sign-off run (SIGNOFF PASS), and so does its
-release run (README, status). The top meets setup by 12.9 ps at SS and hold by
-7.7 ps at FF, with no slew or capacitance over its limit, and its drop, DRC
-and LVS pass. The project's own checks pass on the same layouts but one: at SS
-in mode func a register of the third broadcast stage is clocked 50.2 ps from
-the mean arrival of the registers on the partitions' port paths, against the
-50 ps that the plan allows, which flat timing of the same paths covers with
-30.9 ps of setup and 7.4 ps of hold.
+release run (release history, Release 1.0). The top meets setup by 12.9 ps at
+SS and hold by 7.7 ps at FF, with no slew or capacitance over its limit, and
+its drop, DRC and LVS pass. The project's own checks pass on the same layouts
+but one: at SS in mode func a register of the third broadcast stage is clocked
+50.2 ps from the mean arrival of the registers on the partitions' port paths,
+against the 50 ps that the plan allows, which flat timing of the same paths
+covers with 30.9 ps of setup and 7.4 ps of hold.
 
 Some checks do not exist for this kit or this block, or cover only part of
 it:
