@@ -281,3 +281,159 @@ Setup at SS, routed          -4.2 ps        -3.1 ps
 
 Ratios are medians, flow over sign-off. A setup figure is the median of flow
 minus sign-off over the worst 20 paths of either parasitics.
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade (``make VARIANT=fast``) takes its settings from the compact
+derivative, so its top reads the compact values of
+``flow/levels/compact/extraction.tcl`` and its partitions the kit's. A fast
+partition was to take fitted values as well if its flow and sign-off
+extractions disagreed by more than 5% on its worst paths. We timed each level
+of the grade with both extractions of its own layout, setup at SS and hold at
+FF with the constraints of mode func. The flow's SPEF is the finish stage's
+for the partitions and the ECO stage's for the top.
+
+``scripts/compare_extraction.tcl`` now also prints the sign-off's data
+arrival of each path (clock latency included) and the difference as a share
+of it, and gives the median and range of that share in its summary. The
+sessions ran from the repository, with ``B`` the build folder and one thread
+each::
+
+  LEVEL=rdl_unit CORNER=FF PATHS=20 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+    NETLIST=$B/fast/rdl_unit/layout/eco.v SDC=constraints/fast/rdl_unit_func.sdc \
+    FLOW_SPEF=$B/fast/rdl_unit/layout/eco.spef SIGNOFF_SPEF=$B/correlation_fast/FF.spef \
+    EXTRA_LEFS="$B/fast/rdl_lane/layout/views/rdl_lane.lef $B/fast/rdl_sequencer/layout/views/rdl_sequencer.lef" \
+    EXTRA_LIBS="$B/fast/rdl_lane/layout/views/rdl_lane_FF.lib $B/fast/rdl_sequencer/layout/views/rdl_sequencer_FF.lib" \
+    openroad -threads 1 -exit -no_init -no_splash scripts/compare_extraction.tcl
+
+and likewise at SS. The partitions take ``final.v``, ``final.spef``,
+``$B/signoff/rdl_lane_fast/parasitics/SS.spef`` (or ``FF.spef``, and the same
+for ``rdl_sequencer_fast``) and no views. The sensor's views come from
+``scripts/read_cells.tcl``. The top's sign-off SPEF is a copy of that of
+``rdl_unit_fast``, taken while its sign-off folder was being rewritten. Every
+net of the two SPEF files matched the other and the netlist at every level.
+
+============= =========== ========= ========= ========== ===== ================
+Level         Check       Flow      Sign-off  Difference Paths Share of arrival
+============= =========== ========= ========= ========== ===== ================
+rdl_lane      setup at SS +61.42 ps +64.70 ps -3.0 ps    20    -0.30%, -1.89%
+rdl_lane      hold at FF  +9.87 ps  +9.33 ps  +0.1 ps    23    +0.05%, +1.08%
+rdl_sequencer setup at SS +46.15 ps +50.92 ps -5.5 ps    21    -0.54%, -1.16%
+rdl_sequencer hold at FF  +10.53 ps +9.57 ps  +0.4 ps    23    +0.30%, +0.69%
+rdl_unit      setup at SS +28.92 ps +37.05 ps -13.9 ps   23    -1.15%, -1.34%
+rdl_unit      hold at FF  +6.97 ps  +1.87 ps  +2.3 ps    38    +0.86%, +3.68%
+============= =========== ========= ========= ========== ===== ================
+
+Flow and sign-off give the worst slack under each extraction. A difference
+is the median of flow minus sign-off over the worst 20 paths of either
+extraction (their number in the Paths column), so a positive figure means
+that the flow reads the path better. A share gives the median and the value
+furthest from zero.
+
+- Neither partition needs fitted values, and none was tried. On their worst
+  paths the two extractions differ by at most 1.89% of the arrival (the lane,
+  setup at SS, ``ways[1].u_way.u_sram.u_ram/addr_in[5]``, which the flow reads
+  18.5 ps worse), and by at most 1.08% in hold at FF. The flow reads every
+  worst setup path at SS worse than sign-off (by 1.9 to 18.5 ps), and hold at
+  FF within 1.5 ps either way. The partitions keep the kit's values, and no
+  setting was changed.
+- The top reads setup at SS 12 to 16 ps pessimistic on the update port's
+  registers and hold at FF up to 11.0 ps optimistic on the same registers.
+  Both follow from the capture clock of those registers, described below.
+  Neither exceeds 5% of the arrival.
+
+Hold at FF of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst 20 hold paths under sign-off and the worst 20 under the flow share
+only two endpoints (``g_lane[0].u_order_port.lane_order_data[81]`` and
+``g_lane[0].u_result_port.result_data[32]``). Sign-off's 20 are the update
+port's 18 registers and lane 0's order and result ports, with a median
+difference of +10.8 ps. The flow's 20 are lane 0's ports, scan paths of the
+register block and the ring bridge's held data, with a median of 0.0 ps.
+Times are in ps, the arrival and required columns give flow minus sign-off,
+and the data column the sign-off's arrival::
+
+       flow   signoff    diff   arrival  required      data   share  endpoint
+       12.8       1.9    11.0      -8.7     -19.7     297.6   3.68%  u_update_port.sequencer_update_data[116]$_DFF_P_/D
+        7.0       4.8     2.2     -18.6     -20.8     284.0   0.76%  g_lane[0].u_order_port.lane_order_data[81]$_DFF_P_/SI
+        7.3       4.9     2.4      -3.8      -6.2     266.5   0.91%  g_lane[0].u_result_port.result_data[32]$_DFF_P_/SI
+       17.4       6.5    10.8      -8.8     -19.7     303.7   3.57%  u_update_port.sequencer_update_data[185]$_DFF_P_/D
+       16.8       6.8    10.0      -8.9     -19.0     300.9   3.34%  u_update_port.sequencer_update_data[12]$_DFF_P_/D
+       17.8       7.1    10.7      -9.0     -19.7     302.9   3.53%  u_update_port.sequencer_update_data[74]$_DFF_P_/D
+       18.1       7.1    11.0      -8.7     -19.7     304.1   3.61%  u_update_port.sequencer_update_data[181]$_DFF_P_/D
+       18.1       7.1    10.9      -8.8     -19.7     304.2   3.59%  u_update_port.sequencer_update_data[186]$_DFF_P_/D
+       18.0       7.2    10.9      -8.8     -19.7     304.2   3.58%  u_update_port.sequencer_update_data[177]$_DFF_P_/D
+       17.6       7.2    10.5      -9.2     -19.6     303.9   3.44%  u_update_port.sequencer_update_data[164]$_DFF_P_/D
+       17.5       7.3    10.2      -8.9     -19.0     301.6   3.37%  u_update_port.sequencer_update_data[117]$_DFF_P_/D
+       18.2       7.3    10.9      -8.8     -19.7     304.0   3.58%  u_update_port.sequencer_update_data[178]$_DFF_P_/D
+       18.2       7.5    10.7      -9.0     -19.7     303.7   3.53%  u_update_port.sequencer_update_data[138]$_DFF_P_/D
+       18.2       7.5    10.8      -8.9     -19.7     303.4   3.55%  u_update_port.sequencer_update_data[187]$_DFF_P_/D
+       18.1       7.6    10.5      -9.0     -19.6     303.2   3.48%  u_update_port.sequencer_update_data[179]$_DFF_P_/D
+       18.4       7.6    10.8      -8.9     -19.7     304.1   3.55%  u_update_port.sequencer_update_data[98]$_DFF_P_/D
+       18.4       7.6    10.8      -8.8     -19.6     303.8   3.56%  u_update_port.sequencer_update_data[150]$_DFF_P_/D
+       18.6       7.6    11.0      -8.7     -19.7     303.1   3.62%  u_update_port.sequencer_update_data[44]$_DFF_P_/D
+       18.4       7.7    10.8      -8.9     -19.7     304.2   3.53%  u_update_port.sequencer_update_data[137]$_DFF_P_/D
+       18.6       7.8    10.8      -8.8     -19.7     304.9   3.55%  u_update_port.sequencer_update_data[191]$_DFF_P_/D
+       10.9       8.7     2.2      -4.1      -6.3     276.9   0.80%  g_lane[0].u_result_port.result_data[42]$_DFF_P_/SI
+       10.0      10.1    -0.1      -4.0      -3.8     256.3  -0.05%  u_register_block.g_h3[20].value[30]$_SDFF_PP1_/SI
+       10.6      10.1     0.5      -2.8      -3.2     256.7   0.18%  u_register_block.g_h3[1].value[0]$_SDFF_PP1_/SI
+        9.9      10.1    -0.2      -4.1      -3.8     256.6  -0.09%  u_register_block.g_h3[20].value[27]$_SDFF_PP1_/SI
+        9.7      10.2    -0.5      -4.2      -3.7     255.6  -0.18%  u_register_block.g_h3[29].value[22]$_SDFF_PP1_/SI
+       10.0      10.2    -0.3      -4.2      -3.9     256.5  -0.10%  u_register_block.g_h3[24].value[3]$_SDFF_PP1_/SI
+       10.4      10.4    -0.1      -3.9      -3.8     255.0  -0.03%  u_register_block.g_h3[29].value[3]$_SDFF_PP1_/SI
+       10.4      10.5    -0.0      -3.8      -3.7     256.4  -0.01%  u_register_block.g_h3[29].value[31]$_SDFF_PP1_/SI
+       10.5      10.5     0.0      -3.9      -3.9     257.2   0.01%  u_register_block.g_h3[20].value[20]$_SDFF_PP0_/SI
+       11.2      10.6     0.6      -2.9      -3.5     255.6   0.24%  u_register_block.g_mask[3].value[4]$_SDFF_PP0_/SI
+       10.6      10.7    -0.0      -3.8      -3.8     256.0  -0.02%  u_register_block.g_mask[5].value[14]$_SDFF_PP0_/SI
+       11.2      10.9     0.3      -3.6      -3.9     256.9   0.13%  u_register_block.g_h3[20].value[1]$_SDFF_PP0_/SI
+       11.2      11.1     0.2       0.1      -0.1      77.2   0.23%  u_ring_controller.u_bridge_ring.held_data[22]$_DFFE_PP_/D
+       11.0      11.1    -0.0      -4.0      -3.9     257.4  -0.02%  u_register_block.g_h3[24].value[6]$_SDFF_PP1_/SI
+       10.7      11.1    -0.4      -0.2       0.2      77.3  -0.51%  u_ring_controller.u_bridge_ring.held_data[12]$_DFFE_PP_/D
+       10.4      11.2    -0.8      -0.5       0.4      76.4  -1.06%  u_ring_controller.u_bridge_ring.held_data[24]$_DFFE_PP_/D
+       11.0      11.3    -0.3      -4.2      -3.8     255.7  -0.12%  u_register_block.g_h3[20].value[19]$_SDFF_PP1_/SI
+       11.2      11.6    -0.4      -4.3      -3.9     256.0  -0.16%  u_register_block.g_h3[4].value[19]$_SDFF_PP1_/SI
+
+The difference lies on the clock side. We read the full clock paths of
+``sequencer_update_data[116]`` under each extraction with ``report_checks
+-path_delay min -format full_clock_expanded``. The flow reads the capture
+clock at the update port's registers, at the north edge, 19.7 ps early, and
+15.4 ps of that lies in the stage from ``clkbuf_1_0_0_clk`` over the trunk net
+``clknet_1_0_0_clk`` through ``clkbuf_2_1__f_clk``, the branch that clocks the
+update port and lane 0's order port. The flow's extraction gives that net
+21.6 fF against 23.6 fF, with the same resistance (3.27 against 3.28 kohm).
+The data side, the port's buffer and two hold buffers, agrees within 0.5 ps.
+The launch moves by only 9 ps, because the port's budget counts from the
+register at the mean clock arrival, so the flow reads these paths 10 to 11 ps
+better than sign-off does.
+
+=================================================== ========= =========
+Point on the path of ``sequencer_update_data[116]`` Flow      Sign-off
+=================================================== ========= =========
+Capture clock at ``clkbuf_1_0_0_clk/Y``             54.5 ps   56.7 ps
+Capture clock at ``clkbuf_2_1__f_clk/Y``            104.4 ps  122.1 ps
+Capture clock at the register                       261.5 ps  281.2 ps
+Budget reference (mean clock arrival)               217.3 ps  226.5 ps
+Data path from the port                             71.6 ps   71.1 ps
+Hold slack                                          +12.8 ps  +1.9 ps
+=================================================== ========= =========
+
+At SS the required times of the same registers move by 19 to 21 ps as well,
+which makes the flow 12 to 16 ps pessimistic there. Lane 0's order port has
+both ends on that branch and differs by 2.2 ps. The flow's hold figure at the
+top therefore reads up to 11 ps better than sign-off, which still passes at
++1.87 ps.
+
+Not run for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+- TT, mode shift and the placement and global route estimates were not
+  compared, and no flow stage or sign-off was run.
+- The share is taken of the whole data arrival, clock latency included, as
+  the rule reads. Against the data path alone the partitions' hold
+  differences of up to 1.5 ps would weigh more, which we did not measure.
+- The clock paths at SS were not expanded. The SS figures above rest on the
+  required-time column alone.
+- The memories have a typical view only, so every figure here is an
+  estimate.

@@ -294,16 +294,21 @@ dict for {endpoint sources} $paths {
 }
 
 puts [format "\n%s %s %s, %d paths, times in ps" $level $corner $check [llength $rows]]
-puts [format "%9s %9s %7s %9s %9s  %s" flow signoff diff arrival required endpoint]
+puts [format "%9s %9s %7s %9s %9s %9s %7s  %s" flow signoff diff arrival required data share endpoint]
 set differences {}
+set shares {}
 set stages {}
 foreach row [lsort -real -index 1 $rows] {
   lassign $row endpoint - flow signoff
   set difference [expr {[dict get $flow slack] - [dict get $signoff slack]}]
   lappend differences $difference
-  puts [format "%9.1f %9.1f %7.1f %9.1f %9.1f  %s" [dict get $flow slack] [dict get $signoff slack] $difference \
-    [expr {[dict get $flow arrival] - [dict get $signoff arrival]}] \
-    [expr {[dict get $flow required] - [dict get $signoff required]}] $endpoint]
+
+  # The share is taken of the sign-off's data arrival, clock latency included.
+  set share [expr {100.0 * $difference / [dict get $signoff arrival]}]
+  lappend shares $share
+  puts [format "%9.1f %9.1f %7.1f %9.1f %9.1f %9.1f %6.2f%%  %s" [dict get $flow slack] [dict get $signoff slack] \
+    $difference [expr {[dict get $flow arrival] - [dict get $signoff arrival]}] \
+    [expr {[dict get $flow required] - [dict get $signoff required]}] [dict get $signoff arrival] $share $endpoint]
 
   # A stage runs from the driver's input to the load, so it holds the cell
   # and the net. The first one starts at the path's first pin.
@@ -350,6 +355,8 @@ puts "compare: [ratio_line {path nets} [dict keys $stages]]"
 puts [format "compare: %s %s %s worst slack flow %.2f ps, sign-off %.2f ps; on %d paths flow minus sign-off median %.1f ps, largest %.1f ps" \
   $level $corner $check [dict get $worst flow] [dict get $worst signoff] [llength $differences] \
   [median $differences] [tcl::mathfunc::max {*}$differences]]
+puts [format "compare: %s %s %s difference over the sign-off's data arrival median %.2f%%, range %.2f%% to %.2f%%" \
+  $level $corner $check [median $shares] [tcl::mathfunc::min {*}$shares] [tcl::mathfunc::max {*}$shares]]
 
 # An allowance turns the comparison into a check of the flow's margin.
 if {$allowance ne "" && [tcl::mathfunc::max {*}$differences] > $allowance} {
