@@ -41,6 +41,27 @@ rdl_lane_compact,setup_slack_ns,0.090726
 rdl_lane_compact,synth_cells,7670
 rdl_lane_compact,timed_endpoints,15620
 rdl_lane_compact,wire_length_um,115163
+rdl_lane_fast,bench_cycles,3840
+rdl_lane_fast,bench_lookup_latency_cycles,6
+rdl_lane_fast,bench_lookup_latency_spread_cycles,0
+rdl_lane_fast,bench_lookups_per_cycle,3.501
+rdl_lane_fast,bench_race_update_latency_cycles,11
+rdl_lane_fast,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_lane_fast,bench_update_latency_cycles,11
+rdl_lane_fast,bench_workload_end_ns,5980
+rdl_lane_fast,bench_workload_start_ns,2484
+rdl_lane_fast,cell_area_um2,1998.2
+rdl_lane_fast,core_area_um2,10132.5
+rdl_lane_fast,die_area_um2,10883.9
+rdl_lane_fast,excepted_endpoints,0
+rdl_lane_fast,exceptions,2
+rdl_lane_fast,hold_slack_ns,0.009328
+rdl_lane_fast,period_ns,0.909
+rdl_lane_fast,power_mw,29.3672
+rdl_lane_fast,setup_slack_ns,0.064698
+rdl_lane_fast,synth_cells,7670
+rdl_lane_fast,timed_endpoints,15620
+rdl_lane_fast,wire_length_um,116860
 rdl_sequencer,bench_cycles,3840
 rdl_sequencer,bench_lookup_latency_cycles,6
 rdl_sequencer,bench_lookup_latency_spread_cycles,0
@@ -83,6 +104,27 @@ rdl_sequencer_compact,setup_slack_ns,0.092538
 rdl_sequencer_compact,synth_cells,12780
 rdl_sequencer_compact,timed_endpoints,16398
 rdl_sequencer_compact,wire_length_um,173396
+rdl_sequencer_fast,bench_cycles,3840
+rdl_sequencer_fast,bench_lookup_latency_cycles,6
+rdl_sequencer_fast,bench_lookup_latency_spread_cycles,0
+rdl_sequencer_fast,bench_lookups_per_cycle,3.501
+rdl_sequencer_fast,bench_race_update_latency_cycles,11
+rdl_sequencer_fast,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_sequencer_fast,bench_update_latency_cycles,11
+rdl_sequencer_fast,bench_workload_end_ns,5980
+rdl_sequencer_fast,bench_workload_start_ns,2484
+rdl_sequencer_fast,cell_area_um2,2631.37
+rdl_sequencer_fast,core_area_um2,12031.6
+rdl_sequencer_fast,die_area_um2,12518.7
+rdl_sequencer_fast,excepted_endpoints,0
+rdl_sequencer_fast,exceptions,2
+rdl_sequencer_fast,hold_slack_ns,0.00957
+rdl_sequencer_fast,period_ns,0.909
+rdl_sequencer_fast,power_mw,53.7889
+rdl_sequencer_fast,setup_slack_ns,0.050922
+rdl_sequencer_fast,synth_cells,12780
+rdl_sequencer_fast,timed_endpoints,16398
+rdl_sequencer_fast,wire_length_um,173109
 rdl_unit,bench_cycles,3840
 rdl_unit,bench_lookup_latency_cycles,6
 rdl_unit,bench_lookup_latency_spread_cycles,0
