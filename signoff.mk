@@ -5,6 +5,8 @@ CHECK_THREADS ?= 4
 CHECK_PLATFORM_DIR = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 SIGNOFF_LEVELS := rdl_lane rdl_sequencer rdl_unit
 SIGNOFF_THREADS ?= 5
+# A release's clean run gives --release, so that its runs are the release runs.
+SIGNOFF_RUN_OPTIONS ?=
 LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
 CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECK_PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHECK_PLATFORM_DIR)/lef/fakeregfile_64x64.lef views/droop_temp_sensor.lef
@@ -273,7 +275,7 @@ SIGNOFF_FAILURES = build/signoff/failed_$(1).txt
 # $(call signoff_config,CONFIGURATION) adds each failure to the shell's list.
 signoff_config = echo "== $(1)"; \
   $(signoff_make) $(signoff_layout_$(1)) || { failed="$$failed layout:$(1)"; echo "$$failed" > $(call SIGNOFF_FAILURES,$(2)); exit 1; }; \
-  signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$(1)"; \
+  signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed signoff:$(1)"; \
   for check in $(own_checks_$(1)); do \
     echo "== $(1) $$check"; \
     $(signoff_make) $$check $(check_settings_$(1)) || failed="$$failed $(1):$$check"; \

@@ -89,6 +89,11 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set vt_limit 0.35
 set hold_floor 1.0                ;# the flow's extraction reads hold at FF up to 1 ps better
+# A level whose flow reads hold at FF better than the sign-off by more sets
+# its own margin for the delay cells that the ECO shortens.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 2.0
+}
 set signoff_target 5.0            ;# rerouting the resized cells' nets moves slack by a few ps
 
 # The nets that take the flow's extraction still leave paths up to 10.6 ps
@@ -208,6 +213,12 @@ proc setup_worst {} {
 
 proc hold_worst {} {
   sta::worst_slack -min -scene FF
+}
+
+# The worst slack in ps at one pin, from paths whose slack comes in seconds.
+proc pin_slack {pin side scene} {
+  set paths [find_timing_paths -path_delay $side -scenes $scene -to $pin -group_path_count 1]
+  expr {[llength $paths] ? 1e12 * [[lindex $paths 0] slack] : 1e9}
 }
 
 proc failing_setup_cells {{slack 0.0}} {
@@ -333,6 +344,39 @@ foreach round {1 2 3} {
     }
   }
   puts [format "eco: round %d, %d threshold swaps on failing setup paths, setup %.1f ps" $round $swaps [setup_worst]]
+
+  # SETUP BY HOLD CELLS
+  # Hold repair before routing can leave more delay on a path than its hold at
+  # FF needs once routed. On a data pin that still misses setup, each delay
+  # cell of its path takes the next shorter one, down to a plain buffer, while
+  # that pin's hold at FF keeps its floor and margin.
+  foreach end [expr {[setup_worst] < $setup_target ? [find_timing_paths -path_delay max -scenes SS \
+    -slack_max $setup_target -group_path_count 500 -endpoint_path_count 1] : {}}] {
+    set pin [$end pin]
+    foreach path_pin [[$end path] pins] {
+      if {[sta::pin_direction $path_pin] ne "output" || [$path_pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$path_pin instance]]
+      set original [$inst getMaster]
+      if {![regexp {^HB(\d)xp67_ASAP7_75t_(R|L|SL)$} [$original getName] -> delay flavour]} {
+        continue
+      }
+      set shorter [expr {$delay > 1 ? "HB[expr {$delay - 1}]xp67_ASAP7_75t_$flavour" : "BUFx2_ASAP7_75t_$flavour"}]
+      set setup_before [pin_slack $pin max SS]
+      $inst swapMaster [$db findMaster $shorter]
+      if {[pin_slack $pin max SS] > $setup_before + 0.5 && [pin_slack $pin min FF] >= $hold_floor + $eco_hold_margin
+          && [hold_worst] >= $hold_floor} {
+        $inst swapMaster $original
+        swap $inst [$db findMaster $shorter]
+        lappend resized $inst
+        puts [format "eco: hold cell %s %s -> %s, setup %.1f ps at %s" [$inst getName] [$original getName] \
+          $shorter [pin_slack $pin max SS] [get_full_name $pin]]
+      } else {
+        $inst swapMaster $original
+      }
+    }
+  }
 
   # SETUP BY SIZE
   # Cells on the paths that still fail are sized up one at a time, and a size

@@ -26,11 +26,15 @@ if {![info exists overflow_limit]} {
 if {![info exists routed_overflow_limit]} {
   set routed_overflow_limit $overflow_limit
 }
-proc check_overflow {messages overflow_limit} {
-  global layout_dir
+proc overflow_tracks {messages} {
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
     error "route: no congestion total in the global router's report"
   }
+  return $overflow
+}
+proc check_overflow {messages overflow_limit} {
+  global layout_dir
+  set overflow [overflow_tracks $messages]
   puts "route: global routing overflow $overflow tracks, allowance $overflow_limit"
   if {$overflow > $overflow_limit} {
     write_db $layout_dir/groute_overflow.odb
@@ -60,7 +64,17 @@ if {[info exists rebuffer_ports] && $rebuffer_ports} {
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt
-check_overflow [utl::teeStringEnd] $routed_overflow_limit
+set messages [utl::teeStringEnd]
+
+# The incremental routing after repair routes again only the nets that repair
+# changed. Where that leaves overflow, every net is routed globally again.
+if {[overflow_tracks $messages] > $routed_overflow_limit} {
+  puts "route: [overflow_tracks $messages] tracks of overflow after repair, every net routed globally again"
+  utl::teeStringBegin
+  global_route -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt
+  set messages [utl::teeStringEnd]
+}
+check_overflow $messages $routed_overflow_limit
 check_placement -verbose
 
 write_db $layout_dir/groute.odb

@@ -13,3 +13,10 @@ set channel_traffic_limit 0.65    ;# of the free tracks at each channel's busies
 # Width of the middle channel's east end that holds lane 0's 145 result
 # registers instead of staying free of cells.
 set lane0_results_width 40.0
+
+# ECO
+# The flow's extraction reads hold at FF up to 11 ps better than the
+# sign-off's at the update registers, on the clock trunk to them (run record
+# "Extraction correlation", section 1.1 GHz grade), so delay cells are
+# shortened only where 12 ps of hold stay.
+set eco_hold_margin 12.0
