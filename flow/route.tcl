@@ -49,7 +49,10 @@ check_overflow [utl::teeStringEnd] $overflow_limit
 
 # REPAIR ON GLOBAL ROUTES
 set setup_margin 5
-set hold_margin 10
+if {![info exists route_hold_margin]} {
+  set route_hold_margin 10
+}
+set hold_margin $route_hold_margin
 unset_dont_use {HB*xp67_ASAP7_75t_R}
 estimate_parasitics -global_routing
 global_route -start_incremental

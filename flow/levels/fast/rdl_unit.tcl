@@ -20,3 +20,10 @@ set lane0_results_width 40.0
 # "Extraction correlation", section 1.1 GHz grade), so delay cells are
 # shortened only where 12 ps of hold stay.
 set eco_hold_margin 12.0
+
+# REPAIR
+# Hold at FF on the top's port registers loses 7 to 8 ps from global to
+# detailed routing, and the sign-off reads it up to 11 ps worse than the flow,
+# so hold repair on global routes keeps 20 ps, and the ECO gives back what
+# setup needs.
+set route_hold_margin 20
