@@ -447,3 +447,121 @@ found:
        flow/levels/compact.
      - utilization and floorplan checks of both variants
      - passes
+
+Review of the speed grade
+-------------------------
+
+The 1.1 GHz grade (plan, section Speed grade) was reviewed before its first
+top layout, by reading the requirements, that section and the grade's locked
+limits alone and working concrete cases through them: the compare and select
+at 909 ps, the broadcast's three stages, the update inputs after their 550 ps,
+the sensor's outputs 420 ps after its clock, hold at FF with more SLVT, IR at
+the higher current and the channels. The broadcast's stages (about 750 ps a
+hop after clock to output, setup and skew, for 67 to 100 um) and the
+sensor's inputs (789 ps for setup) were recomputed and hold. A status gives
+the result of the grade's whole sign-off and own checks (run record "Speed
+grade 1.1 GHz"). The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - The lane's compare and select scales from +90.7 ps to -0.3 ps at
+       909 ps, and the sequencer's update inputs to +1.5 ps. The plan showed
+       only the flow's estimate after placement, which leaves out the
+       sign-off's derates and extraction.
+     - serious
+     - The partitions were routed and signed off at 909 ps before the top
+       was laid out. Repair sized the paths and kept SLVT under 1%. An extra
+       compare stage (7 cycles of lookup latency against the bound of 10)
+       stays the fallback, and the plan names it.
+     - sign-off of rdl_lane_fast and rdl_sequencer_fast, setup at SS
+     - [1.3]
+   * - The top's update inputs scale to -8.9 ps, and their registers were
+       clocked 70 ps from the mean arrival that the budgets count from, over
+       the 45.45 ps skew target. Setup and hold share the same few ps.
+     - serious
+     - The layout at 909 ps is judged as a whole: the tree places the update
+       registers, hold repair keeps its 10 ps margin, and the sign-off's
+       clocks check holds the port registers near their mean arrival. The
+       boundary skew target covers the partition ports.
+     - top sign-off (slack, clocks); flat timing; boundary skew
+     - [1.3]
+   * - The worst 50 paths bound the rest of the top only at -5.3 ps at
+       909 ps: broadcast, sensor interface, resets and crossings were not
+       shown to close.
+     - moderate
+     - Every path of every level is timed at 909 ps by the sign-off and by
+       flat timing across the hierarchy, including the crossings' max delay.
+     - top sign-off; flat timing in func and shift at SS and FF
+     - [1.3]
+   * - The register block's path to the lanes' ``cfg_`` pins takes about
+       430 ps outside the lane against the lane's 400 ps budget, and the plan
+       gave it no means.
+     - moderate
+     - The budget is a planning figure. The top is timed through the lane's
+       views, which carry each port's inside delay, and flat timing checks
+       the whole path.
+     - flat timing; partition views check
+     - [1.3]
+   * - The lane's hold at FF is already under the repair margin (+7.0 ps
+       against 10), and SLVT swaps after hold repair can take the rest.
+     - moderate
+     - The ECO stage's threshold swaps keep every hold at FF, and the
+       partitions' hold is read again in flat timing, where it is 4 to 6 ps
+       worse than alone. Scan shift is simulated through every chain.
+     - partition sign-offs, hold at FF; flat timing; scan shift
+     - [1.3]
+   * - Whether ``sensor_alarm`` is registered before its pin decides whether
+       420 + 500 ps fit in 909 ps, and the sensor's views give no minimum
+       period.
+     - moderate
+     - The alarm is held in a register of the sensor interface since release
+       1.1, so its pin path starts at a register (500 ps budget). The
+       sensor's views give no minimum period, so its operation at 1.1 GHz
+       rests on its views as given; listed open.
+     - top sign-off, port budgets; open item
+     - [1.3]
+   * - IR at the higher current: 1.68% on VSS from bumps scales to about
+       1.85%, and the locked limits keep the memories at their 1.0 GHz power.
+     - moderate
+     - The own IR check from bumps runs on the grade's top with each
+       partition's power from its own sign-off at 909 ps. The memories'
+       power is the specification's, as the locked limits give it.
+     - IR check from bumps; sign-off IR of each level
+     - [1.3]
+   * - The channel figures were counted with the lowered reserves, and leave
+       out repeaters, the sensor's site and the strips.
+     - moderate
+     - The channel traffic check counts every cut of every channel and strip
+       on the routed top, with release 1.1's reserves, and global routing of
+       the top ran first with them.
+     - channel traffic check on the routed grade top
+     - [1.3]
+   * - 145 pins on neighbouring M4 tracks span 7.0 um, not 10.4 um, and the
+       longer result route has no delay figure.
+     - minor
+     - The plan gives both spans. The route's delay is in the top's timing.
+     - floorplan check of the grade lane; top sign-off
+     - [1.3]
+   * - "The netlists stay as they are" conflicts with repair, and 45.5 ps is
+       above 5% of 909 ps.
+     - minor
+     - The plan says the synthesized netlists stay and each layout netlist is
+       proved equal to the RTL by the sign-off. The skew check takes 5% of
+       909 ps, 45.45 ps.
+     - sign-off equiv and rtl; boundary skew
+     - [1.3]
+   * - The grade has no utilization ceiling, no leakage figure, and the bench
+       is not listed as run at 909 ps.
+     - minor
+     - The partitions keep the compact window (70% placed, 77% routed). The
+       plan's power table gives leakage by level. The sign-off runs the bench
+       at the design's 909 ps.
+     - utilization check; power table; sign-off bench
+     - [1.3]

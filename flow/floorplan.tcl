@@ -128,25 +128,54 @@ source $flow_dir/levels/${level}_floorplan.tcl
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
-foreach group $pin_groups {
-  lassign $group side from to patterns
-  set length [expr {$side in {top bottom} ? $die_width : $die_height}]
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
+# A level can take every signal pin from an earlier abstract of itself, shape
+# for shape, so that its own abstract stays the same.
+proc place_pins_from_abstract {lef} {
+  set stream [open $lef]
+  set text [read $stream]
+  close $stream
+  set placed 0
+  foreach {- name body} [regexp -all -inline -line {^  PIN (\S+)\n((?:.*\n)*?)  END \1$} $text] {
+    if {![regexp {USE SIGNAL} $body]} {
+      continue
     }
+    if {![regexp {LAYER (\S+) ;\s+RECT (\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
+      error "floorplan: pin $name of $lef has no layer and shape"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
   }
-  if {[llength $names] == 0} {
-    error "floorplan: pin group $patterns matches no port"
+  set ports [llength [get_ports *]]
+  if {$placed != $ports} {
+    error "floorplan: $lef places $placed pins of $ports"
   }
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side [expr {$from * $length}] [expr {$to * $length}]]
+  puts "floorplan: $placed pins placed from $lef"
 }
-if {![info exists pin_min_distance]} {
-  set pin_min_distance 2          ;# tracks
+
+if {[info exists pin_abstract]} {
+  place_pins_from_abstract $pin_abstract
+} else {
+  foreach group $pin_groups {
+    lassign $group side from to patterns
+    set length [expr {$side in {top bottom} ? $die_width : $die_height}]
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports -quiet $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    if {[llength $names] == 0} {
+      error "floorplan: pin group $patterns matches no port"
+    }
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side [expr {$from * $length}] [expr {$to * $length}]]
+  }
+  if {![info exists pin_min_distance]} {
+    set pin_min_distance 2          ;# tracks
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance \
+    -min_distance_in_tracks -corner_avoidance 2
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance \
-  -min_distance_in_tracks -corner_avoidance 2
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -29,6 +29,7 @@ NETLIST_rdl_unit := build/rdl_unit_eco/synth/synth.v
 CONSTRAINTS_DIR := constraints/fast
 $(foreach l,$(LEVELS),$(eval VARIANT_SOURCES_$(l) := flow/levels/compact/$(l).tcl))
 VARIANT_SOURCES_rdl_unit += flow/levels/compact/extraction.tcl
+PIN_ABSTRACT_rdl_unit := runs/rdl_unit_compact.lef
 endif
 CONSTRAINTS_DIR ?= constraints
 SIGNOFF_ROOT := $(if $(VARIANT),build/$(VARIANT),build)
@@ -125,7 +126,8 @@ floorplan-$(1): $(call layout_dir,$(1))/grid.odb
 place-$(1): $(call layout_dir,$(1))/place.odb
 
 $(call layout_dir,$(1))/floorplan.odb: $(call netlist_input,$(1)) $(PARTITION_CHECKSUMS_$(1)) $(call stage_inputs,$(1),floorplan,SS,\
-  flow/floorplan.tcl flow/scan.tcl $(PNR_HOOKS) flow/levels/$(1)_floorplan.tcl $(wildcard flow/levels/$(1)_fences.tcl),$(NETLIST_$(1)))
+  flow/floorplan.tcl flow/scan.tcl $(PNR_HOOKS) flow/levels/$(1)_floorplan.tcl $(wildcard flow/levels/$(1)_fences.tcl) \
+  $(PIN_ABSTRACT_$(1)),$(NETLIST_$(1)))
 	$$(call stage,$(1),floorplan)
 	@$$(call record_stage,$(1),floorplan)
 

@@ -27,3 +27,8 @@ set eco_hold_margin 12.0
 # so hold repair on global routes keeps 20 ps, and the ECO gives back what
 # setup needs.
 set route_hold_margin 20
+
+# PINS
+# Every signal pin stands where release 1.2's compact abstract has it, so that
+# the grade's abstract equals the compact unit's.
+set pin_abstract runs/rdl_unit_compact.lef
