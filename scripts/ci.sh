@@ -23,6 +23,30 @@ step() {
   fi
 }
 
+# Steps started with step_aside run beside the ones that follow, and
+# report_aside prints their lines in order once they have all ended.
+aside=()
+step_aside() {
+  local name=$1
+  shift
+  (step "$name" "$@" > "build/ci/$name.step") &
+  aside+=("$name")
+}
+
+report_aside() {
+  wait
+  local name
+  for name in "${aside[@]}"; do
+    cat "build/ci/$name.step"
+    if grep -q "^PASS $name " "build/ci/$name.step"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+  aside=()
+}
 
 verdict() {
   local config=$1
@@ -38,10 +62,12 @@ CI_UNIT_CHECKS=${CI_UNIT_CHECKS:-lock,design,bench,coverage,mutants}
 step lock signoff lock
 
 # RTL, BENCH AND MUTANTS
+# The three levels' mutants take most of the run, so they go side by side with
+# each other and with the flow steps below.
 for level in rdl_lane rdl_sequencer; do
-  step "bench-$level" verdict "signoff/$level.toml" "build/ci/signoff-$level" --only lock,design,bench,mutants -j 4
+  step_aside "bench-$level" verdict "signoff/$level.toml" "build/ci/signoff-$level" --only lock,design,bench,mutants -j 4
 done
-step bench-rdl_unit verdict signoff/rdl_unit.toml build/ci/signoff-rdl_unit --only "$CI_UNIT_CHECKS" -j 8
+step_aside bench-rdl_unit verdict signoff/rdl_unit.toml build/ci/signoff-rdl_unit --only "$CI_UNIT_CHECKS" -j 6
 
 # FLOW THROUGH PLACEMENT OF THE LANE
 step synth make synth
@@ -56,16 +82,32 @@ step place-compact-rdl_lane make VARIANT=compact build/compact/rdl_lane/layout/p
 step floorplan-checks-compact make VARIANT=compact CHECK_STAGE=place check-rdl_lane
 step synth-rdl_unit_eco make synth-rdl_unit_eco
 
+# 1.1 GHZ GRADE
+# The grade's lane through placement and its checks, at 909 ps.
+step place-fast-rdl_lane make VARIANT=fast build/fast/rdl_lane/layout/place.odb
+step floorplan-checks-fast make VARIANT=fast CHECK_STAGE=place check-rdl_lane
+report_aside
+
 # EARLY SIGN-OFF OF EVERY LEVEL
-step early-rdl_lane verdict signoff/rdl_lane.toml build/ci/early-rdl_lane --early build/rdl_lane/layout/place.def
-step early-rdl_sequencer verdict signoff/rdl_sequencer.toml build/ci/early-rdl_sequencer --early build/rdl_sequencer/synth/synth.v
-step early-rdl_unit verdict signoff/rdl_unit.toml build/ci/early-rdl_unit --early build/rdl_unit/synth/synth.v
-step early-rdl_lane_compact verdict signoff/rdl_lane_compact.toml build/ci/early-rdl_lane_compact \
-  --early build/compact/rdl_lane/layout/place.def
-step early-rdl_sequencer_compact verdict signoff/rdl_sequencer_compact.toml build/ci/early-rdl_sequencer_compact \
+step_aside early-rdl_lane verdict signoff/rdl_lane.toml build/ci/early-rdl_lane -j 2 \
+  --early build/rdl_lane/layout/place.def
+step_aside early-rdl_sequencer verdict signoff/rdl_sequencer.toml build/ci/early-rdl_sequencer -j 2 \
   --early build/rdl_sequencer/synth/synth.v
-step early-rdl_unit_compact verdict signoff/rdl_unit_compact.toml build/ci/early-rdl_unit_compact \
+step_aside early-rdl_unit verdict signoff/rdl_unit.toml build/ci/early-rdl_unit -j 2 \
+  --early build/rdl_unit/synth/synth.v
+step_aside early-rdl_lane_compact verdict signoff/rdl_lane_compact.toml build/ci/early-rdl_lane_compact -j 2 \
+  --early build/compact/rdl_lane/layout/place.def
+step_aside early-rdl_sequencer_compact verdict signoff/rdl_sequencer_compact.toml build/ci/early-rdl_sequencer_compact -j 2 \
+  --early build/rdl_sequencer/synth/synth.v
+step_aside early-rdl_unit_compact verdict signoff/rdl_unit_compact.toml build/ci/early-rdl_unit_compact -j 2 \
   --early build/rdl_unit_eco/synth/synth.v
+step_aside early-rdl_lane_fast verdict signoff/rdl_lane_fast.toml build/ci/early-rdl_lane_fast -j 2 \
+  --early build/fast/rdl_lane/layout/place.def
+step_aside early-rdl_sequencer_fast verdict signoff/rdl_sequencer_fast.toml build/ci/early-rdl_sequencer_fast -j 2 \
+  --early build/rdl_sequencer/synth/synth.v
+step_aside early-rdl_unit_fast verdict signoff/rdl_unit_fast.toml build/ci/early-rdl_unit_fast -j 2 \
+  --early build/rdl_unit_eco/synth/synth.v
+report_aside
 
 echo
 if [ "$failed" -gt 0 ]; then
