@@ -566,3 +566,51 @@ Clock insertion of the compact derivative:
 .. include:: integration_tables_compact.rst
    :start-after: .. begin clocks
    :end-before: .. end clocks
+
+Speed grade
+-----------
+
+Release 1.3 adds a 1.1 GHz grade of the compact unit: the same ``rdl_unit``,
+with ``clk`` at 909 ps in mode func (plan, section Speed grade). Its abstract
+is the compact unit's, line for line, which the project's own check compares
+on every run, so the outline, every pin and the M8 and M9 straps stand where
+the compact notes above give them, and either unit fits one slot of the chip.
+``make handoff VARIANT=fast`` builds its hand-off set into
+build/handoff_fast/, with the same files and a manifest, and ``make
+integration-tables VARIANT=fast`` writes the tables below from it.
+
+.. include:: integration_tables_fast.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+What chip assembly must change to take the grade instead of the compact unit:
+
+* The ``clk`` tree delivers 909 ps in mode func. Mode shift stays at 100 MHz
+  and ``ring_clk`` at 5 ns. Every port budget keeps its picoseconds (400 ps
+  on the orders, 450 on the results, 550 on updates and status, 500 on the
+  alarm, 2.25 ns on the ring), so the chip's side of each port has 91 ps less
+  of the cycle than with the compact unit.
+* The timing models, netlist, parasitics and constraints are the grade's own.
+  The constraints set the 909 ps period and keep the crossings and raw resets
+  at one core period.
+* Clock insertion differs from the compact unit's (table below), so the
+  chip's tree balances the unit's clock pins to the grade's reference
+  registers.
+* The unit draws [SG] mW at TT in the grade's top sign-off run, against the
+  compact unit's 168.5 mW. Fed from 16 um bumps on a 50 um grid, the project's
+  own analysis reads [SG] on VDD and [SG] on VSS, worst at the sequencer's
+  pins, and [SG] and [SG] at the sensor's pins.
+* The sensor's views give no minimum period, so the grade takes its
+  operation at 909 ps from its views as given.
+
+Clock insertion of the 1.1 GHz grade:
+
+.. include:: integration_tables_fast.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Reference registers of the 1.1 GHz grade:
+
+.. include:: integration_tables_fast.rst
+   :start-after: .. begin references
+   :end-before: .. end references
