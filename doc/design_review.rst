@@ -481,7 +481,7 @@ grade 1.1 GHz"). The faults found:
        compare stage (7 cycles of lookup latency against the bound of 10)
        stays the fallback, and the plan names it.
      - sign-off of rdl_lane_fast and rdl_sequencer_fast, setup at SS
-     - [1.3]
+     - passes (lane +64.7 ps, sequencer +50.9 ps)
    * - The top's update inputs scale to -8.9 ps, and their registers were
        clocked 70 ps from the mean arrival that the budgets count from, over
        the 45.45 ps skew target. Setup and hold share the same few ps.
@@ -491,7 +491,7 @@ grade 1.1 GHz"). The faults found:
        clocks check holds the port registers near their mean arrival. The
        boundary skew target covers the partition ports.
      - top sign-off (slack, clocks); flat timing; boundary skew
-     - [1.3]
+     - passes (top +39.6 ps setup, +12.6 ps hold; boundary skew 21.7 ps; clocks check passes)
    * - The worst 50 paths bound the rest of the top only at -5.3 ps at
        909 ps: broadcast, sensor interface, resets and crossings were not
        shown to close.
@@ -499,7 +499,7 @@ grade 1.1 GHz"). The faults found:
      - Every path of every level is timed at 909 ps by the sign-off and by
        flat timing across the hierarchy, including the crossings' max delay.
      - top sign-off; flat timing in func and shift at SS and FF
-     - [1.3]
+     - passes (top sign-off; flat timing +36.7 ps setup, +9.8 ps hold)
    * - The register block's path to the lanes' ``cfg_`` pins takes about
        430 ps outside the lane against the lane's 400 ps budget, and the plan
        gave it no means.
@@ -508,7 +508,7 @@ grade 1.1 GHz"). The faults found:
        views, which carry each port's inside delay, and flat timing checks
        the whole path.
      - flat timing; partition views check
-     - [1.3]
+     - passes (flat timing; register block to a lane +44.7 ps at sign-off)
    * - The lane's hold at FF is already under the repair margin (+7.0 ps
        against 10), and SLVT swaps after hold repair can take the rest.
      - moderate
@@ -516,7 +516,7 @@ grade 1.1 GHz"). The faults found:
        partitions' hold is read again in flat timing, where it is 4 to 6 ps
        worse than alone. Scan shift is simulated through every chain.
      - partition sign-offs, hold at FF; flat timing; scan shift
-     - [1.3]
+     - passes (lane +9.3 ps, sequencer +9.6 ps, flat +9.8 ps; 16 chains shift)
    * - Whether ``sensor_alarm`` is registered before its pin decides whether
        420 + 500 ps fit in 909 ps, and the sensor's views give no minimum
        period.
@@ -526,7 +526,7 @@ grade 1.1 GHz"). The faults found:
        sensor's views give no minimum period, so its operation at 1.1 GHz
        rests on its views as given; listed open.
      - top sign-off, port budgets; open item
-     - [1.3]
+     - open item (the sensor's minimum period); alarm pin passes
    * - IR at the higher current: 1.68% on VSS from bumps scales to about
        1.85%, and the locked limits keep the memories at their 1.0 GHz power.
      - moderate
@@ -534,7 +534,7 @@ grade 1.1 GHz"). The faults found:
        partition's power from its own sign-off at 909 ps. The memories'
        power is the specification's, as the locked limits give it.
      - IR check from bumps; sign-off IR of each level
-     - [1.3]
+     - passes (VDD 0.94%, VSS 1.78%, sensor 0.54% and 0.59%; lane 0.38%, sequencer 0.71%, top 0.78%)
    * - The channel figures were counted with the lowered reserves, and leave
        out repeaters, the sensor's site and the strips.
      - moderate
@@ -542,13 +542,13 @@ grade 1.1 GHz"). The faults found:
        on the routed top, with release 1.1's reserves, and global routing of
        the top ran first with them.
      - channel traffic check on the routed grade top
-     - [1.3]
+     - passes (north 50.7%, central 52.0%, middle 60.0%)
    * - 145 pins on neighbouring M4 tracks span 7.0 um, not 10.4 um, and the
        longer result route has no delay figure.
      - minor
      - The plan gives both spans. The route's delay is in the top's timing.
      - floorplan check of the grade lane; top sign-off
-     - [1.3]
+     - passes
    * - "The netlists stay as they are" conflicts with repair, and 45.5 ps is
        above 5% of 909 ps.
      - minor
@@ -556,7 +556,7 @@ grade 1.1 GHz"). The faults found:
        proved equal to the RTL by the sign-off. The skew check takes 5% of
        909 ps, 45.45 ps.
      - sign-off equiv and rtl; boundary skew
-     - [1.3]
+     - passes
    * - The grade has no utilization ceiling, no leakage figure, and the bench
        is not listed as run at 909 ps.
      - minor
@@ -564,4 +564,4 @@ grade 1.1 GHz"). The faults found:
        plan's power table gives leakage by level. The sign-off runs the bench
        at the design's 909 ps.
      - utilization check; power table; sign-off bench
-     - [1.3]
+     - passes (utilization 73.7% and 73.4% placed); the bench at 909 ps fails its CLEAR case, open item

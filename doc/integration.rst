@@ -596,10 +596,11 @@ What chip assembly must change to take the grade instead of the compact unit:
 * Clock insertion differs from the compact unit's (table below), so the
   chip's tree balances the unit's clock pins to the grade's reference
   registers.
-* The unit draws [SG] mW at TT in the grade's top sign-off run, against the
-  compact unit's 168.5 mW. Fed from 16 um bumps on a 50 um grid, the project's
-  own analysis reads [SG] on VDD and [SG] on VSS, worst at the sequencer's
-  pins, and [SG] and [SG] at the sensor's pins.
+* The unit draws 178.1 mW at TT in the grade's top sign-off run (254 mA from
+  VDD), against the compact unit's 168.5 mW. Its own drop is 0.78% over its
+  M9 pins. Fed from 16 um bumps on a 50 um grid, the project's own analysis
+  reads 0.94% on VDD and 1.78% on VSS, worst at the sequencer's pins, and
+  0.54% and 0.59% at the sensor's pins.
 * The sensor's views give no minimum period, so the grade takes its
   operation at 909 ps from its views as given.
 

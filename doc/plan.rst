@@ -876,3 +876,26 @@ The result path from lane 0 to its registers grows from about 130 um to about
 230 um, and from the registers to the pins to about 150 um. Both are whole
 cycles at 909 ps (the lane's output takes its 400 ps outside, the result
 port's 450 ps budget leaves 429 ps inside), so repeaters alone close them.
+
+Threshold voltage and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair at 909 ps took few SLVT cells, so leakage barely moved. Power at TT
+with the workload, from the sign-off of each level (``scripts/power_table.py``;
+leakage is part of each kind and is also shown apart, and the memories stand
+at the specification's figures on top of their workload power):
+
+============= =========== ========== ========== ============ ==============
+Level         SLVT share  Leakage    Clock tree Registers    Total
+              (grade)     (grade)    (grade)    (grade)      (compact, grade)
+============= =========== ========== ========== ============ ==============
+rdl_lane      1.0%        0.52 mW    1.2 mW     1.4 mW       28.0, 29.4 mW
+rdl_sequencer 0.8%        0.91 mW    1.8 mW     2.9 mW       50.6, 53.8 mW
+rdl_unit      0.4%        under      2.1 mW     3.0 mW       168.5, 178.1 mW
+              (own cells) 0.01 mW
+============= =========== ========== ========== ============ ==============
+
+The unit draws 9.6 mW more than the compact unit, 5.7%, against the 10% that
+the clock alone would add to switching power: the memories, most of the
+unit's power, are held at their specified figures. The compact levels had
+0.3%, 0.5% and 0.4% SLVT.

@@ -4,7 +4,42 @@ Reference-data unit: release history
 Release 1.3
 -----------
 
-Release 1.3 adds the 1.1 GHz grade of the compact unit.
+Release 1.3 is at commit fdc5ae8. It adds a 1.1 GHz grade of the compact
+unit: ``clk`` at 909 ps in mode func, on the compact unit's die and abstract,
+with every port budget in picoseconds as before, so that chip assembly can
+take either unit into one slot (plan, section Speed grade; run record "Speed
+grade 1.1 GHz"). ``make VARIANT=fast`` lays it out in build/fast from the
+frozen netlists, and its three configurations (rdl_lane_fast,
+rdl_sequencer_fast, rdl_unit_fast) include the grade's locked limits. Release
+1.1's and 1.2's layouts are rebuilt from the same checkout and keep their
+committed checksums.
+
+What changed in the flow and checks:
+
+* The constraints take the period from the grade's own files in
+  constraints/fast, and the crossings and raw resets keep one core period.
+* The lane's results leave by its east edge, and lane 0's result registers
+  stand at the east end of the middle channel, which took lane 0's results
+  out of the north channel (north 50.7%, central 52.0%, middle 60.0%, with
+  release 1.1's global routing reserves, against 70.0% north in release 1.2).
+* The grade's top takes every signal pin from release 1.2's compact abstract,
+  and a new own check compares the two abstracts line for line.
+* The route stage routes every net globally again where the incremental
+  routing after repair leaves overflow. The top's hold repair on global routes
+  keeps 20 ps, and its ECO shortens the delay cells on data pins that miss
+  setup, where hold keeps 12 ps in the flow.
+* Every GDS is written without time stamps, and the top follows the
+  partitions' GDS by content.
+* The release layouts check covers release 1.2's nine files too.
+* CI runs the benches and the nine early sign-offs side by side, with the
+  grade's lane placement and early sign-offs added.
+
+The grade signs off on every check but the locked bench's runs at 909 ps,
+whose CLEAR case and release 1.1's alarm case assume a whole number of core
+cycles per ring cycle. They stand in signoff/pending with coverage, mutants
+and the gate-level runs.
+
+[CLEAN: the clean run and its release runs]
 
 Release 1.2
 -----------

@@ -91,14 +91,16 @@ Signed-off views, flow final  -6.0 ps      +2.4 ps      13,020
 Same, after the ECO           +39.1 ps     +2.4 ps      sign-off hold -2.6 ps
 Hold repair to 20 ps, final   -8.3 ps      +11.9 ps     13,922
 Same, after the ECO, flow     +38.4 ps     +11.9 ps     565 delay cells shortened
-Same, sign-off                [SG]         [SG]
+Compact pins, after the ECO   +36.3 ps     +12.7 ps     14,942 in the trial, flow
+Same, sign-off                +39.6 ps     +12.6 ps     with compact pins: 14,936
 ============================= ============ ============ ==========================
 
 Bench at 909 ps
 ---------------
 
-The locked bench fails two runs at 909 ps, on their own assumptions about the
-ratio of the clocks, and passes the other ten:
+The locked bench fails one of its runs at 909 ps on the partitions and two on
+the unit, on their own assumptions about the ratio of the clocks, and passes
+the others:
 
 * ``test=directed``, the CLEAR case: it takes the number of cycles from the
   CLEAR write to update ready falling in the first clear as the count for the
@@ -124,3 +126,121 @@ The bench stays locked in this release, so both stand in signoff/pending for
 the grade's configurations, with coverage, mutants and the gate-level runs,
 which need every run to pass. The workload run passes at 909 ps: 3.501
 lookups per cycle, latencies 6 and 11 cycles.
+
+Abstract
+--------
+
+The grade's first top placed its pins by group, as the compact unit's did,
+and the new own check that compares the grade's abstract with release 1.2's
+failed on 3,192 lines: every group on its edge, but in another order along
+it. The top now takes every signal pin from release 1.2's compact abstract,
+shape for shape (1,463 pins), and the two abstracts are equal:
+
+::
+
+  floorplan: 1463 pins placed from runs/rdl_unit_compact.lef
+  SAME ABSTRACT PASS
+
+Before and after
+----------------
+
+The compact unit at 1.0 GHz (release 1.2's clean run at 650f077) against the
+grade at 909 ps (the grade's own sign-off runs and checks on the layouts of
+fdc5ae8):
+
+============================ ====================== ======================
+Figure                       Compact, 1.0 GHz       Grade, 1.1 GHz
+============================ ====================== ======================
+Setup at SS                  +90.7, +92.5, +82.1 ps +64.7, +50.9, +39.6 ps
+Hold at FF                   +7.0, +10.0, +9.5 ps   +9.3, +9.6, +12.6 ps
+Flat timing                  +84.5 ps setup,        +36.7 ps setup,
+                             +8.5 ps hold           +9.8 ps hold
+SLVT share                   0.3%, 0.5%, 0.4%       1.0%, 0.8%, 0.4%
+Placed cells                 10,439, 16,286, 14,146 10,607, 16,518, 14,936
+Die                          84,219 um2             84,219 um2, same
+                                                    abstract
+Power at TT                  168.5 mW               178.1 mW
+Leakage, lane and sequencer  0.52, 0.91 mW          0.52, 0.91 mW
+IR, sign-off                 0.45%, 0.66%, 0.74%    0.38%, 0.71%, 0.78%
+IR from bumps, VDD and VSS   0.88%, 1.68%           0.94%, 1.78%
+Channels, busiest cuts       north 70.0%, central   north 50.7%, central
+                             34.9%, middle 31.2%    52.0%, middle 60.0%
+GR reserves, M2 and M4       25%, 20%               30%, 25%
+Boundary skew, worst         12.7 ps at SS          21.7 ps at SS (limit
+                                                    45.45)
+============================ ====================== ======================
+
+Power by part and kind at TT (``scripts/power_table.py``, mW):
+
+=============== ========== ========= ===== ======== ======= =====
+Part            Clock tree Registers Logic Memories Leakage Total
+=============== ========== ========= ===== ======== ======= =====
+Lanes, 4        5.0        5.5       1.5   105.5    2.1     117.5
+Sequencer       1.8        2.9       0.9   48.2     0.9     53.8
+Top's own cells 2.1        3.0       1.1   0.0      0.0     6.2
+Unit                                                        178.1
+=============== ========== ========= ===== ======== ======= =====
+
+Against the compact unit: lanes 4.3, 5.0, 1.4, 101.3, 2.1 and 112.0 mW,
+sequencer 1.7, 2.6, 0.8, 45.6, 0.9 and 50.6 mW, top 1.8, 2.7, 0.8 and 5.3 mW.
+
+Worst paths
+-----------
+
+The worst 50 setup paths at SS in mode func, by group, before (compact at
+1.0 GHz) and after (grade at 909 ps):
+
+============= ================================================ ============================================
+Level         Compact, 1.0 GHz                                 Grade, 909 ps
+============= ================================================ ============================================
+rdl_lane      compare and select 23 from +90.7 ps, ``cfg_``     select to verdict 4 from +64.7 ps, broadcast
+              ports 15 from +116.2 ps, broadcast ports 12 from  ports 31 from +72.0 ps, ``cfg_`` ports 14
+              +117.3 ps                                         from +91.2 ps, order port 1 from +100.6 ps
+rdl_sequencer update ports 21 from +92.5 ps, ``cfg_`` ports 21   ``cfg_`` ports 34 from +50.9 ps, others 8
+              from +108.5 ps, stash 6 from +97.8 ps             from +64.6 ps, stash 6 from +66.7 ps, update
+                                                               ports 2 from +81.7 ps
+rdl_unit      update ports 49 from +82.1 ps, register block    update ports 49 from +39.6 ps, register block
+              to a lane 1 from +85.7 ps                        to a lane 1 from +44.7 ps
+============= ================================================ ============================================
+
+The top's worst path at 909 ps, from its sign-off (timing/func/SS/setup.rpt),
+is an update input through its port buffer and the delay cells that the ECO
+left to its register in the strip over the sequencer. Its hold at FF is the
+same group's, at +12.6 ps.
+
+Sign-off excerpts
+-----------------
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  bench        14 of 16 items passed
+  SIGNOFF OPEN rdl_unit_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
+  figures: ... power_mw=178.09 period_ns=0.909 setup_slack_ns=0.039597 hold_slack_ns=0.012637
+
+  flat timing: func SS, worst setup slack 36.7 ps, worst hold slack 32.5 ps
+  flat timing: func FF, worst setup slack 191.8 ps, worst hold slack 9.8 ps
+  IR drop: VSS sensor 4.14 mV 0.591%, worst 12.45 mV 1.779% at u_sequencer (130.90, 299.66), limit 2.0% of 0.70 V, ok
+  channel traffic: north    x =   90.0 um   265 nets   523 free  50.67%  ok
+  channel traffic: central  y =  230.0 um   302 nets   581 free  51.98%  ok
+  channel traffic: middle   x =  190.0 um   314 nets   523 free  60.04%  ok
+
+What failed or was not run
+--------------------------
+
+* The locked bench's ``test=directed`` at 909 ps, and ``test=sensor`` of the
+  alarm bench on the unit, as above. Coverage, mutants and the gate-level
+  runs were therefore not measured for the grade, and the grade's sign-off is
+  OPEN, and FAIL under ``--release``.
+* The ECO's first hold repair by delay cells, tried before the hold margin on
+  global routes, cost 28 ps of setup in the flow and was taken out again.
+* The IR figure from bumps stays under 1.9% on VSS (1.78%), so the
+  partitions' supply pins were not cut in their abstracts.
+* The partitions keep the kit's parasitics: flow and sign-off agree within
+  1.9% of the arrival on their worst paths.
+* The four-state run takes the design's default clock of 1.0 ns; it judges
+  the outputs after reset, which the period does not change.
+* ``make check-faults`` was not run whole. The new same-abstract fault and
+  release 1.2's layout fault failed as they must.
