@@ -486,10 +486,12 @@ grade 1.1 GHz"). The faults found:
        clocked 70 ps from the mean arrival that the budgets count from, over
        the 45.45 ps skew target. Setup and hold share the same few ps.
      - serious
-     - The layout at 909 ps is judged as a whole: the tree places the update
-       registers, hold repair keeps its 10 ps margin, and the sign-off's
-       clocks check holds the port registers near their mean arrival. The
-       boundary skew target covers the partition ports.
+     - Most of the 70 ps is the 5% derates on about 450 ps of insertion. Hold
+       repair on global routes keeps 20 ps at the top, and the ECO stage
+       shortens the delay cells on the update paths where setup needs it,
+       keeping 12 ps of hold in the flow (run record "Speed grade 1.1 GHz").
+       The sign-off's clocks check holds the port registers near their mean
+       arrival, and the boundary skew target covers the partition ports.
      - top sign-off (slack, clocks); flat timing; boundary skew
      - passes (top +39.6 ps setup, +12.6 ps hold; boundary skew 21.7 ps; clocks check passes)
    * - The worst 50 paths bound the rest of the top only at -5.3 ps at

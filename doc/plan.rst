@@ -833,8 +833,9 @@ We take the means in this order, each for its reason:
 #. Useful skew at the partition ports only within the 45.5 ps target, and
    not planned.
 #. Placement of the top's registers: the update registers stay beside their
-   pins, and hold repair keeps its 10 ps margin, so that the update paths do
-   not carry hold buffers that their hold does not need.
+   pins. Hold repair before routing leaves more delay on their paths than the
+   routed hold needs, so the ECO stage shortens those delay cells where setup
+   needs it, keeping hold at FF with a margin for the flow's extraction.
 
 A path that closes only with an RTL change stays open, and this section then
 gives the path, the change and its cost in latency.
