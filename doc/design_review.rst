@@ -493,7 +493,7 @@ grade 1.1 GHz"). The faults found:
        The sign-off's clocks check holds the port registers near their mean
        arrival, and the boundary skew target covers the partition ports.
      - top sign-off (slack, clocks); flat timing; boundary skew
-     - passes (top +39.6 ps setup, +12.6 ps hold; boundary skew 21.7 ps; clocks check passes)
+     - passes (top +32.8 ps setup, +15.2 ps hold; boundary skew 23.7 ps; clocks check passes)
    * - The worst 50 paths bound the rest of the top only at -5.3 ps at
        909 ps: broadcast, sensor interface, resets and crossings were not
        shown to close.
@@ -501,7 +501,7 @@ grade 1.1 GHz"). The faults found:
      - Every path of every level is timed at 909 ps by the sign-off and by
        flat timing across the hierarchy, including the crossings' max delay.
      - top sign-off; flat timing in func and shift at SS and FF
-     - passes (top sign-off; flat timing +36.7 ps setup, +9.8 ps hold)
+     - passes (top sign-off; flat timing +25.9 ps setup, +3.9 ps hold)
    * - The register block's path to the lanes' ``cfg_`` pins takes about
        430 ps outside the lane against the lane's 400 ps budget, and the plan
        gave it no means.
@@ -510,7 +510,7 @@ grade 1.1 GHz"). The faults found:
        views, which carry each port's inside delay, and flat timing checks
        the whole path.
      - flat timing; partition views check
-     - passes (flat timing; register block to a lane +44.7 ps at sign-off)
+     - passes in flat timing; the partition views check fails by 1.6 ps on lane 0's scan_out[1] at FF, open item
    * - The lane's hold at FF is already under the repair margin (+7.0 ps
        against 10), and SLVT swaps after hold repair can take the rest.
      - moderate
@@ -518,7 +518,7 @@ grade 1.1 GHz"). The faults found:
        partitions' hold is read again in flat timing, where it is 4 to 6 ps
        worse than alone. Scan shift is simulated through every chain.
      - partition sign-offs, hold at FF; flat timing; scan shift
-     - passes (lane +9.3 ps, sequencer +9.6 ps, flat +9.8 ps; 16 chains shift)
+     - passes (lane +9.3 ps, sequencer +9.6 ps, flat +3.9 ps; 16 chains shift)
    * - Whether ``sensor_alarm`` is registered before its pin decides whether
        420 + 500 ps fit in 909 ps, and the sensor's views give no minimum
        period.
@@ -544,7 +544,7 @@ grade 1.1 GHz"). The faults found:
        on the routed top, with release 1.1's reserves, and global routing of
        the top ran first with them.
      - channel traffic check on the routed grade top
-     - passes (north 50.7%, central 52.0%, middle 60.0%)
+     - passes (north 51.6%, central 52.7%, middle 59.9%)
    * - 145 pins on neighbouring M4 tracks span 7.0 um, not 10.4 um, and the
        longer result route has no delay figure.
      - minor

@@ -4,7 +4,7 @@ Reference-data unit: release history
 Release 1.3
 -----------
 
-Release 1.3 is at commit fdc5ae8. It adds a 1.1 GHz grade of the compact
+Release 1.3 is at commit 54536ef. It adds a 1.1 GHz grade of the compact
 unit: ``clk`` at 909 ps in mode func, on the compact unit's die and abstract,
 with every port budget in picoseconds as before, so that chip assembly can
 take either unit into one slot (plan, section Speed grade; run record "Speed
@@ -20,7 +20,7 @@ What changed in the flow and checks:
   constraints/fast, and the crossings and raw resets keep one core period.
 * The lane's results leave by its east edge, and lane 0's result registers
   stand at the east end of the middle channel, which took lane 0's results
-  out of the north channel (north 50.7%, central 52.0%, middle 60.0%, with
+  out of the north channel (north 51.6%, central 52.7%, middle 59.9%, with
   release 1.1's global routing reserves, against 70.0% north in release 1.2).
 * The grade's top takes every signal pin from release 1.2's compact abstract,
   and a new own check compares the two abstracts line for line.
@@ -39,7 +39,19 @@ whose CLEAR case and release 1.1's alarm case assume a whole number of core
 cycles per ring cycle. They stand in signoff/pending with coverage, mutants
 and the gate-level runs.
 
-[CLEAN: the clean run and its release runs]
+One ``make signoff SIGNOFF_RUN_OPTIONS=--release`` from a clean checkout at
+fdc5ae8 with an empty build folder (00:16 to 02:38, three groups side by side)
+gave SIGNOFF PASS on release 1.1's four and release 1.2's three
+configurations, every own check passing, and both releases' layouts at their
+committed checksums. The grade's top stopped there with one track of global
+overflow after repair, which earlier runs of the same inputs had not left,
+and at 54536ef the top may start detailed routing with such a track. The
+grade's group then ran again at 54536ef in the same build (01:21 to 02:42):
+the partitions and the top fail under ``--release`` only on their pending
+rows, on ``levels`` and on one ``record`` item (the top's cell area, recorded
+from an earlier layout), and every own check passed but the partition views
+check (1.6 ps optimistic at FF on lane 0's ``scan_out[1]``). CI passed at
+54536ef. A whole clean run at 54536ef was not made.
 
 Release 1.2
 -----------

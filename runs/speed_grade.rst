@@ -92,7 +92,9 @@ Same, after the ECO           +39.1 ps     +2.4 ps      sign-off hold -2.6 ps
 Hold repair to 20 ps, final   -8.3 ps      +11.9 ps     13,922
 Same, after the ECO, flow     +38.4 ps     +11.9 ps     565 delay cells shortened
 Compact pins, after the ECO   +36.3 ps     +12.7 ps     14,942 in the trial, flow
-Same, sign-off                +39.6 ps     +12.6 ps     with compact pins: 14,936
+Same, sign-off                +39.6 ps     +12.6 ps     with compact pins, 14,936
+Release run at 54536ef        +32.8 ps     +15.2 ps     14,284, one track of global
+                                                        overflow left to the router
 ============================= ============ ============ ==========================
 
 Bench at 909 ps
@@ -145,28 +147,28 @@ Before and after
 ----------------
 
 The compact unit at 1.0 GHz (release 1.2's clean run at 650f077) against the
-grade at 909 ps (the grade's own sign-off runs and checks on the layouts of
-fdc5ae8):
+grade at 909 ps (the grade's group of the release run at 54536ef, in the
+clean build of fdc5ae8):
 
 ============================ ====================== ======================
 Figure                       Compact, 1.0 GHz       Grade, 1.1 GHz
 ============================ ====================== ======================
-Setup at SS                  +90.7, +92.5, +82.1 ps +64.7, +50.9, +39.6 ps
-Hold at FF                   +7.0, +10.0, +9.5 ps   +9.3, +9.6, +12.6 ps
-Flat timing                  +84.5 ps setup,        +36.7 ps setup,
-                             +8.5 ps hold           +9.8 ps hold
-SLVT share                   0.3%, 0.5%, 0.4%       1.0%, 0.8%, 0.4%
-Placed cells                 10,439, 16,286, 14,146 10,607, 16,518, 14,936
+Setup at SS                  +90.7, +92.5, +82.1 ps +64.7, +50.9, +32.8 ps
+Hold at FF                   +7.0, +10.0, +9.5 ps   +9.3, +9.6, +15.2 ps
+Flat timing                  +84.5 ps setup,        +25.9 ps setup,
+                             +8.5 ps hold           +3.9 ps hold
+SLVT share                   0.3%, 0.5%, 0.4%       1.0%, 0.8%, 0.5%
+Placed cells                 10,439, 16,286, 14,146 10,607, 16,518, 14,284
 Die                          84,219 um2             84,219 um2, same
                                                     abstract
-Power at TT                  168.5 mW               178.1 mW
+Power at TT                  168.5 mW               177.9 mW
 Leakage, lane and sequencer  0.52, 0.91 mW          0.52, 0.91 mW
 IR, sign-off                 0.45%, 0.66%, 0.74%    0.38%, 0.71%, 0.78%
 IR from bumps, VDD and VSS   0.88%, 1.68%           0.94%, 1.78%
-Channels, busiest cuts       north 70.0%, central   north 50.7%, central
-                             34.9%, middle 31.2%    52.0%, middle 60.0%
+Channels, busiest cuts       north 70.0%, central   north 51.6%, central
+                             34.9%, middle 31.2%    52.7%, middle 59.9%
 GR reserves, M2 and M4       25%, 20%               30%, 25%
-Boundary skew, worst         12.7 ps at SS          21.7 ps at SS (limit
+Boundary skew, worst         12.7 ps at SS          23.7 ps at SS (limit
                                                     45.45)
 ============================ ====================== ======================
 
@@ -177,8 +179,8 @@ Part            Clock tree Registers Logic Memories Leakage Total
 =============== ========== ========= ===== ======== ======= =====
 Lanes, 4        5.0        5.5       1.5   105.5    2.1     117.5
 Sequencer       1.8        2.9       0.9   48.2     0.9     53.8
-Top's own cells 2.1        3.0       1.1   0.0      0.0     6.2
-Unit                                                        178.1
+Top's own cells 2.0        3.0       1.0   0.0      0.0     6.0
+Unit                                                        177.9
 =============== ========== ========= ===== ======== ======= =====
 
 Against the compact unit: lanes 4.3, 5.0, 1.4, 101.3, 2.1 and 112.0 mW,
@@ -190,42 +192,71 @@ Worst paths
 The worst 50 setup paths at SS in mode func, by group, before (compact at
 1.0 GHz) and after (grade at 909 ps):
 
-============= ================================================ ============================================
-Level         Compact, 1.0 GHz                                 Grade, 909 ps
-============= ================================================ ============================================
-rdl_lane      compare and select 23 from +90.7 ps, ``cfg_``     select to verdict 4 from +64.7 ps, broadcast
-              ports 15 from +116.2 ps, broadcast ports 12 from  ports 31 from +72.0 ps, ``cfg_`` ports 14
-              +117.3 ps                                         from +91.2 ps, order port 1 from +100.6 ps
-rdl_sequencer update ports 21 from +92.5 ps, ``cfg_`` ports 21   ``cfg_`` ports 34 from +50.9 ps, others 8
-              from +108.5 ps, stash 6 from +97.8 ps             from +64.6 ps, stash 6 from +66.7 ps, update
-                                                               ports 2 from +81.7 ps
-rdl_unit      update ports 49 from +82.1 ps, register block    update ports 49 from +39.6 ps, register block
-              to a lane 1 from +85.7 ps                        to a lane 1 from +44.7 ps
-============= ================================================ ============================================
+* rdl_lane: before, compare and select 23 from +90.7 ps, configuration ports
+  15 from +116.2 ps, broadcast ports 12 from +117.3 ps. After, select to
+  verdict 4 from +64.7 ps, broadcast ports 31 from +72.0 ps, configuration
+  ports 14 from +91.2 ps, an order port from +100.6 ps.
+* rdl_sequencer: before, update ports 21 from +92.5 ps, configuration ports
+  21 from +108.5 ps, stash 6 from +97.8 ps. After, configuration ports 34
+  from +50.9 ps, other registers 8 from +64.6 ps, stash 6 from +66.7 ps,
+  update ports 2 from +81.7 ps.
+* rdl_unit: before, update ports 49 from +82.1 ps and the register block to a
+  lane from +85.7 ps. After, update ports 50 from +32.8 ps.
 
 The top's worst path at 909 ps, from its sign-off (timing/func/SS/setup.rpt),
 is an update input through its port buffer and the delay cells that the ECO
 left to its register in the strip over the sequencer. Its hold at FF is the
-same group's, at +12.6 ps.
+order ports and the top's own registers, from +15.2 ps.
 
-Sign-off excerpts
------------------
+Release runs
+------------
+
+``make signoff SIGNOFF_RUN_OPTIONS=--release`` from a clean checkout at fdc5ae8
+with an empty build folder ran the three groups side by side from 00:16 to
+02:38. Release 1.1's four and release 1.2's three configurations passed, with
+every own check and both releases' layout checksums. The grade's partitions
+failed under ``--release`` on their pending rows alone, and its top stopped in
+global routing:
 
 ::
 
+  route: 1 tracks of overflow after repair, every net routed globally again
+  route: global routing overflow 1 tracks, allowance 0
+  SIGNOFF FAILED: signoff:rdl_lane_fast signoff:rdl_sequencer_fast layout:rdl_unit_fast
+
+The same inputs had routed with none in three runs before, and the route
+stage run again on that run's own clock tree database routed with none: repair
+on this top does not repeat exactly. At 54536ef the grade's top may start
+detailed routing with up to 10 tracks of overflow, and the grade's group ran
+again at that commit in the same build, 01:21 to 02:42:
+
+::
+
+  route: global routing overflow 1 tracks, allowance 10
+  route: 0 violations left by the router
   PASS  slack        36 of 36 items passed
   PASS  clocks       16 of 16 items passed
   PASS  drc          3 of 3 items passed
-  OPEN  bench        14 of 16 items passed
-  SIGNOFF OPEN rdl_unit_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
-  figures: ... power_mw=178.09 period_ns=0.909 setup_slack_ns=0.039597 hold_slack_ns=0.012637
+  FAIL  levels       0 of 2 items passed
+  FAIL  record       23 of 24 items passed
+          fail cell_area_um2: 2105.2, recorded as 2170.7 (within 43.4)
+  SIGNOFF FAIL rdl_unit_fast (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, levels, record
+  figures: ... power_mw=177.9 period_ns=0.909 setup_slack_ns=0.032849 hold_slack_ns=0.015205
 
-  flat timing: func SS, worst setup slack 36.7 ps, worst hold slack 32.5 ps
-  flat timing: func FF, worst setup slack 191.8 ps, worst hold slack 9.8 ps
-  IR drop: VSS sensor 4.14 mV 0.591%, worst 12.45 mV 1.779% at u_sequencer (130.90, 299.66), limit 2.0% of 0.70 V, ok
-  channel traffic: north    x =   90.0 um   265 nets   523 free  50.67%  ok
-  channel traffic: central  y =  230.0 um   302 nets   581 free  51.98%  ok
-  channel traffic: middle   x =  190.0 um   314 nets   523 free  60.04%  ok
+  flat timing: func SS, worst setup slack 25.9 ps, worst hold slack 20.9 ps
+  flat timing: func FF, worst setup slack 186.8 ps, worst hold slack 3.9 ps
+  IR drop: VSS sensor 4.13 mV 0.591%, worst 12.45 mV 1.779% at u_sequencer (130.90, 299.66), limit 2.0% of 0.70 V, ok
+  channel traffic: north    x =  100.0 um   270 nets   523 free  51.63%  ok
+  channel traffic: central  y =  230.0 um   306 nets   581 free  52.67%  ok
+  channel traffic: middle   x =  190.0 um   313 nets   523 free  59.85%  ok
+  SAME ABSTRACT PASS
+  func FF u_lane0/scan_out[1] clock to output, late: 1.59 ps optimistic
+  PARTITION VIEWS FAIL: error = view slack less flat slack, at most 0 and at least -10 ps
+  UNIT MODEL PASS: error = view slack less flat slack, at most 0 and at least -10 ps
+
+``levels`` fails because the partitions' runs are FAIL under ``--release``.
+The ``record`` item compares with the figures recorded from an earlier layout
+of the top (23:50), which had 652 more cells.
 
 What failed or was not run
 --------------------------
@@ -242,5 +273,11 @@ What failed or was not run
   1.9% of the arrival on their worst paths.
 * The four-state run takes the design's default clock of 1.0 ns; it judges
   the outputs after reset, which the period does not change.
+* The partition views check fails: the lane's view gives ``scan_out[1]``'s
+  clock to output at FF up to 1.6 ps earlier than flat timing of lanes 0 and
+  1 does, against the rule that a view is never optimistic. It was not
+  corrected in this release.
+* The grade's top does not repeat exactly between runs of the same inputs,
+  and no whole ``make signoff`` ran at 54536ef.
 * ``make check-faults`` was not run whole. The new same-abstract fault and
   release 1.2's layout fault failed as they must.
