@@ -200,16 +200,16 @@ rdl_unit_fast,bench_stash_waiting_lookups_per_cycle,3.5
 rdl_unit_fast,bench_update_latency_cycles,11
 rdl_unit_fast,bench_workload_end_ns,5980
 rdl_unit_fast,bench_workload_start_ns,2484
-rdl_unit_fast,cell_area_um2,2170.74
+rdl_unit_fast,cell_area_um2,2105.21
 rdl_unit_fast,core_area_um2,82943.2
 rdl_unit_fast,die_area_um2,84218.7
 rdl_unit_fast,excepted_endpoints,332
 rdl_unit_fast,exceptions,8
-rdl_unit_fast,hold_slack_ns,0.012637
+rdl_unit_fast,hold_slack_ns,0.015205
 rdl_unit_fast,max_delays_ns,0.909
 rdl_unit_fast,period_ns,0.909
-rdl_unit_fast,power_mw,178.088
-rdl_unit_fast,setup_slack_ns,0.039597
+rdl_unit_fast,power_mw,177.903
+rdl_unit_fast,setup_slack_ns,0.032849
 rdl_unit_fast,synth_cells,6986
 rdl_unit_fast,timed_endpoints,18080
-rdl_unit_fast,wire_length_um,290210
+rdl_unit_fast,wire_length_um,286429

@@ -255,8 +255,13 @@ again at that commit in the same build, 01:21 to 02:42:
   UNIT MODEL PASS: error = view slack less flat slack, at most 0 and at least -10 ps
 
 ``levels`` fails because the partitions' runs are FAIL under ``--release``.
-The ``record`` item compares with the figures recorded from an earlier layout
-of the top (23:50), which had 652 more cells.
+The ``record`` item compared with the figures recorded from an earlier layout
+of the top (23:50), which had 652 more cells. A run of the top's whole
+sign-off with ``--record`` on the release layout (02:36 to 03:00) renewed
+them in runs/signoff.csv, and gave the same verdicts but ``record``.
+
+CI at 54536ef, from a fresh clone with an empty HOME, passed 22 steps in
+813 s, beside that sign-off run of ten threads.
 
 What failed or was not run
 --------------------------
