@@ -298,8 +298,14 @@ ends, and CONTROL.CLEAR reads 1 meanwhile. For a CLEAR write performed at edge
 ``C``, ``order<n>_ready`` is low from edge ``C + 2``. A write that sets ENABLE
 and CLEAR together while ENABLE is 0 therefore raises ``order<n>_ready`` for
 the one cycle after edge ``C + 1``, and an order accepted at ``C + 2`` sees
-the table before the clear. Updates already in the queue are
-applied first. A clear takes about 270 cycles once the queue is empty.
+the table before the clear. ``update_ready`` is low from edge ``C + 3``. An
+update accepted at ``C + 3`` or earlier is in the queue, and updates in the
+queue are applied first, so an insert accepted there is gone after the clear.
+An update offered from ``C + 4`` on waits until the clear ends, at least its
+256 broadcasts later, and is applied after it. A clear takes about 270 cycles
+once the queue is empty. Edge ``C`` is the access edge ``A`` of the write (see
+Ring timing), so it lies at the fourth or fifth ``clk`` edge after the ring
+edge at which the write's request line rises.
 
 Registers
 ---------
@@ -398,19 +404,62 @@ The bridge is a four-phase handshake with three lines: request from the ring
 half, acknowledge and available from the core half. Available is low during
 either reset and until the core half has seen the request low, and the ring
 half raises a request only while available is high and acknowledge is low.
+
+Each line passes two synchronizer registers in the clock that receives it. We
+count the edges of the receiving clock from the edge of the sending clock that
+changes the line. The first is the first receiving edge later than the sending
+edge, and an edge at the same instant does not count, because it samples the
+old value. The first synchronizer register takes the new value at that first
+edge, or at the second when the sending edge falls within its setup and hold
+window. That window depends on the phase of the two clocks and on the skew of
+their trees at the register, so for a sending edge at any phase every crossing
+below has an earliest and a latest edge, one cycle apart. With ideal clocks the
+window is empty, and a simulation gives the earliest edge.
+
 For a request taken at ring edge ``T``:
 
 - at ``T`` the held write bit, address and data load;
-- the request line rises at the next ring edge;
-- two ``clk`` edges later the core half sees it, and at the next edge loads
+- the request line rises at ring edge ``T + 1``;
+- the core half sees it after the second ``clk`` edge after ``T + 1`` at the
+  earliest, the third at the latest, and at the next edge loads
   ``cfg_address`` and ``cfg_data`` from the held registers;
-- one ``clk`` edge later the access is performed, the held response register
-  loads and acknowledge rises; the copies in the lanes and the sequencer load
-  at the edge after that, all at one edge;
-- two ``ring_clk`` edges after acknowledge rises the ring half loads its
-  holding register and drops the request, and the response leaves in the first
-  empty slot, which ends the pending state;
-- acknowledge falls once the core half sees the request low.
+- one ``clk`` edge later, the fourth after ``T + 1`` at the earliest and the
+  fifth at the latest, the access is performed (edge ``A``), the held response
+  register loads and acknowledge rises; the copies in the lanes and the
+  sequencer load at ``A + 1``, all at one edge;
+- at the third ``ring_clk`` edge after ``A`` at the earliest, the fourth at the
+  latest, the ring half loads its holding register and drops the request, and
+  the response leaves in the first empty slot from the next ring edge on, which
+  ends the pending state;
+- acknowledge falls at the third ``clk`` edge after the ring edge that drops
+  the request at the earliest, the fourth at the latest.
+
+========================= ============================ ========================== =========================
+Crossing                  Sending edge                 Earliest                   Latest
+========================= ============================ ========================== =========================
+request, ring to core     ring edge ``T + 1``          access at the fourth       the fifth ``clk`` edge
+                                                       ``clk`` edge after it
+acknowledge, core to ring ``clk`` edge ``A``           request dropped at the     the fourth ``ring_clk``
+                                                       third ``ring_clk`` edge    edge
+                                                       after it
+CLEAR write               ring edge ``T + 1``          ``update_ready`` low from  the eighth
+                                                       the seventh ``clk`` edge
+                                                       after it (``A + 3``)
+ALARM clear               ring edge ``T + 1``          performed at the fourth    the fifth
+                                                       ``clk`` edge after it
+``rst_n`` into ``clk``    fall or rise of ``rst_n``    ``S`` or ``R`` is the      the second
+                                                       first ``clk`` edge after
+                                                       it
+``rst_n`` into            fall of ``rst_n``            requests refused from the  the fourth
+``ring_clk``                                           third ``ring_clk`` edge
+                                                       after it
+``ring_rst_n`` into       fall of ``ring_rst_n``       ring registers reset at    the fourth
+``ring_clk``                                           the third ``ring_clk``
+                                                       edge after it
+``ring_rst_n`` into       fall of ``ring_rst_n``       core half of the bridge    the fourth
+``clk``                                                unavailable from the third
+                                                       ``clk`` edge after it
+========================= ============================ ========================== =========================
 
 A request that is raised when the core reset is seen on the ring side, or when
 available falls before acknowledge, gets exactly one error response. If
@@ -523,20 +572,35 @@ sent without reading ALARM first can therefore cut an alarm down to a pulse of
   because the clear may or may not have been performed.
 
 Under this rule ``sensor_alarm`` stays high for at least 36 cycles each time
-it rises, and an alarm that comes while it is high is covered by that period.
-A read performed at ``P`` returns 1 only for ``P >= E + 2``. The ring
-master sends the clear only after the read's response has come round the ring,
-so the clear is performed more than six ``ring_clk`` periods and three ``clk``
-periods after ``P``, which is at least 34 cycles at the nominal clocks. This
-holds for a ring with a single register outside the unit between ``ring_out``
-and ``ring_in``, as the ring's port budgets assume. Each further register on
-the ring adds one ``ring_clk`` period.
+it rises at the nominal clocks, and an alarm that comes while it is high is
+covered by that period. A read performed at ``P`` returns 1 only for
+``P >= E + 2``. The ring master sends the clear only after the read's response
+has come round the ring, so the clear is performed more than six ``ring_clk``
+periods and three ``clk`` periods after ``P``, even with every crossing at its
+earliest edge (see Ring timing). In whole cycles:
+
+=============================== ===================== =======================
+Clocks                          Read to clear         ``sensor_alarm`` high
+=============================== ===================== =======================
+``clk`` 1.0 ns, ``ring_clk``    at least 34 (more     at least 36
+5.0 ns                          than 33)
+``clk`` 0.909 ns, ``ring_clk``  at least 37 (more     at least 39
+5.0 ns                          than 36.003)
+=============================== ===================== =======================
+
+For other periods the read to clear is at least ``floor(6 x ring period /
+clk period) + 4`` cycles, and ``sensor_alarm`` stays high for two cycles more.
+This holds for a ring with a single register outside the unit between
+``ring_out`` and ``ring_in``, as the ring's port budgets assume. Each further
+register on the ring adds one ``ring_clk`` period.
 
 Resets and the alarm
 ~~~~~~~~~~~~~~~~~~~~
 
 Let ``S`` be the first ``clk`` edge at which the core reset synchronizer
 samples ``rst_n`` low, and ``R`` the first at which it samples it high again.
+``S`` is the first ``clk`` edge after ``rst_n`` falls at the earliest and the
+second at the latest, and ``R`` likewise after it rises (see Ring timing).
 The reset passes the two synchronizer registers and two pipeline registers,
 so the registers of the core domain take their reset values at ``S + 4`` and
 leave reset at ``R + 4``.

@@ -103,10 +103,10 @@ index 1acc6e3..e7975b6 100644
 +
  endpackage
 diff --git a/tb/rdl_unit_tb.sv b/tb/rdl_unit_tb.sv
-index c08f253..d6dbd9b 100644
+index 4242f81..87848b8 100644
 --- a/tb/rdl_unit_tb.sv
 +++ b/tb/rdl_unit_tb.sv
-@@ -3447,31 +3447,741 @@ module rdl_unit_tb;
+@@ -3615,31 +3615,752 @@ module rdl_unit_tb;
    // SENSOR
    // The sensor model gives temperature 256 + trim while enabled, a droop count that steps every cycle from the
    // first enabled edge, and an alarm while that count is 8'hff; every output is 0 while disabled.
@@ -138,15 +138,14 @@ index c08f253..d6dbd9b 100644
 +    bit            recorded;    // ALARM[0] before the alarm
 +  } alarm_case_t;
 +
++  localparam int ALARM_PASSES = 64;         // alarms in a row that may pass before a case fits one
++
 +  rdl_alarm_model alarm_states [$];
 +  alarm_event_t   alarm_events [longint];
 +  logic           alarm_trace [longint];      // sensor_alarm after each edge
 +  bit             alarm_scoreboard = 1'b0;
 +  bit             alarm_lost = 1'b0;          // a mismatch was reported; judged again after a core reset
 +  bit             rst_n_at_edge = 1'b0;
-+  longint         alarm_slot_offset = -1;     // clk edges from a ring edge to the access of a request offered there
-+  longint         alarm_slot_edge = -1;       // one access edge; the others lie whole ring periods from it
-+  int             alarm_slot_period = 0;
 +  string          alarm_case = "";
 +  int             alarm_case_errors = 0;
 +  bit             alarm_reset_first = 1'b0;   // start the next case with a core reset
@@ -188,7 +187,9 @@ index c08f253..d6dbd9b 100644
 +        other = alarm_states[position].copy();
 +        other.step(cycle, rst_n_at_edge, happening.control_write, happening.control_value, 1'b0);
 +        skipped.push_back(other);
-+      end
+       end
+-      if (sensor_alarm && alarm_previous) begin
+-        fail("sensor_alarm high for more than one cycle");
 +      alarm_states[position].step(cycle, rst_n_at_edge, happening.control_write, happening.control_value,
 +                                  happening.clear);
 +    end
@@ -204,8 +205,11 @@ index c08f253..d6dbd9b 100644
 +    if (alarm_states[0].reset_edges >= 2 || alarm_lost) begin
 +      while (alarm_states.size() > 1) begin
 +        void'(alarm_states.pop_back());
-+      end
-+    end
+       end
+-    end else if (sensor_alarm && sensor_off && !core_blackout) begin
+-      fail("sensor_alarm high while the sensor is disabled");
+     end
+-    alarm_previous = sensor_alarm;
 +    if (alarm_states[0].reset_edges >= 2) begin
 +      alarm_lost = 1'b0;
 +    end
@@ -256,12 +260,17 @@ index c08f253..d6dbd9b 100644
 +    end
 +  endfunction
 +
-+  // Returns once the scoreboard has judged the edge.
++  // Returns once the scoreboard has judged the edge. A caller that comes from a ring edge can find the clk edge
++  // already counted but not yet judged, so the trace decides.
 +  task automatic alarm_wait_edge(input longint at_edge);
 +    while (cycle < at_edge) begin
 +      @(negedge clk);
 +    end
 +    #(0.25 * period_ns);
++    while (!alarm_trace.exists(at_edge)) begin
++      @(negedge clk);
++      #(0.25 * period_ns);
++    end
 +  endtask
 +
 +  // Edges at which the first alarm register will load 1, with the accesses already offered and no reset.
@@ -284,25 +293,24 @@ index c08f253..d6dbd9b 100644
 +  // A request offered at a ring edge is driven at the next falling edge and taken at the rising edge after it.
 +  // The request line rises at the ring edge after that, and the access is performed at the fourth clk edge
 +  // after the line rises (Interface, Ring timing).
-+  task automatic alarm_measure_slots();
-+    longint offered;
-+    real    ratio;
-+    ratio = ring_period_ns / period_ns;
-+    if (ratio != real'(int'(ratio))) begin
-+      fail($sformatf("the alarm cases need ring_clk at a whole number of clk periods, not %0.3f", ratio));
++  function automatic longint ring_rise_from(longint time_ps);
++    longint first;
++    first = clk_low_ps + ring_phase_ps;
++    if (time_ps <= first) begin
++      return first;
 +    end
-+    alarm_slot_period = int'(ratio);
-+    @(posedge ring_clk);
-+    offered = cycle;
-+    repeat (2) @(posedge ring_clk);
-+    @(posedge clk);
-+    @(negedge clk);
-+    alarm_slot_offset = cycle + 3 - offered;
-+    alarm_slot_edge = cycle + 3;
-+  endtask
++    return first + ((time_ps - first + ring_period_ps - 1) / ring_period_ps) * ring_period_ps;
++  endfunction
 +
++  // An access can fall at an edge when a request line can rise in the clk period before its fourth edge back.
 +  function automatic bit alarm_slot_at(longint at_edge);
-+    return ((at_edge - alarm_slot_edge) % alarm_slot_period + alarm_slot_period) % alarm_slot_period == 0;
++    return ring_rise_from(clk_edge_time(at_edge - 4)) < clk_edge_time(at_edge - 3);
++  endfunction
++
++  // The least number of cycles from a read of ALARM to the clear that software sends once the read's response
++  // is back: more than six ring_clk periods and three clk periods (Interface, Clearing by software)
++  function automatic longint alarm_read_to_clear();
++    return (6 * ring_period_ps) / clk_period_ps + 4;
 +  endfunction
 +
 +  // The ring half raises a request only once the last one's acknowledge has fallen, a few ring cycles after its
@@ -316,9 +324,7 @@ index c08f253..d6dbd9b 100644
 +      end
 +      if (!busy) begin
 +        break;
-       end
--      if (sensor_alarm && alarm_previous) begin
--        fail("sensor_alarm high for more than one cycle");
++      end
 +      @(posedge ring_clk);
 +    end
 +    repeat (4) @(posedge ring_clk);
@@ -331,10 +337,10 @@ index c08f253..d6dbd9b 100644
 +    alarm_event_t happening;
 +    alarm_ring_quiet();
 +    @(posedge ring_clk);
-+    while (cycle + alarm_slot_offset < target) begin
++    while (access_edge_here() < target) begin
 +      @(posedge ring_clk);
 +    end
-+    performed_edge = cycle + alarm_slot_offset;
++    performed_edge = access_edge_here();
 +    ring_send(write, address, data, number);
 +    happening = alarm_events.exists(performed_edge) ? alarm_events[performed_edge] : '{default: 1'b0};
 +    if (write && address == REG_SENSOR_CONTROL) begin
@@ -376,12 +382,9 @@ index c08f253..d6dbd9b 100644
 +                         alarm_order.write ? "write" : "read", alarm_order.address, alarm_order_edge,
 +                         alarm_order_request.state, alarm_order_request.error));
 +        end
-       end
--    end else if (sensor_alarm && sensor_off && !core_blackout) begin
--      fail("sensor_alarm high while the sensor is disabled");
++      end
 +      alarm_order_busy = 1'b0;
-     end
--    alarm_previous = sensor_alarm;
++    end
    end
  
 +  task automatic alarm_order_run(input alarm_order_t order);
@@ -477,9 +480,6 @@ index c08f253..d6dbd9b 100644
 +      pulse_reset(1'b1, 1'b0);
 +      wait_ready(1000);
 +    end
-+    if (alarm_slot_edge < 0) begin
-+      alarm_measure_slots();
-+    end
 +    alarm_scoreboard = 1'b1;
 +  endtask
 +
@@ -491,8 +491,8 @@ index c08f253..d6dbd9b 100644
 +
 +  // CLEARS AND READS AGAINST AN ALARM
 +  // Each case needs an alarm whose edge less the case's offset is an access edge. Alarms come every 256 cycles
-+  // and ring edges every 5, so each alarm serves the next offset; one that serves no waiting case passes and is
-+  // recorded in ALARM[0].
++  // and access edges every 5 or 6, at a phase against the alarms that drifts by 256 clk periods modulo the ring
++  // period from one alarm to the next. An alarm that serves no waiting case passes and is recorded in ALARM[0].
 +  task automatic alarm_cases_run(input alarm_case_t cases [$]);
 +    longint alarms [$];
 +    longint alarm_edge;
@@ -501,7 +501,7 @@ index c08f253..d6dbd9b 100644
 +    int     passed;
 +    passed = 0;
 +    while (cases.size() > 0) begin
-+      if (passed > 12) begin
++      if (passed > ALARM_PASSES) begin
 +        fail($sformatf("%s: %0d alarms passed with no case fitting them", alarm_case, passed));
 +        return;
 +      end
@@ -602,6 +602,7 @@ index c08f253..d6dbd9b 100644
 +    longint read_edge;
 +    longint performed_edge;
 +    longint clear_edge;
++    longint held;
 +    bit     value;
 +    string  what;
 +
@@ -624,15 +625,20 @@ index c08f253..d6dbd9b 100644
 +    end
 +    alarm_write(REG_ALARM, 32'h1, cycle, clear_edge);
 +    alarm_wait_edge(clear_edge + 2);
-+    if (clear_edge - read_edge < 34) begin
-+      fail($sformatf("%s: clear at edge %0d, only %0d cycles after the read", what, clear_edge,
-+                     clear_edge - read_edge));
++    if (clear_edge - read_edge < alarm_read_to_clear()) begin
++      fail($sformatf("%s: clear at edge %0d, only %0d cycles after the read, the least is %0d", what, clear_edge,
++                     clear_edge - read_edge, alarm_read_to_clear()));
 +    end
 +    if (!recorded) begin
-+      alarm_expect_trace(alarm_edge + 1, clear_edge, 1'b1, {what, ", high up to the clear"});
-+      if (clear_edge - alarm_edge < 36) begin
-+        fail($sformatf("%s: sensor_alarm high for %0d cycles", what, clear_edge - alarm_edge));
++      held = 0;
++      while (alarm_trace.exists(alarm_edge + 1 + held) && alarm_trace[alarm_edge + 1 + held] === 1'b1) begin
++        held++;
 +      end
++      if (held < alarm_read_to_clear() + 2) begin
++        fail($sformatf("%s: sensor_alarm high for %0d cycles, the least is %0d with ring_clk at %0d ps, clk at %0d ps",
++                       what, held, alarm_read_to_clear() + 2, ring_period_ps, clk_period_ps));
++      end
++      alarm_expect_trace(alarm_edge + 1, clear_edge, 1'b1, {what, ", high up to the clear"});
 +    end
 +    alarm_expect_trace(clear_edge + 1, clear_edge + 2, 1'b0, {what, ", low after the clear"});
 +    alarm_read_expect(1'b0, {what, ", ALARM after the clear"});
@@ -806,10 +812,15 @@ index c08f253..d6dbd9b 100644
 +      if (alarm_states.size() != 1) begin
 +        fail($sformatf("alarm_ring_reset: the clear %0d cycles before a ring reset is still undecided", step));
 +      end
-+      if (value) begin
++      // The port tells the two apart. A later alarm can set ALARM[0] again before the read, because the ring
++      // drifts against the alarms.
++      if (alarm_trace.exists(clear_edge + 1) && alarm_trace[clear_edge + 1] === 1'b1) begin
 +        not_performed++;
 +        alarm_expect_trace(clear_edge - 1, clear_edge + 2, 1'b1,
 +                           $sformatf("alarm_ring_reset: ring reset %0d cycles into a clear not performed", step));
++        if (!value) begin
++          fail($sformatf("alarm_ring_reset: clear at step %0d not performed, and ALARM read 0", step));
++        end
 +        if (request.state == REQUEST_ANSWERED) begin
 +          fail($sformatf("alarm_ring_reset: clear answered at step %0d but not performed", step));
 +        end
@@ -866,7 +877,7 @@ index c08f253..d6dbd9b 100644
    task automatic sensor_reading_expect(input bit enable, input logic [5:0] trim, output logic [7:0] droop);
      logic [31:0] data;
      bit          error;
-@@ -3490,20 +4200,21 @@ module rdl_unit_tb;
+@@ -3658,20 +4379,21 @@ module rdl_unit_tb;
  
    logic [5:0] trims [3] = '{6'h15, 6'h00, 6'h3f};
  
@@ -893,7 +904,7 @@ index c08f253..d6dbd9b 100644
        wait_cycles(5);
        sensor_reading_expect(1'b1, trims[position], first);
        wait_cycles(37);
-@@ -3513,27 +4224,29 @@ module rdl_unit_tb;
+@@ -3681,27 +4403,29 @@ module rdl_unit_tb;
        end
      end
  
@@ -939,7 +950,17 @@ index c08f253..d6dbd9b 100644
    endtask
  
    // FOUR-STATE RUN: a short reset, clear and traffic; every control output is checked for unknown values
-@@ -4043,7 +4756,8 @@ module rdl_unit_tb;
+@@ -4186,7 +4910,8 @@ module rdl_unit_tb;
+     update_trace = $test$plusargs("update_trace");
+     void'($value$plusargs("max_reports=%d", max_reports));
+     void'($urandom(seed));
+-    watchdog_ns = 60000.0;
++    // The alarm cases wait for the ring to drift against the alarms, which takes up to about 100,000 cycles.
++    watchdog_ns = (test_name == "sensor") ? 240000.0 : 60000.0;
+     fork
+       begin
+         #(watchdog_ns * period_ns);
+@@ -4210,7 +4935,8 @@ module rdl_unit_tb;
        "ring": fork test_ring(); join
        "resets": fork test_resets(); join
        "crossing": fork test_crossing(); join

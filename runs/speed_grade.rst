@@ -286,3 +286,220 @@ What failed or was not run
   and no whole ``make signoff`` ran at 54536ef.
 * ``make check-faults`` was not run whole. The new same-abstract fault and
   release 1.2's layout fault failed as they must.
+
+Bench with an asynchronous ring clock
+-------------------------------------
+
+The specification makes ``ring_clk`` asynchronous to ``clk``, but every bench
+run drove it at exactly 5.0 ns, 0.37 ``clk`` periods behind ``clk``. At
+1.0 ns the two clocks therefore met at one phase in every run, and the CLEAR
+case's count from its send cycle never moved. At 909 ps the ring edge walks
+through the ``clk`` period, and a count taken from a ``clk`` cycle near the
+ring edge moves by one. The spread in the failure above comes from that
+reference, not from the synchronizer, which in a simulation with ideal clocks
+always takes the first ``clk`` edge after the ring edge. We also found that
+the old ``clk`` generator rounded a half period of 0.4545 ns to 0.455 ns, so
+the 909 ps runs had in fact run at 910 ps.
+
+Clocks
+~~~~~~
+
+Both clocks now run on whole picoseconds, with unequal halves where the period
+is odd (454 and 455 ps at 909 ps), and the runs print the periods they used:
+
+::
+
+  clocks: clk period 909 ps, ring_clk period 5004 ps, phase 737 ps
+
+The ring period (5.000 to 5.025 ns) and the phase of its first rise within one
+``clk`` period come from a hash of ``+seed`` and the test name, so every test
+of a configuration meets the crossings at its own phase. ``$urandom`` is not
+used, because the gate-level runs reseed it. ``+ring_period_ps`` and
+``+ring_phase_ps`` override both. A whole number of ``clk`` periods is never
+drawn, and neither are 5019 and 5020 ps at 1.0 ns. The sensor cases wait for
+the ring edges to drift against the 256-cycle alarm, and these two periods move
+the phase by only 31 and 20 ps an alarm. With 5020 ps forced, two groups of
+alarm cases saw 65 alarms pass without a fit and failed.
+
+The specification now gives each crossing that the bench times with its
+earliest and latest edge (Interface of the reference-data unit, Ring timing),
+the CLEAR edge of ``update_ready`` (Clear), the synchronizer edges of ``S`` and
+``R`` (Resets and the alarm) and the alarm rule's figures at 909 ps (Clearing
+by software). The rule still holds there. The clear follows the read by more
+than 36.003 cycles at 909 ps, so by at least 37, and ``sensor_alarm`` stays
+high for at least 39, against 34 and 36 at 1.0 ns. The bench, whose clocks are
+ideal, expects the earliest edge of each crossing.
+
+Changes by case
+~~~~~~~~~~~~~~~
+
+================== ============================== ===============================
+Case               Old check                      New check
+================== ============================== ===============================
+CLEAR edge         Cycles from the send of the    Ready must fall after the
+(``directed``)     first CLEAR write to           CLEAR write's access edge plus
+                   ``update_ready`` falling,      3, the access edge following
+                   used as the count of the       from the ring edge at which its
+                   three later clears, with one   request line rose. Inserts are
+                   insert offered at that count   offered from that earliest
+                   less one, at it and after it   edge on, each as soon as the
+                                                  one before is taken, until
+                                                  ready is seen low. The insert
+                                                  taken at the last edge before
+                                                  the fall must be gone after the
+                                                  clear, and the one refused
+                                                  after it taken no earlier than
+                                                  256 edges later and listed,
+                                                  else "edge not hit"
+Timed register     Access edge found by waiting   Access edge computed from the
+access (sensor     two ring edges and then one    time of the ring edge at which
+walk, QUEUE reads) ``clk`` edge, and the offset   the request line rises, for
+                   of the last access reused to   every ring edge, including the
+                   aim the droop reads            ones that aim the droop reads
+Alarm cases        One offset measured at the     The access edge of each ring
+(release 1.1       first access and reused,       edge computed as above. Read to
+bench patch)       which needed ``ring_clk`` at   clear at least ``floor(6 x ring
+                   a whole number of ``clk``      period / clk period) + 4``
+                   periods. Read to clear at      cycles, and ``sensor_alarm``
+                   least 34 cycles, clear less    measured high on the port for
+                   alarm at least 36 cycles       at least two more (34 and 36 at
+                                                  1.0 ns, 37 and 39 at 909 ps).
+                                                  Up to 64 alarms may pass before
+                                                  a case fits, instead of 12
+Ring reset against ALARM read 1 taken as a clear  ``sensor_alarm`` after the
+a clear            not performed                  clear's edge decides, since a
+                                                  later alarm can set ALARM[0]
+                                                  before the read. The read is
+                                                  still judged by the alarm
+                                                  scoreboard
+Alarm trace wait   Waited for the ``clk`` edge    Also waits until the
+                   by its count                   scoreboard has judged the edge,
+                                                  which a caller coming from a
+                                                  ring edge could see counted but
+                                                  not yet judged
+================== ============================== ===============================
+
+The sensor run of the release 1.1 bench may now take up to about 100,000
+cycles, so its watchdog is 240,000 cycles. ``+max_reports=N`` prints more than
+30 failures, which the bad-input runs below need. The crossing run still
+measures one register write to size its sweep of resets, but it checks nothing
+against that count.
+
+A first version offered the inserts from the CLEAR write on. The queue then
+held about 17 of them when the clear was requested, and the sequencer's
+mutant 108 (``u_queue.quiet`` without ``!update_valid``, which lets a clear
+start while an update arrives) survived on the sequencer, where the old case's
+single insert at the closing edge had caught it. The offers now start at the
+earliest edge at which ready can fall, so the last insert before the fall
+reaches an idle sequencer, and a copy with that mutant fails on the first
+clear:
+
+::
+
+  BENCH FAIL cycle 15427: no status at edge 15426 for the update accepted at edge 15419 with the sequencer idle
+  BENCH FAIL cycle 15725: lane 0 verdict 00a1 for ID 01d13b6e accepted at edge 15719, expected one of: 0003
+
+Bad inputs
+~~~~~~~~~~
+
+``make bad-inputs`` copies the checkout to build/tb/bad_input/NAME, applies
+tests/cases/NAME.patch (after eco/ for the alarm case), runs one test in the
+simulator and fails unless the named message appears. All three failed as
+expected:
+
+=========================== ===================================== =====================
+Case                        Change                                Test, message
+=========================== ===================================== =====================
+sync_extra_stage            a third register in ``rdl_sync``      ``directed``, "update
+                                                                  ready fell after edge"
+clear_admits_insert         ``update_ready`` ignores a running    ``directed``, "while
+                            clear                                 the clear was still
+                                                                  running"
+alarm_cleared_by_read       a read of ALARM clears ALARM[0],      ``alarm_read_clear``,
+                            which drops ``sensor_alarm`` early    "sensor_alarm high for"
+=========================== ===================================== =====================
+
+::
+
+  BENCH FAIL cycle 16853: update ready fell after edge 16511, expected after edge 16510, because the CLEAR write's request line rose at 16502918 ps and the write is performed at edge 16507
+  BENCH FAIL cycle 15753: the insert refused at edge 15420 was accepted at edge 15471, while the clear was still running
+  BENCH FAIL cycle 712: alarm_read_clear: read at E+3 with ALARM[0] 0 before: sensor_alarm high for 3 cycles, the least is 36 with ring_clk at 5007 ps, clk at 1000 ps
+
+Seeds
+~~~~~
+
+Twenty seeds of each changed run passed at 1.0 ns and at 909 ps in the
+simulator, on the bench and on the release 1.1 bench with its RTL patch
+(``+test=T +seed=1`` to ``20``):
+
+==================== ========= ========= ================= ===============
+Run                  ``clk``   Passed    Ring periods, ps  Phases
+==================== ========= ========= ================= ===============
+``directed``         1.0 ns    20 of 20  15, 5002 to 5024  3 to 960 ps
+``directed``         909 ps    20 of 20  15, 5000 to 5020  61 to 856 ps
+``sensor``           1.0 ns    20 of 20  12, 5001 to 5025  9 to 932 ps
+``sensor``           909 ps    20 of 20  16, 5000 to 5022  32 to 852 ps
+``resets``           1.0 ns    20 of 20  14, 5002 to 5023  40 to 983 ps
+``resets``           909 ps    20 of 20  15, 5000 to 5025  74 to 839 ps
+1.1 ``directed``     both      40 of 40  as ``directed``   as ``directed``
+1.1 ``sensor``       both      40 of 40  as ``sensor``     as ``sensor``
+==================== ========= ========= ================= ===============
+
+Every one of the 120 clears of the ``directed`` runs saw the insert at the
+closing edge and the refused one. A sweep of the release 1.1 ``sensor`` run
+over every ring period from 5000 to 5025 ps at both core periods, at a phase
+of 700 ps, passed but for 5020 ps at 1.0 ns, which is not drawn (see Clocks).
+Of the periods that are drawn, the longest run took 99,937 cycles (5004 ps at
+909 ps), against the 240,000 of its watchdog. 5019 ps took 155,860.
+
+Sign-off of the bench
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/CONFIG.toml --only bench,coverage,mutants --out
+build/so/CONFIG -j 3`` (``--only bench`` for rdl_unit), two at a time, on
+62d21ac with the bench changes above uncommitted, after ``make eco-sources``:
+
+=================== ============ ============== =============== =============
+Configuration       Mutants, all Mutants,       Lines,          Bench CPU
+                                 control        branches
+=================== ============ ============== =============== =============
+rdl_lane            29 of 30     20 of 20       100%, 100%      3.5 s
+rdl_sequencer       30 of 30     19 of 20       98.3%, 98.1%    3.8 s
+rdl_unit_eco        28 of 30     19 of 20       98.8%, 98.3%    4.7 s
+rdl_lane_fast       29 of 30     20 of 20       100%, 100%      2.8 s
+rdl_sequencer_fast  30 of 30     19 of 20       98.3%, 98.1%    3.7 s
+rdl_unit_fast       28 of 30     18 of 20       98.8%, 98.3%    4.8 s
+=================== ============ ============== =============== =============
+
+The bench of rdl_unit, release 1.1's top before the ECO, passed all 16 items in
+3.6 s of CPU. Release 1.1.1 had 29, 30 and 28 of 30, and 98.8% of the top's
+lines (770 of 779 here). The survivors are release 1.1.1's: the lane's
+``cfg_address[7]`` stuck at 0, the unit's constant bit in a lane's reset,
+``temperature[6]`` stuck at 0 and ``update_count[18]`` stuck at 0, and the
+stash bump (the sequencer's 92, the unit's 96), which is set aside only when
+its analysis finishes in time. It did on rdl_unit_eco and not on rdl_unit_fast,
+which ran beside rdl_sequencer_fast. The grade's three configurations report
+only that the pending rows for test=directed, test=sensor, coverage and mutants
+now have nothing failing under them.
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* With ideal clocks every crossing takes its earliest edge, and the bench
+  accepts only that one. The latest edge of the specification is never
+  simulated, at the RTL or in the gate-level runs.
+* The gate-level runs were not repeated, so their pending rows stand.
+* ``load`` fails on some seeds other than 1, with the locked bench as with
+  this one: 950 random instruments then meet "table full", which the
+  specification allows. On the locked bench seeds 4, 8 and 14 failed at
+  1.0 ns and 7 and 15 at 909 ps. Which seeds fail moves with the ring timing.
+  Sign-off runs seed 1, which passes.
+* 5019 and 5020 ps at 1.0 ns are not drawn, and 5020 ps forced fails the
+  release 1.1 ``sensor`` run ("alarms passed with no case fitting them").
+* The crossing run sizes its sweep by one measured write, as before.
+* No case reaches the ring half's path for a request taken just as the core
+  reset reaches the ring side (rdl_ring_bridge_ring.sv lines 85 and 87),
+  with the locked bench or with this one.
+* The seed loops and the bad-input runs ran in the four-state simulator, the
+  sign-off's runs in Verilator. The bad-input runs ran at 1.0 ns only.
+* No design fault was found at any phase.

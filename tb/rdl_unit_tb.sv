@@ -7,7 +7,6 @@ module rdl_unit_tb;
   import rdl_model_pkg::*;
 
   localparam int LANES = 4;
-  localparam int MAX_REPORTS = 30;
   localparam int RESET_WINDOW = 5;      // clk edges for a reset to reach every port register
   localparam int RING_RESET_WINDOW = 3; // ring_clk edges for the same on the ring side
 
@@ -21,27 +20,127 @@ module rdl_unit_tb;
   longint cycle = 0;                    // rising edges of clk so far
   longint ring_cycle = 0;               // rising edges of ring_clk so far
 
+  // Both clocks run on whole picoseconds, with the low half the longer one where the period is odd, because a
+  // delay of half an odd period would round and change the period (0.909 ns gave 0.910 ns).
+  longint clk_period_ps;
+  longint clk_low_ps;
+  longint ring_period_ps;
+  longint ring_low_ps;
+  longint ring_phase_ps;                // the first ring_clk rise lies this far after the first clk rise
+  bit     clocks_set = 1'b0;
+
+  // The ring clock's period and phase follow from the seed and the test name, so every run meets the crossings
+  // at its own phase. They come from a hash rather than $urandom, which gate-level runs reseed.
+  function automatic int unsigned clock_hash(int unsigned seed_value, string name, int unsigned salt);
+    int unsigned value;
+    value = 32'h811c_9dc5 ^ salt;
+    for (int position = 0; position < name.len(); position++) begin
+      value = (value ^ 32'(name[position])) * 32'h0100_0193;
+    end
+    value = (value ^ seed_value) * 32'h0100_0193;
+    value ^= value >> 15;
+    value *= 32'h2c1b_3c6d;
+    value ^= value >> 12;
+    value *= 32'h297a_2d39;
+    value ^= value >> 15;
+    return value;
+  endfunction
+
+  // The sensor's alarm and droop count repeat every 256 clk cycles, and the sensor cases wait for the ring
+  // edges to drift against them. A period that moves the ring phase by less than 50 ps in 256 cycles (5019 and
+  // 5020 ps at 1.0 ns) would take them hundreds of alarms, so it is not drawn, and neither is a whole number
+  // of clk periods.
+  function automatic bit ring_period_usable(longint candidate);
+    longint drift;
+    drift = (256 * clk_period_ps) % candidate;
+    return candidate % clk_period_ps != 0 && drift >= 50 && candidate - drift >= 50;
+  endfunction
+
   initial begin
+    int    clock_seed;
+    string clock_test;
+    int    candidates;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
+    clk_period_ps = longint'(period_ns * 1000.0);
+    clk_low_ps = (clk_period_ps + 1) / 2;
+    period_ns = real'(clk_period_ps) / 1000.0;
+
+    // period 5.000 to 5.025 ns, never a whole number of clk periods
+    clock_seed = 1;
+    clock_test = "workload";
+    void'($value$plusargs("seed=%d", clock_seed));
+    void'($value$plusargs("test=%s", clock_test));
+    if (!$value$plusargs("ring_period_ps=%d", ring_period_ps)) begin
+      candidates = 0;
+      for (longint candidate = 5000; candidate <= 5025; candidate++) begin
+        candidates += ring_period_usable(candidate) ? 1 : 0;
+      end
+      candidates = int'(clock_hash(clock_seed, clock_test, 1) % candidates);
+      for (longint candidate = 5000; candidate <= 5025; candidate++) begin
+        if (ring_period_usable(candidate)) begin
+          if (candidates == 0) begin
+            ring_period_ps = candidate;
+          end
+          candidates--;
+        end
+      end
+    end
+    if (!$value$plusargs("ring_phase_ps=%d", ring_phase_ps)) begin
+      ring_phase_ps = longint'(clock_hash(clock_seed, clock_test, 2) % 32'(clk_period_ps));
+    end
+    ring_low_ps = (ring_period_ps + 1) / 2;
+    ring_period_ns = real'(ring_period_ps) / 1000.0;
+    $display("clocks: clk period %0d ps, ring_clk period %0d ps, phase %0d ps", clk_period_ps, ring_period_ps,
+             ring_phase_ps);
+
+    clocks_set = 1'b1;
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      #(real'(clk_low_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(clk_period_ps - clk_low_ps) / 1000.0);
+      clk = 1'b0;
     end
   end
 
-  // The ring clock starts out of phase with clk, so crossings see every alignment.
   initial begin
-    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
-      ring_period_ns = 5.0;
-    end
-    #(0.37 * period_ns);
+    wait (clocks_set);
+    #(real'(clk_low_ps + ring_phase_ps) / 1000.0);
     forever begin
-      #(ring_period_ns / 2.0);
-      ring_clk = ~ring_clk;
+      ring_clk = 1'b1;
+      #(real'(ring_period_ps - ring_low_ps) / 1000.0);
+      ring_clk = 1'b0;
+      #(real'(ring_low_ps) / 1000.0);
     end
   end
+
+  // EDGE TIMES
+  // Rising clk edge k lies at clk_low_ps + (k - 1) * clk_period_ps, the numbering of cycle. The time goes
+  // through a real variable, because the simulator truncates $realtime to whole nanoseconds inside a cast.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // The first clk edge later than a time. A clk edge at the same instant samples the old value, so it does not
+  // count (Interface of the reference-data unit, Ring timing).
+  function automatic longint clk_edge_after(longint time_ps);
+    if (time_ps < clk_low_ps) begin
+      return 1;
+    end
+    return (time_ps - clk_low_ps) / clk_period_ps + 2;
+  endfunction
+
+  function automatic longint clk_edge_time(longint edge_number);
+    return clk_low_ps + (edge_number - 1) * clk_period_ps;
+  endfunction
+
+  // The access of a request whose line rises at a ring edge, performed at the fourth clk edge after it
+  function automatic longint access_edge_of(longint rise_ps);
+    return clk_edge_after(rise_ps) + 3;
+  endfunction
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -130,10 +229,11 @@ module rdl_unit_tb;
   int     reports = 0;
   bit     ring_trace = 1'b0;            // +ring_trace prints every ring slot
   bit     update_trace = 1'b0;          // +update_trace prints every accepted update
+  int     max_reports = 30;             // +max_reports=N prints more failures
 
   function automatic void fail(string message);
     errors++;
-    if (reports < MAX_REPORTS) begin
+    if (reports < max_reports) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
     reports++;
@@ -571,6 +671,9 @@ module rdl_unit_tb;
   endfunction
 
   // UPDATE DRIVER
+  bit     clear_stream_on = 1'b0;       // the CLEAR case records the accept edge of every update
+  longint clear_stream_accepts [logic [31:0]];
+
   function automatic void drive_update();
     update_t update;
     result_t result;
@@ -629,6 +732,9 @@ module rdl_unit_tb;
                update.update, result, update.exact, update.lane_write, update.sram_write, model.lane_listed,
                model.lane_entry);
     end
+    if (clear_stream_on) begin
+      clear_stream_accepts[update.id] = update.accept_edge;
+    end
     updates.push_back(update);
     updates_accepted++;
   endfunction
@@ -663,6 +769,7 @@ module rdl_unit_tb;
     bit             own_slot;
     logic [31:0]    data;
     longint         answer_cycle;
+    longint         rise_ps;    // the ring edge at which the request line rises, if taken when sent
   } request_t;
 
   typedef struct {
@@ -793,6 +900,7 @@ module rdl_unit_tb;
       request.own_slot = 1'b0;
       request.data = '0;
       request.answer_cycle = -1;
+      request.rise_ps = now_ps() + ring_low_ps + ring_period_ps;
       requests.push_back(request);
     end
   endtask
@@ -917,6 +1025,8 @@ module rdl_unit_tb;
     end
   endtask
 
+  longint last_write_rise_ps = -1;
+
   task automatic register_write(input logic [9:0] address, input logic [31:0] data);
     request_t request;
     int       first;
@@ -930,6 +1040,7 @@ module rdl_unit_tb;
       view.change_mask(first + 1, data[31:16], cycle + 1);
     end
     ring_access(1'b1, address, data, request);
+    last_write_rise_ps = request.rise_ps;
     if (first >= 0) begin
       view.confirm_mask(first, cycle + 1);
       view.confirm_mask(first + 1, cycle + 1);
@@ -1561,44 +1672,101 @@ module rdl_unit_tb;
   endtask
 
   // INSERT AT THE EDGE THAT A CLEAR CLOSES THE UPDATE PORT
-  // An insert accepted in the last cycle before update ready falls is in the queue, so it is applied before
-  // the clear and gone afterwards. One refused there is applied once the clear ends. The first clear, sent at
-  // the same ring phase as the others, finds the cycle in which update ready falls.
-  longint port_closed = -1;
+  // Inserts are offered from the earliest edge at which the CLEAR write lets update ready fall, each as soon as
+  // the one before is taken, until ready is seen low. The one accepted at the last edge before ready falls is
+  // in the queue, so it is applied before the clear and gone afterwards. The one offered in the first cycle
+  // with ready low waits for the end of the clear, at least its 256 broadcasts, and is applied after it. The
+  // first offer is not earlier, so that the last insert before the fall reaches an idle sequencer. Ready must
+  // fall at the edge that the CLEAR write's ring edge gives (Interface of the reference-data unit, Clear).
+  longint      port_closed = -1;
+  int          clear_request = -1;
+  logic [31:0] clear_stream_ids [$];
+
+  task automatic clear_insert_offer(input longint earliest);
+    logic [31:0] id;
+    id = fresh_id();
+    clear_stream_ids.push_back(id);
+    offer_timed(entry_update(random_entry(id, 9'd1), OP_ENTRY_WRITE), earliest, RESULT_INSERTED);
+  endtask
+
+  task automatic clear_insert_stream();
+    longint first_offer;
+    while (request_position(clear_request) < 0) begin
+      @(negedge clk);
+    end
+    first_offer = access_edge_of(requests[request_position(clear_request)].rise_ps) + 3;
+    while (cycle + 2 < first_offer) begin
+      @(negedge clk);
+    end
+    clear_insert_offer(first_offer);
+    for (int step = 0; step < 400 && port_closed < 0; step++) begin
+      @(negedge clk);
+      if (update_ready === 1'b0 && cycle + 1 >= first_offer) begin
+        port_closed = cycle;
+      end
+      if (update_offers.size() == 0) begin
+        clear_insert_offer(0);
+      end
+    end
+  endtask
 
   task automatic clear_meets_update();
-    longint sent;
-    longint closing;
-    closing = 0;
-    for (int attempt = -2; attempt <= 1; attempt++) begin
-      logic [31:0] id;
+    for (int attempt = 0; attempt < 3; attempt++) begin
       logic [31:0] ids [$];
+      logic [31:0] refused;
+      longint      access;
+      longint      closing;
+      bit          last_hit;
+      bit          refused_hit;
+
       wait_ready(600);
-      @(posedge ring_clk);
-      @(negedge clk);
-      sent = cycle;
-      id = fresh_id();
-      if (attempt > -2) begin
-        offer_timed(entry_update(random_entry(id, 9'd1), OP_ENTRY_WRITE), sent + closing + attempt, RESULT_INSERTED);
-      end
       port_closed = -1;
+      clear_stream_ids.delete();
+      clear_stream_accepts.delete();
+      clear_stream_on = 1'b1;
+      clear_request = request_numbers + ring_offers.size();
       fork
-        begin
-          for (int step = 0; step < 400 && update_ready !== 1'b0; step++) begin
-            @(negedge clk);
-          end
-          port_closed = cycle;
-        end
+        clear_insert_stream();
       join_none
       clear_table(1'b1);
       wait_updates_done(600);
-      if (attempt == -2) begin
-        closing = port_closed - sent;
-      end else if (port_closed - sent != closing) begin
-        fail($sformatf("update ready fell %0d cycles after the CLEAR write was sent, %0d in the first clear",
-                       port_closed - sent, closing));
+      clear_stream_on = 1'b0;
+
+      access = access_edge_of(last_write_rise_ps);
+      closing = access + 3;
+      note($sformatf("CLEAR write performed at edge %0d, update ready low after edge %0d, %0d inserts offered",
+                     access, port_closed, clear_stream_ids.size()));
+      if (port_closed != closing) begin
+        fail($sformatf({"update ready fell after edge %0d, expected after edge %0d, because the CLEAR write's ",
+                        "request line rose at %0d ps and the write is performed at edge %0d"},
+                       port_closed, closing, last_write_rise_ps, access));
       end
-      ids.push_back(id);
+
+      // the insert accepted at the edge before ready fell, and the one refused after it
+      last_hit = 1'b0;
+      refused_hit = 1'b0;
+      refused = clear_stream_ids[clear_stream_ids.size() - 1];
+      foreach (clear_stream_ids[position]) begin
+        logic [31:0] id;
+        id = clear_stream_ids[position];
+        if (clear_stream_accepts.exists(id) && clear_stream_accepts[id] == port_closed && port_closed >= 0) begin
+          last_hit = 1'b1;
+          ids.push_back(id);
+        end
+      end
+      if (port_closed >= 0 && clear_stream_accepts.exists(refused)
+          && clear_stream_accepts[refused] > port_closed + 1) begin
+        refused_hit = 1'b1;
+        ids.push_back(refused);
+        if (clear_stream_accepts[refused] < port_closed + 256) begin
+          fail($sformatf("the insert refused at edge %0d was accepted at edge %0d, while the clear was still running",
+                         port_closed + 1, clear_stream_accepts[refused]));
+        end
+      end
+      if (!last_hit || !refused_hit) begin
+        fail($sformatf("edge not hit: update ready fell after edge %0d, insert accepted there %b, refused after it %b",
+                       port_closed, last_hit, refused_hit));
+      end
       lookups_on_every_lane(ids);
     end
   endtask
@@ -3563,22 +3731,18 @@ module rdl_unit_tb;
   // request line rises one ring edge later, and the access is performed at the fourth clk edge after that
   // (Interface of the reference-data unit, Ring timing). No other request may be on the ring, and the last
   // handshake must be over.
-  longint access_offset = -1;           // clk edges from the offering ring edge to the access
+  function automatic longint access_edge_here();
+    return access_edge_of(now_ps() + 2 * ring_period_ps);
+  endfunction
 
   // Called at a rising ring edge
   task automatic timed_access_here(input bit write, input logic [9:0] address, input logic [31:0] data,
                                    output longint performed, output logic [31:0] value);
     int       number;
-    longint   offered;
     request_t request;
 
-    offered = cycle;
+    performed = access_edge_here();
     ring_send(write, address, data, number);
-    repeat (2) @(posedge ring_clk);
-    @(posedge clk);
-    @(negedge clk);
-    performed = cycle + 3;
-    access_offset = performed - offered;
     ring_wait(number, 200, request);
     value = request.data;
     if (request.state != REQUEST_ANSWERED || request.error) begin
@@ -3595,15 +3759,17 @@ module rdl_unit_tb;
     timed_access_here(write, address, data, performed, value);
   endtask
 
-  // A read performed at the first edge congruent to one of the targets modulo period, which it then removes
+  // A read performed at the first edge congruent to one of the targets modulo period, which it then removes.
+  // Access edges of successive ring edges lie 5 or 6 cycles apart and drift against the period from lap to
+  // lap, so every residue comes within some tens of laps.
   task automatic timed_read_at(input logic [9:0] address, ref longint targets [$], input int period,
                                output longint performed, output logic [31:0] value);
     int chosen;
     chosen = -1;
-    for (int step = 0; step < period && chosen < 0; step++) begin
+    for (int step = 0; step < 16 * period && chosen < 0; step++) begin
       @(posedge ring_clk);
       foreach (targets[position]) begin
-        if ((((cycle + access_offset - targets[position]) % period) + period) % period == 0) begin
+        if ((((access_edge_here() - targets[position]) % period) + period) % period == 0) begin
           chosen = position;
         end
       end
@@ -4018,6 +4184,7 @@ module rdl_unit_tb;
     void'($value$plusargs("seed=%d", seed));
     ring_trace = $test$plusargs("ring_trace");
     update_trace = $test$plusargs("update_trace");
+    void'($value$plusargs("max_reports=%d", max_reports));
     void'($urandom(seed));
     watchdog_ns = 60000.0;
     fork
