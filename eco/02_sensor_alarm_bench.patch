@@ -103,10 +103,71 @@ index 1acc6e3..e7975b6 100644
 +
  endpackage
 diff --git a/tb/rdl_unit_tb.sv b/tb/rdl_unit_tb.sv
-index 4242f81..87848b8 100644
+index cbbeb1a..aaf131c 100644
 --- a/tb/rdl_unit_tb.sv
 +++ b/tb/rdl_unit_tb.sv
-@@ -3615,31 +3615,752 @@ module rdl_unit_tb;
+@@ -46,6 +46,37 @@ module rdl_unit_tb;
+     return value;
+   endfunction
+ 
++  // ALARM LAPS
++  // An alarm case fits an alarm when a ring edge falls in one clk period before the alarm, less the case's
++  // offset. The ring phase at the alarm moves by the drift modulo the period from one alarm to the next, so
++  // the most alarms that can pass before a case fits is the number of moves after which the window, shifted
++  // back by each, has covered the whole ring period. A drift near half the period (5004 ps at 909 ps) needs
++  // about 90. The first alarm after a case can also pass for lack of lead time, which the limit allows for.
++  localparam int ALARM_PASSES = 64;         // alarms in a row that may pass before a case fits one
++
++  function automatic int alarm_laps(longint candidate);
++    bit     covered [];
++    longint drift;
++    longint start;
++    longint count;
++    drift = (256 * clk_period_ps) % candidate;
++    covered = new[candidate];
++    count = 0;
++    for (int lap = 0; lap < ALARM_PASSES; lap++) begin
++      start = ((candidate - (lap * drift) % candidate)) % candidate;
++      for (longint place = 0; place < clk_period_ps; place++) begin
++        if (!covered[(start + place) % candidate]) begin
++          covered[(start + place) % candidate] = 1'b1;
++          count++;
++        end
++      end
++      if (count == candidate) begin
++        return lap;
++      end
++    end
++    return ALARM_PASSES;
++  endfunction
++
+   // The sensor's alarm and droop count repeat every 256 clk cycles, and the sensor cases wait for the ring
+   // edges to drift against them. A period that moves the ring phase by less than 50 ps in 256 cycles (5019 and
+   // 5020 ps at 1.0 ns) would take them hundreds of alarms, so it is not drawn, and neither is a whole number
+@@ -53,7 +84,8 @@ module rdl_unit_tb;
+   function automatic bit ring_period_usable(longint candidate);
+     longint drift;
+     drift = (256 * clk_period_ps) % candidate;
+-    return candidate % clk_period_ps != 0 && drift >= 50 && candidate - drift >= 50;
++    return candidate % clk_period_ps != 0 && drift >= 50 && candidate - drift >= 50
++           && alarm_laps(candidate) < ALARM_PASSES;
+   endfunction
+ 
+   initial begin
+@@ -86,6 +118,12 @@ module rdl_unit_tb;
+           candidates--;
+         end
+       end
++    end else if (runs_alarm_cases(clock_test) && !ring_period_usable(ring_period_ps)) begin
++      fail($sformatf({"+ring_period_ps=%0d can't serve the alarm cases with clk at %0d ps, because it is a whole ",
++                      "number of clk periods, drifts by less than 50 ps per alarm, or can let more than %0d alarms ",
++                      "pass before a case fits"},
++                     ring_period_ps, clk_period_ps, ALARM_PASSES));
++      $finish;
+     end
+     if (!$value$plusargs("ring_phase_ps=%d", ring_phase_ps)) begin
+       ring_phase_ps = longint'(clock_hash(clock_seed, clock_test, 2) % 32'(clk_period_ps));
+@@ -3643,31 +3681,793 @@ module rdl_unit_tb;
    // SENSOR
    // The sensor model gives temperature 256 + trim while enabled, a droop count that steps every cycle from the
    // first enabled edge, and an alarm while that count is 8'hff; every output is 0 while disabled.
@@ -137,8 +198,6 @@ index 4242f81..87848b8 100644
 +    int            offset;      // alarm edge less access edge
 +    bit            recorded;    // ALARM[0] before the alarm
 +  } alarm_case_t;
-+
-+  localparam int ALARM_PASSES = 64;         // alarms in a row that may pass before a case fits one
 +
 +  rdl_alarm_model alarm_states [$];
 +  alarm_event_t   alarm_events [longint];
@@ -187,9 +246,7 @@ index 4242f81..87848b8 100644
 +        other = alarm_states[position].copy();
 +        other.step(cycle, rst_n_at_edge, happening.control_write, happening.control_value, 1'b0);
 +        skipped.push_back(other);
-       end
--      if (sensor_alarm && alarm_previous) begin
--        fail("sensor_alarm high for more than one cycle");
++      end
 +      alarm_states[position].step(cycle, rst_n_at_edge, happening.control_write, happening.control_value,
 +                                  happening.clear);
 +    end
@@ -206,10 +263,9 @@ index 4242f81..87848b8 100644
 +      while (alarm_states.size() > 1) begin
 +        void'(alarm_states.pop_back());
        end
--    end else if (sensor_alarm && sensor_off && !core_blackout) begin
--      fail("sensor_alarm high while the sensor is disabled");
-     end
--    alarm_previous = sensor_alarm;
+-      if (sensor_alarm && alarm_previous) begin
+-        fail("sensor_alarm high for more than one cycle");
++    end
 +    if (alarm_states[0].reset_edges >= 2) begin
 +      alarm_lost = 1'b0;
 +    end
@@ -219,8 +275,11 @@ index 4242f81..87848b8 100644
 +    foreach (alarm_states[position]) begin
 +      if (alarm_states[position].alarm_out === sensor_alarm) begin
 +        matching.push_back(alarm_states[position]);
-+      end
-+    end
+       end
+-    end else if (sensor_alarm && sensor_off && !core_blackout) begin
+-      fail("sensor_alarm high while the sensor is disabled");
+     end
+-    alarm_previous = sensor_alarm;
 +    if (matching.size() == 0) begin
 +      fail($sformatf("%s: sensor_alarm %b after edge %0d, expected %b", alarm_case, sensor_alarm, cycle,
 +                     alarm_states[0].alarm_out));
@@ -635,7 +694,7 @@ index 4242f81..87848b8 100644
 +        held++;
 +      end
 +      if (held < alarm_read_to_clear() + 2) begin
-+        fail($sformatf("%s: sensor_alarm high for %0d cycles, the least is %0d with ring_clk at %0d ps, clk at %0d ps",
++        fail($sformatf("%s: sensor_alarm held only %0d cycles, the least is %0d with ring_clk at %0d ps, clk at %0d ps",
 +                       what, held, alarm_read_to_clear() + 2, ring_period_ps, clk_period_ps));
 +      end
 +      alarm_expect_trace(alarm_edge + 1, clear_edge, 1'b1, {what, ", high up to the clear"});
@@ -780,6 +839,8 @@ index 4242f81..87848b8 100644
 +    int       not_performed;
 +    bit       value;
 +    longint   performed_edge;
++    rdl_alarm_model model_state;
++    string    outcome;
 +
 +    alarm_enable(first_alarm);
 +    alarm_wait_edge(first_alarm + 40);
@@ -807,32 +868,64 @@ index 4242f81..87848b8 100644
 +      if (request.state == REQUEST_ANSWERED && request.error) begin
 +        fail($sformatf("alarm_ring_reset: ring reset %0d cycles into a clear gave an error response", step));
 +      end
++      // The model decides, the port first. The clear was performed in a state with ALARM[0] low after C. When
++      // the port leaves two states that agree from C + 1 on (an alarm at C - 1 or C), the clear had no effect
++      // that can be seen. The read is then held to the state that is left.
++      if (!alarm_trace.exists(clear_edge + 1)) begin
++        fail($sformatf("alarm_ring_reset: no sensor_alarm recorded after edge %0d at step %0d", clear_edge + 1,
++                       step));
++      end
++      if (alarm_states.size() == 2 && alarm_states[0].sticky == alarm_states[1].sticky
++          && alarm_states[0].first == alarm_states[1].first
++          && alarm_states[0].alarm_out == alarm_states[1].alarm_out) begin
++        void'(alarm_states.pop_back());
++        outcome = "no effect";
++      end else if (alarm_states.size() == 1) begin
++        outcome = "";
++      end else begin
++        outcome = "undecided";
++      end
++      model_state = alarm_states[0];
 +      alarm_read(cycle, $sformatf("alarm_ring_reset: read after a ring reset %0d cycles into a clear", step),
 +                 performed_edge, value);
 +      if (alarm_states.size() != 1) begin
 +        fail($sformatf("alarm_ring_reset: the clear %0d cycles before a ring reset is still undecided", step));
 +      end
-+      // The port tells the two apart. A later alarm can set ALARM[0] again before the read, because the ring
-+      // drifts against the alarms.
-+      if (alarm_trace.exists(clear_edge + 1) && alarm_trace[clear_edge + 1] === 1'b1) begin
++      if (outcome == "undecided") begin
++        model_state = alarm_states[0];
++        outcome = "";
++      end
++      if (!model_state.sticky_after.exists(clear_edge) || !model_state.sticky_after.exists(performed_edge - 1)) begin
++        fail($sformatf("alarm_ring_reset: no model state for edges %0d and %0d at step %0d", clear_edge,
++                       performed_edge - 1, step));
++        continue;
++      end
++      if (outcome == "") begin
++        outcome = model_state.sticky_after[clear_edge] ? "not performed" : "performed";
++      end
++      if (value != model_state.sticky_after[performed_edge - 1]) begin
++        fail($sformatf("alarm_ring_reset: ring reset %0d cycles into a clear %s, ALARM read %b at edge %0d, expected %b",
++                       step, outcome, value, performed_edge, model_state.sticky_after[performed_edge - 1]));
++      end
++
++      if (outcome == "not performed") begin
 +        not_performed++;
 +        alarm_expect_trace(clear_edge - 1, clear_edge + 2, 1'b1,
 +                           $sformatf("alarm_ring_reset: ring reset %0d cycles into a clear not performed", step));
-+        if (!value) begin
-+          fail($sformatf("alarm_ring_reset: clear at step %0d not performed, and ALARM read 0", step));
-+        end
 +        if (request.state == REQUEST_ANSWERED) begin
 +          fail($sformatf("alarm_ring_reset: clear answered at step %0d but not performed", step));
 +        end
-+      end else begin
++      end else if (outcome == "performed") begin
 +        alarm_expect_trace(clear_edge, clear_edge, 1'b1,
 +                           $sformatf("alarm_ring_reset: ring reset %0d cycles into a clear performed", step));
-+        alarm_expect_trace(clear_edge + 1, clear_edge + 2, 1'b0,
++        alarm_expect_trace(clear_edge + 1, clear_edge + 1, 1'b0,
 +                           $sformatf("alarm_ring_reset: ring reset %0d cycles into a clear performed", step));
 +        if (request.state != REQUEST_ANSWERED) begin
 +          performed_unanswered++;
 +        end
 +      end
++      note($sformatf("alarm_ring_reset: ring reset %0d cycles into the clear at edge %0d: %s, ALARM read %b", step,
++                     clear_edge, outcome, value));
 +    end
 +    if (performed_unanswered == 0 || not_performed == 0) begin
 +      fail($sformatf("alarm_ring_reset: %0d clears performed unanswered and %0d not performed, expected some of each",
@@ -845,6 +938,15 @@ index 4242f81..87848b8 100644
 +  string alarm_case_names [9] = '{"sensor", "alarm_hold", "alarm_clear_present", "alarm_clear_race",
 +                                   "alarm_blind_clear", "alarm_read_clear", "alarm_core_reset",
 +                                   "alarm_reset_window", "alarm_ring_reset"};
++
++  function automatic bit runs_alarm_cases(string name);
++    foreach (alarm_case_names[position]) begin
++      if (alarm_case_names[position] == name) begin
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
 +
 +  // The sensor test runs every alarm case after its own checks, each after a core reset.
 +  task automatic alarm_run(input string name);
@@ -877,7 +979,7 @@ index 4242f81..87848b8 100644
    task automatic sensor_reading_expect(input bit enable, input logic [5:0] trim, output logic [7:0] droop);
      logic [31:0] data;
      bit          error;
-@@ -3658,20 +4379,21 @@ module rdl_unit_tb;
+@@ -3686,20 +4486,21 @@ module rdl_unit_tb;
  
    logic [5:0] trims [3] = '{6'h15, 6'h00, 6'h3f};
  
@@ -904,7 +1006,7 @@ index 4242f81..87848b8 100644
        wait_cycles(5);
        sensor_reading_expect(1'b1, trims[position], first);
        wait_cycles(37);
-@@ -3681,27 +4403,29 @@ module rdl_unit_tb;
+@@ -3709,27 +4510,29 @@ module rdl_unit_tb;
        end
      end
  
@@ -950,17 +1052,17 @@ index 4242f81..87848b8 100644
    endtask
  
    // FOUR-STATE RUN: a short reset, clear and traffic; every control output is checked for unknown values
-@@ -4186,7 +4910,8 @@ module rdl_unit_tb;
+@@ -4245,7 +5048,8 @@ module rdl_unit_tb;
      update_trace = $test$plusargs("update_trace");
      void'($value$plusargs("max_reports=%d", max_reports));
      void'($urandom(seed));
 -    watchdog_ns = 60000.0;
 +    // The alarm cases wait for the ring to drift against the alarms, which takes up to about 100,000 cycles.
-+    watchdog_ns = (test_name == "sensor") ? 240000.0 : 60000.0;
++    watchdog_ns = runs_alarm_cases(test_name) ? 240000.0 : 60000.0;
      fork
        begin
          #(watchdog_ns * period_ns);
-@@ -4210,7 +4935,8 @@ module rdl_unit_tb;
+@@ -4269,7 +5073,8 @@ module rdl_unit_tb;
        "ring": fork test_ring(); join
        "resets": fork test_resets(); join
        "crossing": fork test_crossing(); join

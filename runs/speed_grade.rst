@@ -336,51 +336,61 @@ Changes by case
 ================== ============================== ===============================
 Case               Old check                      New check
 ================== ============================== ===============================
-CLEAR edge         Cycles from the send of the    Ready must fall after the
-(``directed``)     first CLEAR write to           CLEAR write's access edge plus
-                   ``update_ready`` falling,      3, the access edge following
-                   used as the count of the       from the ring edge at which its
-                   three later clears, with one   request line rose. Inserts are
-                   insert offered at that count   offered from that earliest
-                   less one, at it and after it   edge on, each as soon as the
-                                                  one before is taken, until
-                                                  ready is seen low. The insert
-                                                  taken at the last edge before
-                                                  the fall must be gone after the
-                                                  clear, and the one refused
-                                                  after it taken no earlier than
-                                                  256 edges later and listed,
-                                                  else "edge not hit"
+CLEAR edge         Cycles from the send of the    Ready must fall after the CLEAR
+(``directed``)     first CLEAR write to           write's access edge plus 3, the
+                   ``update_ready`` falling, used access edge following from the
+                   as the count of the three      ring edge at which its request
+                   later clears, with one insert  line rose, one saved time for
+                   offered at that count less     both offers and check. Inserts
+                   one, at it and after it        are offered from that earliest
+                                                  edge on (one edge earlier in
+                                                  the third clear), each as soon
+                                                  as the one before is taken,
+                                                  until ready is seen low. The
+                                                  inserts taken up to the last
+                                                  edge before the fall must be
+                                                  gone after the clear, and the
+                                                  one refused after it listed,
+                                                  taken no earlier than 256 edges
+                                                  after the last queued insert's
+                                                  status
 Timed register     Access edge found by waiting   Access edge computed from the
 access (sensor     two ring edges and then one    time of the ring edge at which
-walk, QUEUE reads) ``clk`` edge, and the offset   the request line rises, for
-                   of the last access reused to   every ring edge, including the
-                   aim the droop reads            ones that aim the droop reads
+walk, QUEUE reads) ``clk`` edge, and the offset   the request line rises. A droop
+                   of the last access reused to   read waits for the first ring
+                   aim the droop reads            edge whose access edge fits,
+                                                  worked out ahead over the whole
+                                                  cycle of residues, and fails if
+                                                  none does
 Alarm cases        One offset measured at the     The access edge of each ring
-(release 1.1       first access and reused,       edge computed as above. Read to
-bench patch)       which needed ``ring_clk`` at   clear at least ``floor(6 x ring
-                   a whole number of ``clk``      period / clk period) + 4``
-                   periods. Read to clear at      cycles, and ``sensor_alarm``
-                   least 34 cycles, clear less    measured high on the port for
-                   alarm at least 36 cycles       at least two more (34 and 36 at
+(release 1.1 bench first access and reused, which edge computed as above. Read to
+patch)             needed ``ring_clk`` at a whole clear at least ``floor(6 x ring
+                   number of ``clk`` periods.     period / clk period) + 4``
+                   Read to clear at least 34      cycles, and ``sensor_alarm``
+                   cycles, clear less alarm at    measured high on the port for
+                   least 36 cycles                at least two more (34 and 36 at
                                                   1.0 ns, 37 and 39 at 909 ps).
                                                   Up to 64 alarms may pass before
-                                                  a case fits, instead of 12
-Ring reset against ALARM read 1 taken as a clear  ``sensor_alarm`` after the
-a clear            not performed                  clear's edge decides, since a
-                                                  later alarm can set ALARM[0]
-                                                  before the read. The read is
-                                                  still judged by the alarm
-                                                  scoreboard
-Alarm trace wait   Waited for the ``clk`` edge    Also waits until the
-                   by its count                   scoreboard has judged the edge,
-                                                  which a caller coming from a
-                                                  ring edge could see counted but
-                                                  not yet judged
+                                                  a case fits, instead of 12, and
+                                                  a ring period that can need
+                                                  more is not drawn
+Ring reset against ALARM read 1 taken as a clear  The alarm model's states
+a clear            not performed                  decide, as ``sensor_alarm``
+                                                  leaves them, and the read must
+                                                  give ALARM[0] of the state that
+                                                  is left. An alarm at C - 1 or C
+                                                  hides the clear's effect, and
+                                                  such a clear counts as neither
+Alarm trace wait   Waited for the ``clk`` edge by Also waits until the scoreboard
+                   its count                      has judged the edge, which a
+                                                  caller coming from a ring edge
+                                                  could see counted but not yet
+                                                  judged
 ================== ============================== ===============================
 
-The sensor run of the release 1.1 bench may now take up to about 100,000
-cycles, so its watchdog is 240,000 cycles. ``+max_reports=N`` prints more than
+A run of the release 1.1 bench that runs alarm cases (``sensor`` and each
+``alarm_*`` test) may now take up to about 100,000 cycles, so its watchdog is
+240,000 cycles. ``+max_reports=N`` prints more than
 30 failures, which the bad-input runs below need. The crossing run still
 measures one register write to size its sweep of resets, but it checks nothing
 against that count.
@@ -399,58 +409,123 @@ clear:
   BENCH FAIL cycle 15427: no status at edge 15426 for the update accepted at edge 15419 with the sequencer idle
   BENCH FAIL cycle 15725: lane 0 verdict 00a1 for ID 01d13b6e accepted at edge 15719, expected one of: 0003
 
+Faults of the first version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of this bench had these faults, each now fixed:
+
+* At 909 ps a ring period of 5004 ps moves the ring phase by 2520 ps, about
+  half the period, from one alarm to the next. The last waiting alarm case can
+  then need up to 90 alarms, more than the 64 allowed, and a correct design
+  would fail with "alarms passed with no case fitting them". This is the worked
+  out worst case. The first version's ``sensor`` run with 5004 ps forced at
+  909 ps passed at 21 phases from 0 to 900 ps (seed 1), so the failure was not
+  seen. The release 1.1 bench now works out, for each ring period, after how
+  many alarms the one-period window of a case has been moved over the whole
+  ring period. A period that needs 64 or more is not drawn (only 5004 ps at
+  909 ps, while 5005 ps needs 58), and a ``+ring_period_ps`` that can't serve
+  the alarm cases fails at once.
+* A droop read searched 16 x 256 ring edges for its access edge, and at 909 ps
+  and 5004 ps one target can need 4231 (worked out over start times, not seen
+  in a run). The search now covers the whole cycle of access-edge residues,
+  and the read fails if no edge fits.
+* Against a ring reset, a clear counted as performed unless ``sensor_alarm``
+  was seen high after C + 1, so a missing trace entry counted as performed
+  too. The read that followed was then checked only by the alarm scoreboard,
+  which stops judging after its first mismatch until the next core reset. The
+  model's states now decide, a missing entry fails, and the read must give
+  ALARM[0] of the state that is left (case stale_read_after_ring_reset below).
+  The performed branch also no longer expects ``sensor_alarm`` low after C + 2,
+  which an alarm at C + 1 sets again.
+* The 240,000-cycle watchdog covered only ``sensor``, and not the ``alarm_*``
+  tests that run the same cases alone.
+* The message of the CLEAR edge check ("update ready fell after edge") was
+  also part of the message for a missed insert, so a bad input could pass on
+  the wrong check.
+* The insert stream timed its first offer from the request that it expected
+  to carry the CLEAR write, and the check from the write's own request. One
+  saved time now serves both, and the two must agree.
+* The refused insert was only held to 256 edges after ready fell. It must now
+  also be taken no earlier than 256 edges after the status of the last queued
+  insert, since the clear starts only after that record. The third clear of
+  each run offers its first insert one edge earlier, so that two inserts are
+  queued at the closing edge, as in the old case.
+
 Bad inputs
 ~~~~~~~~~~
 
 ``make bad-inputs`` copies the checkout to build/tb/bad_input/NAME, applies
-tests/cases/NAME.patch (after eco/ for the alarm case), runs one test in the
-simulator and fails unless the named message appears. All three failed as
-expected:
+eco/ for the alarm cases and then tests/cases/NAME.patch, runs one test in
+the simulator and fails unless the named message appears. The same test on
+the copy without the case's patch is the control, which must end in BENCH
+PASS and must not print the message. All four failed as expected, and every
+control passed:
 
 =========================== ===================================== =====================
 Case                        Change                                Test, message
 =========================== ===================================== =====================
 sync_extra_stage            a third register in ``rdl_sync``      ``directed``, "update
-                                                                  ready fell after edge"
+                                                                  port closed by CLEAR
+                                                                  after edge"
 clear_admits_insert         ``update_ready`` ignores a running    ``directed``, "while
                             clear                                 the clear was still
                                                                   running"
 alarm_cleared_by_read       a read of ALARM clears ALARM[0],      ``alarm_read_clear``,
-                            which drops ``sensor_alarm`` early    "sensor_alarm high for"
+                            which drops ``sensor_alarm`` early    "sensor_alarm held
+                                                                  only"
+stale_read_after_ring_reset the first response after a ring       ``alarm_ring_reset``,
+                            reset carries the data of the         "cycles into a clear
+                            request held when it came             performed, ALARM read"
 =========================== ===================================== =====================
 
 ::
 
-  BENCH FAIL cycle 16853: update ready fell after edge 16511, expected after edge 16510, because the CLEAR write's request line rose at 16502918 ps and the write is performed at edge 16507
-  BENCH FAIL cycle 15753: the insert refused at edge 15420 was accepted at edge 15471, while the clear was still running
-  BENCH FAIL cycle 712: alarm_read_clear: read at E+3 with ALARM[0] 0 before: sensor_alarm high for 3 cycles, the least is 36 with ring_clk at 5007 ps, clk at 1000 ps
+  BENCH FAIL cycle 16813: update port closed by CLEAR after edge 16511, expected after edge 16510, because the write's request line rose at 16502918 ps and the write is performed at edge 16507
+  BENCH FAIL cycle 15718: the insert refused at edge 15420 was accepted at edge 15429, while the clear was still running (last queued status at edge 15426)
+  BENCH FAIL cycle 712: alarm_read_clear: read at E+3 with ALARM[0] 0 before: sensor_alarm held only 3 cycles, the least is 36 with ring_clk at 5007 ps, clk at 1000 ps
+  BENCH FAIL cycle 2113: alarm_ring_reset: ring reset 10 cycles into a clear performed, ALARM read 1 at edge 2092, expected 0
+
+On the first version of the bench, stale_read_after_ring_reset was reported
+once, by the scoreboard, which then stopped judging. The new check reports it
+at every one of the 13 performed clears from step 10 on. The controls are
+seen to work. With the first wording, "sensor_alarm high for", the control of
+alarm_cleared_by_read failed, because the note that a passing run prints
+after each read and clear holds the same words, so the message now reads
+"sensor_alarm held only".
 
 Seeds
 ~~~~~
 
 Twenty seeds of each changed run passed at 1.0 ns and at 909 ps in the
-simulator, on the bench and on the release 1.1 bench with its RTL patch
-(``+test=T +seed=1`` to ``20``):
+simulator (``+test=T +seed=1`` to ``20``), on the bench and on the release 1.1
+bench with its RTL patch. The ``alarm_*`` row covers the eight tests
+``alarm_hold`` to ``alarm_ring_reset``:
 
-==================== ========= ========= ================= ===============
-Run                  ``clk``   Passed    Ring periods, ps  Phases
-==================== ========= ========= ================= ===============
-``directed``         1.0 ns    20 of 20  15, 5002 to 5024  3 to 960 ps
-``directed``         909 ps    20 of 20  15, 5000 to 5020  61 to 856 ps
-``sensor``           1.0 ns    20 of 20  12, 5001 to 5025  9 to 932 ps
-``sensor``           909 ps    20 of 20  16, 5000 to 5022  32 to 852 ps
-``resets``           1.0 ns    20 of 20  14, 5002 to 5023  40 to 983 ps
-``resets``           909 ps    20 of 20  15, 5000 to 5025  74 to 839 ps
-1.1 ``directed``     both      40 of 40  as ``directed``   as ``directed``
-1.1 ``sensor``       both      40 of 40  as ``sensor``     as ``sensor``
-==================== ========= ========= ================= ===============
+==================== ========= =========== ================= ===============
+Run                  ``clk``   Passed      Ring periods, ps  Phases
+==================== ========= =========== ================= ===============
+``directed``         1.0 ns    20 of 20    15, 5002 to 5024  3 to 960 ps
+``directed``         909 ps    20 of 20    15, 5000 to 5020  61 to 856 ps
+``sensor``           1.0 ns    20 of 20    12, 5001 to 5025  9 to 932 ps
+``sensor``           909 ps    20 of 20    16, 5000 to 5022  32 to 852 ps
+1.1 ``directed``     both      40 of 40    as ``directed``   as ``directed``
+1.1 ``sensor``       1.0 ns    20 of 20    12, 5001 to 5025  9 to 932 ps
+1.1 ``sensor``       909 ps    20 of 20    14, 5001 to 5025  32 to 852 ps
+1.1 ``alarm_*``      both      320 of 320  5000 to 5025      6 to 980 ps
+==================== ========= =========== ================= ===============
 
-Every one of the 120 clears of the ``directed`` runs saw the insert at the
-closing edge and the refused one. A sweep of the release 1.1 ``sensor`` run
-over every ring period from 5000 to 5025 ps at both core periods, at a phase
-of 700 ps, passed but for 5020 ps at 1.0 ns, which is not drawn (see Clocks).
-Of the periods that are drawn, the longest run took 99,937 cycles (5004 ps at
-909 ps), against the 240,000 of its watchdog. 5019 ps took 155,860.
+The 909 ps runs of the bench drew 5004 ps among others, which the release 1.1
+bench no longer draws. Every one of the 240 clears of the ``directed`` runs
+saw the inserts at the closing edge and the refused one. The 720 ring resets
+against a clear in the ``alarm_ring_reset`` runs left 531 clears performed and
+189 not performed, and none with its effect hidden by an alarm. The longest
+release 1.1 ``sensor`` run took 85,819 cycles (5021 ps at 1.0 ns), and 5005 ps
+forced at 909 ps, the slowest period that is drawn, took 91,785, against the
+240,000 of the watchdog. With 5004 ps forced at 909 ps the run stops at once:
+
+::
+
+  BENCH FAIL cycle 0: +ring_period_ps=5004 can't serve the alarm cases with clk at 909 ps, because it is a whole number of clk periods, drifts by less than 50 ps per alarm, or can let more than 64 alarms pass before a case fits
 
 Sign-off of the bench
 ~~~~~~~~~~~~~~~~~~~~~
@@ -482,6 +557,28 @@ which ran beside rdl_sequencer_fast. The grade's three configurations report
 only that the pending rows for test=directed, test=sensor, coverage and mutants
 now have nothing failing under them.
 
+After the fixes above, on the same commit with these changes uncommitted and
+after ``make eco-sources``, ``signoff run signoff/CONFIG.toml --only
+bench,coverage,mutants --out build/so2/CONFIG -j 3`` gave the same figures:
+
+=================== ============ ============== =============== =============
+Configuration       Mutants, all Mutants,       Lines,          Bench items
+                                 control        branches
+=================== ============ ============== =============== =============
+rdl_unit_eco        28 of 30     19 of 20       98.8%, 98.3%    16 of 16
+rdl_unit_fast       28 of 30     18 of 20       98.8%, 98.3%    16 of 18
+rdl_lane_fast       29 of 30     20 of 20       100%, 100%      15 of 16
+=================== ============ ============== =============== =============
+
+The survivors are those above (the sequencer's stash bump, 96, survived on
+rdl_unit_fast again). Each item missing on the grade's configurations is a
+pending row with nothing failing under it (test=directed, test=sensor,
+coverage and mutants), which is expected until the rows are removed.
+The message of alarm_cleared_by_read was reworded after these runs, and
+``--only bench`` of rdl_unit_eco on the final patch passed 16 of 16 items
+again (build/so2/rdl_unit_eco_bench). Coverage and mutants were not repeated
+for that change of text.
+
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -494,8 +591,11 @@ What failed or was not checked
   specification allows. On the locked bench seeds 4, 8 and 14 failed at
   1.0 ns and 7 and 15 at 909 ps. Which seeds fail moves with the ring timing.
   Sign-off runs seed 1, which passes.
-* 5019 and 5020 ps at 1.0 ns are not drawn, and 5020 ps forced fails the
-  release 1.1 ``sensor`` run ("alarms passed with no case fitting them").
+* 5019 and 5020 ps at 1.0 ns are drawn by neither bench, and 5004 ps at
+  909 ps only by the bench without the release 1.1 patch, which has no alarm
+  cases. Any of the three forced stops a release 1.1 alarm run at the start.
+* The branch for a clear whose effect an alarm at C - 1 or C hides was not
+  reached in the 1,440 ring resets against a clear of the seed runs.
 * The crossing run sizes its sweep by one measured write, as before.
 * No case reaches the ring half's path for a request taken just as the core
   reset reaches the ring side (rdl_ring_bridge_ring.sv lines 85 and 87),

@@ -546,6 +546,9 @@ module rdl_unit_tb;
     end
     update = updates.pop_front();
     statuses_seen++;
+    if (clear_stream_on) begin
+      clear_stream_statuses[update.id] = cycle;
+    end
     if (status_data[27:0] != update.update[UPDATE_SEQUENCE_LSB +: 28]) begin
       fail($sformatf("status sequence %h, expected %h", status_data[27:0], update.update[UPDATE_SEQUENCE_LSB +: 28]));
     end
@@ -671,8 +674,9 @@ module rdl_unit_tb;
   endfunction
 
   // UPDATE DRIVER
-  bit     clear_stream_on = 1'b0;       // the CLEAR case records the accept edge of every update
+  bit     clear_stream_on = 1'b0;       // the CLEAR case records the accept and status edges of every update
   longint clear_stream_accepts [logic [31:0]];
+  longint clear_stream_statuses [logic [31:0]];
 
   function automatic void drive_update();
     update_t update;
@@ -1675,11 +1679,15 @@ module rdl_unit_tb;
   // Inserts are offered from the earliest edge at which the CLEAR write lets update ready fall, each as soon as
   // the one before is taken, until ready is seen low. The one accepted at the last edge before ready falls is
   // in the queue, so it is applied before the clear and gone afterwards. The one offered in the first cycle
-  // with ready low waits for the end of the clear, at least its 256 broadcasts, and is applied after it. The
-  // first offer is not earlier, so that the last insert before the fall reaches an idle sequencer. Ready must
-  // fall at the edge that the CLEAR write's ring edge gives (Interface of the reference-data unit, Clear).
+  // with ready low waits for the end of the clear, which starts after the queued insert's status record and
+  // takes 256 broadcasts, and is applied after it. The first offer is not earlier, so that the last insert
+  // before the fall reaches an idle sequencer, except in the last attempt, which starts one edge earlier so
+  // that two inserts are queued. Ready must fall at the edge that the CLEAR write's ring edge gives (Interface
+  // of the reference-data unit, Clear).
   longint      port_closed = -1;
   int          clear_request = -1;
+  longint      clear_rise_ps = -1;      // the CLEAR write's request line, as the stream timed it
+  int          clear_lead = 3;          // first offer, in edges after the CLEAR write is performed
   logic [31:0] clear_stream_ids [$];
 
   task automatic clear_insert_offer(input longint earliest);
@@ -1694,7 +1702,8 @@ module rdl_unit_tb;
     while (request_position(clear_request) < 0) begin
       @(negedge clk);
     end
-    first_offer = access_edge_of(requests[request_position(clear_request)].rise_ps) + 3;
+    clear_rise_ps = requests[request_position(clear_request)].rise_ps;
+    first_offer = access_edge_of(clear_rise_ps) + clear_lead;
     while (cycle + 2 < first_offer) begin
       @(negedge clk);
     end
@@ -1716,13 +1725,18 @@ module rdl_unit_tb;
       logic [31:0] refused;
       longint      access;
       longint      closing;
+      longint      clear_start;
       bit          last_hit;
+      bit          early_hit;
       bit          refused_hit;
 
       wait_ready(600);
       port_closed = -1;
+      clear_rise_ps = -1;
+      clear_lead = attempt == 2 ? 2 : 3;
       clear_stream_ids.delete();
       clear_stream_accepts.delete();
+      clear_stream_statuses.delete();
       clear_stream_on = 1'b1;
       clear_request = request_numbers + ring_offers.size();
       fork
@@ -1732,40 +1746,54 @@ module rdl_unit_tb;
       wait_updates_done(600);
       clear_stream_on = 1'b0;
 
-      access = access_edge_of(last_write_rise_ps);
+      // one ring edge times both the offers and the expected edge
+      if (clear_rise_ps != last_write_rise_ps) begin
+        fail($sformatf("the CLEAR write's request line rose at %0d ps, and the insert stream was timed from %0d ps",
+                       last_write_rise_ps, clear_rise_ps));
+      end
+      access = access_edge_of(clear_rise_ps);
       closing = access + 3;
       note($sformatf("CLEAR write performed at edge %0d, update ready low after edge %0d, %0d inserts offered",
                      access, port_closed, clear_stream_ids.size()));
       if (port_closed != closing) begin
-        fail($sformatf({"update ready fell after edge %0d, expected after edge %0d, because the CLEAR write's ",
+        fail($sformatf({"update port closed by CLEAR after edge %0d, expected after edge %0d, because the write's ",
                         "request line rose at %0d ps and the write is performed at edge %0d"},
-                       port_closed, closing, last_write_rise_ps, access));
+                       port_closed, closing, clear_rise_ps, access));
       end
 
-      // the insert accepted at the edge before ready fell, and the one refused after it
+      // the inserts accepted up to the edge before ready fell, and the one refused after it
       last_hit = 1'b0;
+      early_hit = attempt != 2;
       refused_hit = 1'b0;
+      clear_start = -1;
       refused = clear_stream_ids[clear_stream_ids.size() - 1];
       foreach (clear_stream_ids[position]) begin
         logic [31:0] id;
         id = clear_stream_ids[position];
-        if (clear_stream_accepts.exists(id) && clear_stream_accepts[id] == port_closed && port_closed >= 0) begin
-          last_hit = 1'b1;
+        if (clear_stream_accepts.exists(id) && clear_stream_accepts[id] <= port_closed && port_closed >= 0) begin
           ids.push_back(id);
+          last_hit |= clear_stream_accepts[id] == port_closed;
+          early_hit |= clear_stream_accepts[id] == port_closed - 1;
+          if (clear_stream_statuses.exists(id) && clear_stream_statuses[id] > clear_start) begin
+            clear_start = clear_stream_statuses[id];
+          end
         end
       end
       if (port_closed >= 0 && clear_stream_accepts.exists(refused)
           && clear_stream_accepts[refused] > port_closed + 1) begin
         refused_hit = 1'b1;
         ids.push_back(refused);
-        if (clear_stream_accepts[refused] < port_closed + 256) begin
-          fail($sformatf("the insert refused at edge %0d was accepted at edge %0d, while the clear was still running",
-                         port_closed + 1, clear_stream_accepts[refused]));
+        if (clear_stream_accepts[refused] < port_closed + 256 || clear_start < 0
+            || clear_stream_accepts[refused] < clear_start + 256) begin
+          fail($sformatf({"the insert refused at edge %0d was accepted at edge %0d, while the clear was still ",
+                          "running (last queued status at edge %0d)"},
+                         port_closed + 1, clear_stream_accepts[refused], clear_start));
         end
       end
-      if (!last_hit || !refused_hit) begin
-        fail($sformatf("edge not hit: update ready fell after edge %0d, insert accepted there %b, refused after it %b",
-                       port_closed, last_hit, refused_hit));
+      if (!last_hit || !early_hit || !refused_hit) begin
+        fail($sformatf({"inserts around the closing edge missed: ready low after edge %0d, insert accepted there %b, ",
+                        "one edge before %b, refused after it %b"},
+                       port_closed, last_hit, early_hit, refused_hit));
       end
       lookups_on_every_lane(ids);
     end
@@ -3760,26 +3788,57 @@ module rdl_unit_tb;
   endtask
 
   // A read performed at the first edge congruent to one of the targets modulo period, which it then removes.
-  // Access edges of successive ring edges lie 5 or 6 cycles apart and drift against the period from lap to
-  // lap, so every residue comes within some tens of laps.
-  task automatic timed_read_at(input logic [9:0] address, ref longint targets [$], input int period,
-                               output longint performed, output logic [31:0] value);
-    int chosen;
+  // The access edges of the coming ring edges are worked out ahead. Their residues repeat after period times
+  // clk_period_ps over the greatest common divisor with ring_period_ps ring edges, so a target that none of
+  // those reaches is never reached, and the read fails rather than being left out.
+  function automatic longint ring_edges_to_target(ref longint targets [$], input int period,
+                                                  output int chosen);
+    longint laps;
+    longint common;
+    longint rest;
+    longint access;
+    common = ring_period_ps;
+    rest = longint'(period) * clk_period_ps;
+    while (rest != 0) begin
+      longint next;
+      next = common % rest;
+      common = rest;
+      rest = next;
+    end
+    laps = longint'(period) * clk_period_ps / common;
     chosen = -1;
-    for (int step = 0; step < 16 * period && chosen < 0; step++) begin
-      @(posedge ring_clk);
+    for (longint ahead = 0; ahead < laps; ahead++) begin
+      access = access_edge_of(now_ps() + (ahead + 2) * ring_period_ps);
       foreach (targets[position]) begin
-        if ((((access_edge_here() - targets[position]) % period) + period) % period == 0) begin
+        if ((((access - targets[position]) % period) + period) % period == 0) begin
           chosen = position;
+          return ahead;
         end
       end
     end
+    return -1;
+  endfunction
+
+  task automatic timed_read_at(input logic [9:0] address, ref longint targets [$], input int period,
+                               output longint performed, output logic [31:0] value);
+    int     chosen;
+    longint ahead;
+    longint target;
+    @(posedge ring_clk);
+    ahead = ring_edges_to_target(targets, period, chosen);
     if (chosen < 0) begin
-      fail($sformatf("no ring edge gives an access at edge %0d modulo %0d", targets[0], period));
+      fail($sformatf("no ring edge gives an access at edge %0d modulo %0d with ring_clk at %0d ps, clk at %0d ps",
+                     targets[0], period, ring_period_ps, clk_period_ps));
       targets.delete();
       return;
     end
+    target = targets[chosen];
     targets.delete(chosen);
+    repeat (ahead) @(posedge ring_clk);
+    if ((((access_edge_here() - target) % period) + period) % period != 0) begin
+      fail($sformatf("timed read for edge %0d modulo %0d would be performed at edge %0d", target, period,
+                     access_edge_here()));
+    end
     timed_access_here(1'b0, address, 32'h0, performed, value);
   endtask
 
