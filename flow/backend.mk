@@ -46,8 +46,16 @@ signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))$(if $(VARIANT),_$(VARIANT))
 views_stage = $(if $(filter rdl_unit,$(1)),$(UNIT_STAGE),final)
 views_dir = $(call layout_dir,$(1))/$(or $(VIEWS_FOLDER_$(1)),views)
 VIEWS_MODES_rdl_unit := func shift
-# Only the layout that the sign-off reads can take its extraction.
-views_signoff_parasitics = $(if $(filter $(SIGNOFF_ROOT)/$(1)/layout,$(call layout_dir,$(1))),build/signoff/$(call signoff_name,$(1))/parasitics)
+# Only the layout that the sign-off reads can take its extraction. A
+# partition's views always wait for an extraction of its layout by the
+# sign-off, so that the top is laid out on the same views in every build. The
+# unit's model takes the extraction of the top's own sign-off once that has
+# run on the layout.
+views_extraction = $(if $(filter $(PARTITIONS),$(1)),build/extraction,build/signoff)/$(call signoff_name,$(1))
+views_signoff_parasitics = $(if $(filter $(SIGNOFF_ROOT)/$(1)/layout,$(call layout_dir,$(1))),$(call views_extraction,$(1))/parasitics)
+views_signoff_inputs = $(if $(call views_signoff_parasitics,$(1)),$(if $(filter $(PARTITIONS),$(1)),\
+  $(call views_extraction,$(1))/report.json,$(wildcard $(call views_signoff_parasitics,$(1))/*.spef)))
+EXTRACTION_THREADS ?= 4
 views_names = $(foreach c,$(VIEW_CORNERS),$(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),$(1)_$(m)_$(c)),$(1)_$(c)))
 
 # $(call views_session,LEVEL,CORNER,MODE[,FOLDER,SDC]) writes the views of one
@@ -61,11 +69,11 @@ views_session = { mkdir -p $(or $(4),$(call views_dir,$(1))) && \
   || { tail -5 $(call views_log,$(1),$(2),$(3),$(4)); false; }; }
 views_log = $(or $(4),$(call views_dir,$(1)))/$(1)$(if $(3),_$(3))_$(2).log
 
-# The views stage reads the constraints of each mode, the margin script and
-# the sensor's views at every corner.
+# The views stage reads the constraints of each mode, the margin script, a
+# derivative's margin settings and the sensor's views at every corner.
 views_sdc = $(if $(VIEWS_MODES_$(1)),$(foreach m,$(VIEWS_MODES_$(1)),$(CONSTRAINTS_DIR)/$(1)_$(m).sdc),$(SDC_$(1)))
 views_inputs = $(call stage_inputs,$(1),views,$(VIEW_CORNERS),flow/views.tcl scripts/view_margin.py \
-  $(foreach sdc,$(call views_sdc,$(1)),$(call sdc_files,$(sdc))),$(call views_stage,$(1)) $(VIEWS_MODES_$(1)) \
+  $(wildcard flow/levels/$(VARIANT)/$(1)_views.tcl) $(foreach sdc,$(call views_sdc,$(1)),$(call sdc_files,$(sdc))),$(call views_stage,$(1)) $(VIEWS_MODES_$(1)) \
   $(call views_sdc,$(1)) $(call views_signoff_parasitics,$(1)))
 
 define backend_rules
@@ -104,7 +112,7 @@ $(call checksum_rule,$(call layout_dir,$(1))/final.gds.sha256,$(call layout_dir,
 # The record of the parasitics that each view was written from stands for
 # them all, because the abstract is not rewritten for a new extraction.
 $(call views_dir,$(1))/$(1).parasitics: $(call layout_dir,$(1))/$(call views_stage,$(1)).spef \
-  $(if $(call views_signoff_parasitics,$(1)),$(wildcard $(call views_signoff_parasitics,$(1))/*.spef)) \
+  $(call views_signoff_inputs,$(1)) \
   $(PARTITION_CHECKSUMS_$(1)) $(if $(filter $(PARTITIONS),$(1)),$(call checksum_missing,$(call views_dir,$(1))/$(1).views.sha256)) \
   $(call views_inputs,$(1))
 	$(foreach c,$(VIEW_CORNERS),$(foreach m,$(or $(VIEWS_MODES_$(1)),-),$$(call views_session,$(1),$(c),$(filter-out -,$(m))) && )) \
@@ -134,23 +142,30 @@ endef
 $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(eval $(call tree_view_rule,$(p),$(c)))))
 
 $(foreach l,$(LEVELS),$(eval $(call backend_rules,$(l))))
+
+# EXTRACTION FOR THE VIEWS
+# The sign-off's extraction alone, in a folder of its own, for each partition
+# laid out where the sign-off reads it.
+define extraction_rule
+$(call views_extraction,$(1))/report.json: $(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.gds
+	mkdir -p $$(@D) && signoff run signoff/$(call signoff_name,$(1)).toml --only parasitics --out $$(@D) -j $(EXTRACTION_THREADS) > $$(@D).log 2>&1 \
+	  || { tail -5 $$(@D).log; false; }
+endef
+$(foreach p,$(PARTITIONS),$(if $(call views_signoff_parasitics,$(p)),$(eval $(call extraction_rule,$(p)))))
+
 $(foreach p,$(PARTITIONS),$(eval $(call checksum_rule,$(call views_dir,$(p))/$(p).views.sha256,$(call views_dir,$(p))/$(p).parasitics)))
 
 # ECO
-# A round on the routed top, timed with the sign-off's own extraction where it
-# exists. It writes its own database, DEF, netlist and GDS beside the finish
-# stage's, which stay as they are.
-# The ECO stage is the same for release 1.1's top and its alarm ECO, so it
-# reads the parasitics of the top's own sign-off whatever UNIT_STAGE says.
-SIGNOFF_PARASITICS_rdl_unit ?= build/signoff/rdl_unit$(if $(VARIANT),_$(VARIANT))/parasitics
+# A round on the routed top, timed with the flow's own extraction. It writes
+# its own database, DEF, netlist and GDS beside the finish stage's, which stay
+# as they are.
 ECO_DIR := $(call layout_dir,rdl_unit)
 
 .PHONY: eco-rdl_unit
 eco-rdl_unit: $(ECO_DIR)/eco.gds
 
-$(ECO_DIR)/eco.odb: export PARASITICS_DIR = $(SIGNOFF_PARASITICS_rdl_unit)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/final.odb $(call stage_inputs,rdl_unit,eco,SS FF,\
-  flow/eco.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_rdl_unit)),$(SDC_rdl_unit) $(SIGNOFF_PARASITICS_rdl_unit))
+  flow/eco.tcl $(BACKEND_SCRIPTS) $(call sdc_files,$(SDC_rdl_unit)),$(SDC_rdl_unit))
 	$(call stage,rdl_unit,eco)
 	@$(call record_stage,rdl_unit,eco)
 

@@ -9,81 +9,19 @@ read_sdc $::env(FLOW_SDC)
 source $flow_dir/layer_rc.tcl
 
 # PARASITICS
-# Each scene takes the sign-off extraction of its corner where it was made from
-# this layout, so that the ECO sees the slack and slew that sign-off reports.
-# An older one belongs to an earlier layout.
-set signoff_spefs {}
+# The ECO times the finished layout on the flow's own extraction. It never
+# reads an earlier sign-off's, so that the result depends only on the
+# finished layout and not on which runs came before it in the build.
 foreach scene {SS FF} {
-  set spef $::env(PARASITICS_DIR)/$scene.spef
-  if {[file exists $spef] && [file mtime $spef] >= [file mtime $layout_dir/final.odb]} {
-    dict set signoff_spefs $scene $spef
-  } else {
-    set spef $layout_dir/final.spef
-  }
-  puts "eco: $scene parasitics from $spef"
-  read_spef -corner $scene $spef
-}
-
-# The flow's extraction reads the top's long M6 and M7 wires and its clock
-# trunk up to 28% lighter than the sign-off's does, and the top's worst paths
-# up to 34 ps faster. A later round therefore keeps the sign-off's parasitics
-# on every net whose own extracted capacitance has moved by less than 2% since
-# the finished layout, and takes the flow's only for the others.
-set changed_share 0.02
-
-proc extracted_capacitances {spef} {
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  set names {}
-  foreach {- key name} [regexp -all -inline -line {^(\*\d+) (\S+)$} $text] {
-    dict set names $key $name
-  }
-  set capacitances {}
-  foreach {- key value} [regexp -all -inline -line {^\*D_NET (\S+) (\S+)$} $text] {
-    if {[dict exists $names $key]} {
-      set key [dict get $names $key]
-    }
-    dict set capacitances [string map {\\ {}} $key] $value
-  }
-  return $capacitances
+  read_spef -corner $scene $layout_dir/final.spef
 }
 
 proc read_extraction {} {
-  global layout_dir platform_dir signoff_spefs finished_capacitances changed_share
+  global layout_dir
   extract_routed
   write_spef $layout_dir/eco.spef
-  if {![dict size $signoff_spefs]} {
-    read_spef $layout_dir/eco.spef
-    return
-  }
-
-  set changed {}
-  dict for {net value} [extracted_capacitances $layout_dir/eco.spef] {
-    if {![dict exists $finished_capacitances $net]} {
-      lappend changed $net
-      continue
-    }
-    set before [dict get $finished_capacitances $net]
-    if {abs($value - $before) > $changed_share * $before} {
-      lappend changed $net
-    }
-  }
-  dict for {scene spef} $signoff_spefs {
-    read_spef -corner $scene $spef
-  }
-  # An empty list would write every net.
-  if {[llength $changed]} {
-    write_spef -nets $changed $layout_dir/eco_changed.spef
-    read_spef $layout_dir/eco_changed.spef
-  }
-  puts "eco: [llength $changed] nets timed on the flow's extraction, the others on the sign-off's"
+  read_spef $layout_dir/eco.spef
 }
-
-if {[dict size $signoff_spefs]} {
-  set finished_capacitances [extracted_capacitances $layout_dir/final.spef]
-}
-
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -96,12 +34,11 @@ if {![info exists eco_hold_margin]} {
 }
 set signoff_target 5.0            ;# rerouting the resized cells' nets moves slack by a few ps
 
-# The nets that take the flow's extraction still leave paths up to 10.6 ps
-# better than sign-off reads them, so rounds judged on them aim 11 ps higher.
-# Without the sign-off's extraction every net takes the flow's, which reads
-# the top's worst paths up to 34 ps faster.
-set extraction_margin [expr {[dict size $signoff_spefs] ? 11.0 : 34.0}]
-set setup_target [expr {$signoff_target + ([dict size $signoff_spefs] ? 0 : $extraction_margin)}]
+# The flow's extraction reads the top's long M6 and M7 wires and its clock
+# trunk up to 28% lighter than the sign-off's, and the top's worst paths up
+# to 34 ps faster, so setup is judged 34 ps higher.
+set extraction_margin 34.0
+set setup_target [expr {$signoff_target + $extraction_margin}]
 
 # CELL CHOICES
 proc cell_parts {name} {

@@ -132,19 +132,29 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # for shape, so that its own abstract stays the same.
 proc place_pins_from_abstract {lef} {
   set stream [open $lef]
-  set text [read $stream]
+  set lines [split [read $stream] \n]
   close $stream
   set placed 0
-  foreach {- name body} [regexp -all -inline -line {^  PIN (\S+)\n((?:.*\n)*?)  END \1$} $text] {
-    if {![regexp {USE SIGNAL} $body]} {
+  set name ""
+  foreach line $lines {
+    if {$name eq ""} {
+      regexp {^  PIN (\S+)$} $line -> name
+      set body ""
       continue
     }
-    if {![regexp {LAYER (\S+) ;\s+RECT (\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
-      error "floorplan: pin $name of $lef has no layer and shape"
+    if {$line ne "  END $name"} {
+      append body $line \n
+      continue
     }
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-    incr placed
+    if {[regexp {USE SIGNAL} $body]} {
+      if {![regexp {LAYER (\S+) ;\s+RECT (\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
+        error "floorplan: pin $name of $lef has no layer and shape"
+      }
+      place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr placed
+    }
+    set name ""
   }
   set ports [llength [get_ports *]]
   if {$placed != $ports} {

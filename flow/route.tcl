@@ -70,11 +70,23 @@ global_route -end_incremental -verbose -allow_congestion -congestion_report_file
 set messages [utl::teeStringEnd]
 
 # The incremental routing after repair routes again only the nets that repair
-# changed. Where that leaves overflow, every net is routed globally again.
+# changed. Where that leaves overflow, every net is routed globally again. By
+# default the router ends its rounds once two gain little, which left 4 to 5
+# tracks on the grade's partitions while the overflow was still falling, so
+# this route runs a fixed number of rounds. It also routes without slack
+# weights, because the critical nets kept their straight routes through the
+# last overflowing gcells.
+set reroute_rounds 100
 if {[overflow_tracks $messages] > $routed_overflow_limit} {
   puts "route: [overflow_tracks $messages] tracks of overflow after repair, every net routed globally again"
+  if {[info exists routed_layer_adjustments]} {
+    foreach {layer adjustment} $routed_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
   utl::teeStringBegin
-  global_route -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt
+  global_route -verbose -allow_congestion -congestion_iterations $reroute_rounds -critical_nets_percentage 0 \
+    -congestion_report_file $layout_dir/groute_congestion.rpt
   set messages [utl::teeStringEnd]
 }
 check_overflow $messages $routed_overflow_limit

@@ -33,13 +33,19 @@ if {[string match *set_driving_cell* $written]} {
 # PARASITICS
 # The sign-off extracts a level with other via resistances and coupling than
 # the flow, which moved partition ports by up to 21 ps. The views take the
-# sign-off's extraction when it is newer than the database, so that the next
-# level is timed on the parasitics that this one was signed off with.
+# sign-off's extraction where its report lists this very layout, by checksum,
+# so that the next level is timed on the parasitics that this one is signed
+# off with, whatever the files' dates.
 set parasitics $layout_dir/$stage.spef
-set signoff_parasitics $::env(SIGNOFF_PARASITICS)/$corner.spef
-if {$::env(SIGNOFF_PARASITICS) ne "" && [file exists $signoff_parasitics]
-    && [file mtime $signoff_parasitics] > [file mtime $database]} {
-  set parasitics $signoff_parasitics
+set signoff_dir $::env(SIGNOFF_PARASITICS)
+if {$signoff_dir ne "" && [file exists $signoff_dir/$corner.spef] && [file exists $signoff_dir/../report.json]} {
+  set stream [open $signoff_dir/../report.json]
+  set report [read $stream]
+  close $stream
+  set layout_sum [lindex [exec sha256sum $layout_dir/$stage.def] 0]
+  if {[string first "\"$layout_dir/$stage.def\": \"$layout_sum\"" $report] >= 0} {
+    set parasitics $signoff_dir/$corner.spef
+  }
 }
 read_spef $parasitics
 set stream [open $views_dir/$name.parasitics w]
@@ -53,7 +59,17 @@ puts "views: $name from $stage.odb and $parasitics"
 # lumped load that stands for the wire at each port.
 set library $views_dir/$name.lib
 write_timing_model -library_name $name -cell_name $level $library
-puts [exec python3 scripts/view_margin.py --margin 3 $library]
+set settings [file join $flow_dir levels $::env(VARIANT) ${level}_views.tcl]
+if {$::env(VARIANT) ne "" && [file exists $settings]} {
+  source $settings
+}
+set margin_options {}
+if {[info exists late_port_margin] && [dict exists $late_port_margin $corner]} {
+  dict for {port margin} [dict get $late_port_margin $corner] {
+    lappend margin_options --late-port $port=$margin
+  }
+}
+puts [exec python3 scripts/view_margin.py --margin 3 {*}$margin_options $library]
 
 # ABSTRACT
 # The abstract is replaced when the layout is newer or its text changes. A new

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import re
 import sys
 
@@ -14,6 +15,7 @@ UNTOUCHED = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_cl
 CHECK_TABLES = ("rise_constraint", "fall_constraint")
 DELAY_TABLES = ("cell_rise", "cell_fall")
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+PIN = re.compile(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
 
 
 # LIBERTY GROUPS
@@ -41,12 +43,28 @@ def shift_tables(body, tables, offset):
     return re.subn(pattern, shift, body, flags=re.S)
 
 
+def port_margins(values):
+    margins = {}
+    for value in values:
+        port, _, margin = value.rpartition("=")
+        try:
+            margins[port] = float(margin)
+        except ValueError:
+            sys.exit("view margin: %s is not PORT=PS" % value)
+        if not port or margins[port] < 0:
+            sys.exit("view margin: %s is not PORT=PS" % value)
+    return margins
+
+
 # MARGIN
 def main():
     parser = argparse.ArgumentParser(description="Adds a margin toward pessimism to every arc of a timing view.")
     parser.add_argument("--margin", type=float, required=True, help="ps")
+    parser.add_argument("--late-port", action="append", default=[], metavar="PORT=PS",
+                        help="more margin on the late clock to output of one output port")
     parser.add_argument("library")
     arguments = parser.parse_args()
+    late_ports = port_margins(arguments.late_port)
 
     with open(arguments.library) as stream:
         text = stream.read()
@@ -55,9 +73,12 @@ def main():
     if not re.search(r'time_unit\s*:\s*"1ps"', text):
         sys.exit("view margin: %s is not in ps" % arguments.library)
 
+    pins = [(match.start(), match.group(1)) for match in PIN.finditer(text)]
+    pin_starts = [start for start, _ in pins]
     pieces = []
     last = 0
     counts = {"check": 0, "late": 0, "early": 0}
+    widened = set()
     for start, end in timing_groups(text):
         body = text[start:end]
         kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", body)
@@ -71,6 +92,11 @@ def main():
         elif kind in DELAYS:
             side = "early" if re.search(r"\bsdf_cond\s*:", body) else "late"
             offset = -arguments.margin if side == "early" else arguments.margin
+            index = bisect.bisect(pin_starts, start) - 1
+            pin = pins[index][1] if index >= 0 else None
+            if side == "late" and pin in late_ports:
+                offset += late_ports[pin]
+                widened.add(pin)
             body, found = shift_tables(body, DELAY_TABLES, offset)
             counts[side] += found
         elif kind not in UNTOUCHED:
@@ -82,6 +108,8 @@ def main():
     pieces.append(text[last:])
     if not all(counts.values()):
         sys.exit("view margin: %s lacks setup, late or early arcs (%s)" % (arguments.library, counts))
+    if set(late_ports) - widened:
+        sys.exit("view margin: %s has no late arc on %s" % (arguments.library, " ".join(sorted(set(late_ports) - widened))))
 
     # The mark goes after the writer's first line and stops a second margin.
     result = "".join(pieces)
@@ -91,6 +119,8 @@ def main():
         stream.write(result)
     print("view margin: %s, %g ps on %d check, %d late and %d early tables"
           % (arguments.library, arguments.margin, counts["check"], counts["late"], counts["early"]))
+    for port in sorted(late_ports):
+        print("view margin: %g ps more on the late clock to output of %s" % (late_ports[port], port))
 
 
 if __name__ == "__main__":

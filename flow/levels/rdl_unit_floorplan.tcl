@@ -121,6 +121,16 @@ create_blockage -region [list $west_x $sensor_y [expr {$sensor_x - $sensor_keepo
 create_blockage -region [list [expr {$sensor_x + $sensor_width + $sensor_keepout + $sensor_register_room}] $sensor_y \
   $central_x $north_lane_y]
 
+# A level can keep the south strip's east end, under the corner of lane 3,
+# free of logic while it is placed, so that the wires that turn north there
+# into the east strip find their tracks.
+if {[info exists south_corner_room]} {
+  lassign $south_corner_room room_width room_height
+  set lane3_east [expr {$east_x + $lane_width}]
+  create_blockage -region [list [expr {$lane3_east - $room_width}] [expr {$south_lane_y - $room_height}] \
+    $lane3_east $south_lane_y]
+}
+
 # SENSOR KEEP-OUT
 # Cells keep their distance because rows around the sensor are cut back, and
 # the partitions keep theirs by their own south keep-out.

@@ -17,3 +17,14 @@ set pin_groups {
   {right 0.875 0.975 {result_*}}
 }
 set pin_min_distance 1
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow. As in the
+# sequencer, the M6 straps leave few tracks in the gcells that they cross at
+# the east edge of ways 1 and 2, where way 0's and way 1's read data climb
+# over the SRAM pair to the way select in the channel beside way 3. The last
+# global route, after repair, held 3 to 4 tracks too many there and in that
+# channel. Once repair is done no cell is added, so that route keeps back
+# 15% of M6 instead of a quarter.
+set routed_overflow_limit 0
+set routed_layer_adjustments {M6 0.15}

@@ -34,9 +34,11 @@ set route_hold_margin 20
 set pin_abstract runs/rdl_unit_compact.lef
 
 # ROUTING
-# Global routing after repair leaves a track of overflow in some runs of the
-# same inputs and none in others (one gcell of M2 at the south strip's east
-# end in the clean run at fdc5ae8, none in three runs before it), because
-# repair on this top does not repeat exactly. The detailed router takes up
-# such a track, and the sign-off's routing and DRC checks judge the result.
-set routed_overflow_limit 10
+# Detailed routing starts only from a global route without overflow. Lane 2's
+# 145 results run east along the south strip under lane 3 and turn north into
+# the east strip at lane 3's corner, to their registers beside their pins. The
+# placer had filled that corner with the registers' inverters and repair
+# buffers, and global routing after repair left a track of M2 over there.
+# Kept free of logic while placed, the corner routes without overflow.
+set routed_overflow_limit 0
+set south_corner_room {6.0 4.0}    ;# width and height under lane 3's corner, um
