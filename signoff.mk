@@ -272,10 +272,14 @@ $(addprefix placed-utilization-,$(PARTITIONS)):
 signoff_make = $(MAKE) --no-print-directory
 SIGNOFF_FAILURES = build/signoff/failed_$(1).txt
 
-# $(call signoff_config,CONFIGURATION) adds each failure to the shell's list.
+# $(call signoff_config,CONFIGURATION) adds each failure to the shell's list, and
+# keeps the sign-off's own output in build/signoff/CONFIGURATION.txt, whole,
+# since the groups' outputs interleave.
 signoff_config = echo "== $(1)"; \
   $(signoff_make) $(signoff_layout_$(1)) || { failed="$$failed layout:$(1)"; echo "$$failed" > $(call SIGNOFF_FAILURES,$(2)); exit 1; }; \
-  signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed signoff:$(1)"; \
+  signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_OPTIONS) \
+    > build/signoff/$(1).txt 2>&1 || failed="$$failed signoff:$(1)"; \
+  cat build/signoff/$(1).txt; \
   for check in $(own_checks_$(1)); do \
     echo "== $(1) $$check"; \
     $(signoff_make) $$check $(check_settings_$(1)) || failed="$$failed $(1):$$check"; \
