@@ -481,7 +481,7 @@ grade 1.1 GHz"). The faults found:
        compare stage (7 cycles of lookup latency against the bound of 10)
        stays the fallback, and the plan names it.
      - sign-off of rdl_lane_fast and rdl_sequencer_fast, setup at SS
-     - passes (lane +64.7 ps, sequencer +50.9 ps)
+     - passes (lane +65.6 ps, sequencer +52.6 ps)
    * - The top's update inputs scale to -8.9 ps, and their registers were
        clocked 70 ps from the mean arrival that the budgets count from, over
        the 45.45 ps skew target. Setup and hold share the same few ps.
@@ -493,7 +493,7 @@ grade 1.1 GHz"). The faults found:
        The sign-off's clocks check holds the port registers near their mean
        arrival, and the boundary skew target covers the partition ports.
      - top sign-off (slack, clocks); flat timing; boundary skew
-     - passes (top +32.8 ps setup, +15.2 ps hold; boundary skew 23.7 ps; clocks check passes)
+     - passes (top +40.6 ps setup, +17.6 ps hold; boundary skew 26.0 ps; clocks check passes)
    * - The worst 50 paths bound the rest of the top only at -5.3 ps at
        909 ps: broadcast, sensor interface, resets and crossings were not
        shown to close.
@@ -501,7 +501,7 @@ grade 1.1 GHz"). The faults found:
      - Every path of every level is timed at 909 ps by the sign-off and by
        flat timing across the hierarchy, including the crossings' max delay.
      - top sign-off; flat timing in func and shift at SS and FF
-     - passes (top sign-off; flat timing +25.9 ps setup, +3.9 ps hold)
+     - passes (top sign-off; flat timing +35.5 ps setup, +5.1 ps hold)
    * - The register block's path to the lanes' ``cfg_`` pins takes about
        430 ps outside the lane against the lane's 400 ps budget, and the plan
        gave it no means.
@@ -510,7 +510,7 @@ grade 1.1 GHz"). The faults found:
        views, which carry each port's inside delay, and flat timing checks
        the whole path.
      - flat timing; partition views check
-     - passes in flat timing; the partition views check fails by 1.6 ps on lane 0's scan_out[1] at FF, open item
+     - passes in flat timing; the partition views check passes since the lane's view takes 2 ps more on scan_out[1] at FF (run record "Speed grade 1.1 GHz", section Partition views)
    * - The lane's hold at FF is already under the repair margin (+7.0 ps
        against 10), and SLVT swaps after hold repair can take the rest.
      - moderate
@@ -518,7 +518,7 @@ grade 1.1 GHz"). The faults found:
        partitions' hold is read again in flat timing, where it is 4 to 6 ps
        worse than alone. Scan shift is simulated through every chain.
      - partition sign-offs, hold at FF; flat timing; scan shift
-     - passes (lane +9.3 ps, sequencer +9.6 ps, flat +3.9 ps; 16 chains shift)
+     - passes (lane +6.7 ps, sequencer +4.1 ps, flat +5.1 ps; 16 chains shift)
    * - Whether ``sensor_alarm`` is registered before its pin decides whether
        420 + 500 ps fit in 909 ps, and the sensor's views give no minimum
        period.
@@ -536,7 +536,7 @@ grade 1.1 GHz"). The faults found:
        partition's power from its own sign-off at 909 ps. The memories'
        power is the specification's, as the locked limits give it.
      - IR check from bumps; sign-off IR of each level
-     - passes (VDD 0.94%, VSS 1.78%, sensor 0.54% and 0.59%; lane 0.38%, sequencer 0.71%, top 0.78%)
+     - passes (VDD 0.94%, VSS 1.78%, sensor 0.54% and 0.59%; lane 0.38%, sequencer 0.71%, top 0.45%)
    * - The channel figures were counted with the lowered reserves, and leave
        out repeaters, the sensor's site and the strips.
      - moderate
@@ -544,7 +544,7 @@ grade 1.1 GHz"). The faults found:
        on the routed top, with release 1.1's reserves, and global routing of
        the top ran first with them.
      - channel traffic check on the routed grade top
-     - passes (north 51.6%, central 52.7%, middle 59.9%)
+     - passes (north 49.1%, central 52.3%, middle 60.2%)
    * - 145 pins on neighbouring M4 tracks span 7.0 um, not 10.4 um, and the
        longer result route has no delay figure.
      - minor
@@ -566,4 +566,92 @@ grade 1.1 GHz"). The faults found:
        plan's power table gives leakage by level. The sign-off runs the bench
        at the design's 909 ps.
      - utilization check; power table; sign-off bench
-     - passes (utilization 73.7% and 73.4% placed); the bench at 909 ps fails its CLEAR case, open item
+     - passes (utilization 73.7% and 73.4% placed; the bench passes at 909 ps with ``ring_clk`` asynchronous to ``clk``)
+
+Review of the bench with an asynchronous ring clock
+---------------------------------------------------
+
+The bench change that drives ``ring_clk`` asynchronously to ``clk`` was
+reviewed by reading only the interface specification and the bench's diff,
+looking for checks that were weakened or lost and for new checks that could
+fail a correct design at some phase. The findings, with the fix made before
+the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - After a ring reset against an ALARM clear, the old bench took a read
+       of 1 as "not performed" and checked the port. The new one decided from
+       ``sensor_alarm`` and no longer checked the read in the "performed"
+       branch, so a first response after a ring reset that carries stale
+       data passed. A missing trace entry took that branch silently.
+     - moderate
+     - The alarm model decides whether the clear was performed, and every
+       read must match the model's ALARM[0] at its edge. A missing trace or
+       model entry fails.
+     - ``test=sensor`` of the ECO bench; bad input stale_read_after_ring_reset
+     - fixed; the bad input fails at every performed clear
+   * - At 909 ps a ring period of 5004 ps moves the access window only 36 ps
+       every two alarms, so the last alarm case can wait about 90 alarms
+       against the 64 allowed, and a correct design fails.
+     - moderate
+     - The bench works out the worst case for each ring period and draws
+       none that needs 64 or more. An override that can't be served fails
+       at once.
+     - ``test=sensor``, 20 seeds at 1.0 ns and 909 ps
+     - fixed; 5004 ps at 909 ps is no longer drawn, 5005 ps passes
+   * - The exact earliest-edge CLEAR check holds only with ideal clocks; a
+       real synchronizer may take the latest edge.
+     - moderate
+     - None needed: the sign-off's gate-level runs take no delays, so the
+       earliest edge holds there too. The latest edge is not simulated, and
+       the README lists that.
+     - ``test=directed`` on RTL and netlists
+     - open item (latest edge not simulated)
+   * - The droop read search covers 16 ring-clock periods of edges, short of
+       the 4231 edges needed at 909 ps and 5004 ps, and a read that finds no
+       edge was not reported.
+     - minor
+     - The search covers every residue of the access edge and fails if none
+       fits.
+     - ``test=sensor``
+     - fixed
+   * - The refused insert had only to wait 256 edges, while the clear ends
+       later, after the queued insert's status record.
+     - minor
+     - It must be taken no earlier than 256 edges after the status of the
+       last queued insert.
+     - ``test=directed``
+     - fixed
+   * - An insert accepted at ``C + 2`` was no longer offered.
+     - minor
+     - The third clear of each run starts its inserts at ``C + 2``.
+     - ``test=directed``
+     - fixed
+   * - The bad inputs grep a message that another check also prints, and
+       nothing shows the clean sources quiet.
+     - minor
+     - Each check prints its own message, and each bad input runs a clean
+       control that must pass without it. That control found one message
+       that a passing run also printed, which was renamed.
+     - ``make bad-inputs``
+     - fixed; four bad inputs and four controls pass
+   * - The insert stream and its check took the CLEAR write's ring edge from
+       two places.
+     - minor
+     - One saved value serves both, and the bench fails if they differ.
+     - ``test=directed``
+     - fixed
+   * - The long watchdog covered ``test=sensor`` only, not the alarm tests
+       that the bad inputs run.
+     - minor
+     - Every alarm test takes it.
+     - ``make bad-inputs``
+     - fixed
+

@@ -601,8 +601,12 @@ What chip assembly must change to take the grade instead of the compact unit:
   M9 pins. Fed from 16 um bumps on a 50 um grid, the project's own analysis
   reads 0.94% on VDD and 1.78% on VSS, worst at the sequencer's pins, and
   0.54% and 0.59% at the sensor's pins.
-* The sensor's views give no minimum period, so the grade takes its
-  operation at 909 ps from its views as given.
+* The sensor's operation at 909 ps is an assumption. Its views give its
+  timing arcs but no minimum period or pulse width, and its layout and
+  characterization belong to the analog team. The grade's sign-off times the
+  sensor's arcs at 909 ps and finds them met, but only the sensor's owners
+  can confirm that it works at that clock. Until they do, this stays an open
+  item of the grade.
 
 Clock insertion of the 1.1 GHz grade:
 

@@ -4,15 +4,46 @@ Reference-data unit: release history
 Release 1.3
 -----------
 
-Release 1.3 is at commit 54536ef. It adds a 1.1 GHz grade of the compact
-unit: ``clk`` at 909 ps in mode func, on the compact unit's die and abstract,
-with every port budget in picoseconds as before, so that chip assembly can
-take either unit into one slot (plan, section Speed grade; run record "Speed
-grade 1.1 GHz"). ``make VARIANT=fast`` lays it out in build/fast from the
-frozen netlists, and its three configurations (rdl_lane_fast,
-rdl_sequencer_fast, rdl_unit_fast) include the grade's locked limits. Release
-1.1's and 1.2's layouts are rebuilt from the same checkout and keep their
-committed checksums.
+Release 1.3 adds a 1.1 GHz grade of the compact unit: ``clk`` at 909 ps in
+mode func, on the compact unit's die and abstract, with every port budget in
+picoseconds as before, so that chip assembly can take either unit into one
+slot (plan, section Speed grade; run record "Speed grade 1.1 GHz"). ``make
+VARIANT=fast`` lays it out in build/fast from the frozen netlists, and its
+three configurations (rdl_lane_fast, rdl_sequencer_fast, rdl_unit_fast)
+include the grade's locked limits. Release 1.1's and 1.2's layouts are
+rebuilt from the same checkout and keep their committed checksums.
+
+It landed first at 54536ef without sign-off, and was completed at the release
+commit that the README names, with a clean ``make signoff
+SIGNOFF_RUN_OPTIONS=--release`` at that commit.
+
+What the completion changed:
+
+* The bench drives ``ring_clk`` asynchronously to ``clk``: each run takes a
+  ring period of 5.000 to 5.025 ns and a start phase from its seed and test,
+  and every case that counts cycles through a crossing checks the count
+  against the specification's bounds, which the interface specification now
+  gives crossing by crossing. Both clocks run on whole picoseconds (the 909 ps
+  runs had run at 910 ps). The CLEAR case and release 1.1's alarm cases were
+  rewritten to that rule, and three bad inputs show the changed checks
+  failing. signoff/pending holds no bench row.
+* The top repeats exactly between runs of the same inputs. The difference
+  seen before came from the partitions' timing views, which took the
+  sign-off's extraction by file date. They now always come from an extraction
+  of the partition's own layout by the sign-off, and the ECO always times the
+  finished layout on the flow's extraction.
+* Detailed routing of the grade's levels starts only without global overflow.
+  The top keeps the south strip's corner under lane 3 free of logic while it
+  is placed, and the partitions' last global route runs a fixed number of
+  rounds and keeps back less of M6, where the power straps cross the SRAM
+  edges.
+* The lane's view takes 2 ps more on the late clock to output of
+  ``scan_out[1]`` at FF, which a lumped-load view reads early behind the
+  lane's own wire, and the grade's flow repairs hold on the order and update
+  inputs for 6 ps more, for the reference register that flat timing finds
+  inside a partition.
+
+Its first landing, at 54536ef:
 
 What changed in the flow and checks:
 

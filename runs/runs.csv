@@ -79,3 +79,13 @@ release_1_2,650f077,rdl_sequencer,final,74.1,0.0,9.1,,0,16414,16050,58.2
 release_1_2,650f077,rdl_lane_compact,final,90.7,0.0,7.0,,0,10439,10884,75.5
 release_1_2,650f077,rdl_sequencer_compact,final,92.5,0.0,10.0,,0,16286,12519,74.6
 release_1_2,650f077,rdl_unit_compact,eco,82.1,0.0,9.5,,0,14146,84219,70.5
+speed_grade_54536ef,54536ef,rdl_lane_fast,final,64.7,0.0,9.3,6,0,10607,10884,75.6
+speed_grade_54536ef,54536ef,rdl_sequencer_fast,final,50.9,0.0,9.6,5,0,16518,12519,74.9
+speed_grade_54536ef,54536ef,rdl_unit_fast,eco,32.8,0.0,15.2,1,0,14284,84219,70.6
+corner_trial_blockage_6x4,62d21ac,rdl_unit_fast,groute,,,,0,,,,
+corner_trial_blockage_25x3,62d21ac,rdl_unit_fast,groute,,,,0,,,,
+corner_trial_fence_east_strip,62d21ac,rdl_unit_fast,groute,,,,818,,,,
+lane_scan_out_at_pins,62d21ac,rdl_unit_fast,eco,42.4,0.0,-6.9,0,,13745,84219,70.5
+zero_overflow,7f6c42a,rdl_lane_fast,final,65.6,0.0,6.7,0,0,10607,10884,75.6
+zero_overflow,7f6c42a,rdl_sequencer_fast,final,52.6,0.0,4.1,0,0,16518,12519,74.9
+zero_overflow,7f6c42a,rdl_unit_fast,eco,40.6,0.0,17.6,0,0,13454,84219,70.5

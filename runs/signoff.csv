@@ -55,13 +55,13 @@ rdl_lane_fast,core_area_um2,10132.5
 rdl_lane_fast,die_area_um2,10883.9
 rdl_lane_fast,excepted_endpoints,0
 rdl_lane_fast,exceptions,2
-rdl_lane_fast,hold_slack_ns,0.009328
+rdl_lane_fast,hold_slack_ns,0.006745
 rdl_lane_fast,period_ns,0.909
-rdl_lane_fast,power_mw,29.3672
-rdl_lane_fast,setup_slack_ns,0.064698
+rdl_lane_fast,power_mw,29.3665
+rdl_lane_fast,setup_slack_ns,0.06556
 rdl_lane_fast,synth_cells,7670
 rdl_lane_fast,timed_endpoints,15620
-rdl_lane_fast,wire_length_um,116860
+rdl_lane_fast,wire_length_um,116824
 rdl_sequencer,bench_cycles,3840
 rdl_sequencer,bench_lookup_latency_cycles,6
 rdl_sequencer,bench_lookup_latency_spread_cycles,0
@@ -118,13 +118,13 @@ rdl_sequencer_fast,core_area_um2,12031.6
 rdl_sequencer_fast,die_area_um2,12518.7
 rdl_sequencer_fast,excepted_endpoints,0
 rdl_sequencer_fast,exceptions,2
-rdl_sequencer_fast,hold_slack_ns,0.00957
+rdl_sequencer_fast,hold_slack_ns,0.004086
 rdl_sequencer_fast,period_ns,0.909
-rdl_sequencer_fast,power_mw,53.7889
-rdl_sequencer_fast,setup_slack_ns,0.050922
+rdl_sequencer_fast,power_mw,53.7932
+rdl_sequencer_fast,setup_slack_ns,0.052551
 rdl_sequencer_fast,synth_cells,12780
 rdl_sequencer_fast,timed_endpoints,16398
-rdl_sequencer_fast,wire_length_um,173109
+rdl_sequencer_fast,wire_length_um,173002
 rdl_unit,bench_cycles,3840
 rdl_unit,bench_lookup_latency_cycles,6
 rdl_unit,bench_lookup_latency_spread_cycles,0
@@ -200,16 +200,16 @@ rdl_unit_fast,bench_stash_waiting_lookups_per_cycle,3.5
 rdl_unit_fast,bench_update_latency_cycles,11
 rdl_unit_fast,bench_workload_end_ns,5980
 rdl_unit_fast,bench_workload_start_ns,2484
-rdl_unit_fast,cell_area_um2,2105.21
+rdl_unit_fast,cell_area_um2,2053.55
 rdl_unit_fast,core_area_um2,82943.2
 rdl_unit_fast,die_area_um2,84218.7
 rdl_unit_fast,excepted_endpoints,332
 rdl_unit_fast,exceptions,8
-rdl_unit_fast,hold_slack_ns,0.015205
+rdl_unit_fast,hold_slack_ns,0.017581
 rdl_unit_fast,max_delays_ns,0.909
 rdl_unit_fast,period_ns,0.909
-rdl_unit_fast,power_mw,177.903
-rdl_unit_fast,setup_slack_ns,0.032849
+rdl_unit_fast,power_mw,6.61594
+rdl_unit_fast,setup_slack_ns,0.040628
 rdl_unit_fast,synth_cells,6986
 rdl_unit_fast,timed_endpoints,18080
-rdl_unit_fast,wire_length_um,286429
+rdl_unit_fast,wire_length_um,284904

@@ -263,29 +263,209 @@ them in runs/signoff.csv, and gave the same verdicts but ``record``.
 CI at 54536ef, from a fresh clone with an empty HOME, passed 22 steps in
 813 s, beside that sign-off run of ten threads.
 
+Repeatability
+-------------
+
+The grade's top had given 14,936 cells and +39.6 ps in the working build and
+14,284 cells and +32.8 ps in the clean run at fdc5ae8, which read as a flow
+that does not repeat. Two runs of the top from the clean run's inputs, at four
+threads, in two checkouts at different paths, gave the clean run's layout
+exactly:
+
+=============== ==================== ==================== ====================
+File            Clean run, 54536ef   Run 1                Run 2
+=============== ==================== ==================== ====================
+eco.def         ``99ca87a8...``      ``99ca87a8...``      ``99ca87a8...``
+eco.v           ``507bc0a7...``      ``507bc0a7...``      ``507bc0a7...``
+eco.gds         ``90e115cf...``      ``90e115cf...``      ``90e115cf...``
+=============== ==================== ==================== ====================
+
+The two builds had not laid out the same inputs. Floorplan and grid were equal
+and placement was the first stage to differ, at the first timing-driven
+repair of global placement::
+
+  clean  [INFO GPL-0107] Timing-driven: repair_design delta area: 167.189 um^2 (+11.44%)
+  work   [INFO GPL-0107] Timing-driven: repair_design delta area: 167.291 um^2 (+11.44%)
+
+The partitions' timing views differed. The views stage took the partition's
+sign-off extraction only where that file was newer than the partition's
+database. The working build had written its views before the partitions'
+sign-off had run on their last layout, from the flow's extraction, and the
+clean run wrote them after, from the sign-off's. Each build was consistent
+with its own history, and the top followed whatever views it found. The ECO
+stage chose its parasitics by date in the same way.
+
+The cause is fixed by content, not by dates:
+
+* A partition's views wait for an extraction of its own layout by the
+  sign-off (``signoff run --only parasitics``, in build/extraction), which
+  gives the same SPEF as the whole sign-off run (compared corner by corner).
+  The views stage takes a sign-off extraction only where the sign-off's
+  report lists the layout's DEF with its current checksum. The unit's model
+  takes the top's sign-off extraction on the same rule.
+* The ECO stage always times the finished layout on the flow's extraction.
+  Its second round on an earlier sign-off's parasitics, which depended on the
+  runs made before it, is gone. No clean run had used it.
+
+Release 1.1's and release 1.2's layouts do not change with this: a clean run
+always wrote the top's partition views from the sign-off's extraction and ran
+the ECO before any sign-off of the top.
+
+Routing from zero overflow
+--------------------------
+
+Detailed routing of each of the grade's levels now starts only from a global
+route without overflow (``routed_overflow_limit`` 0). In the clean run at
+54536ef the lane started with 6 tracks, the sequencer with 5 and the top with
+1 (allowances 20, 20 and 10).
+
+The top's track was M2 in the gcell at (227.4, 26.2) um, under the south-east
+corner of lane 3. The congestion report lists 25 nets there: 24 of lane 2's
+result bits on their way from the rebuffers along the south strip's top row
+(x 182 to 197 um, y 26 um) to the result registers beside their pins in the
+east strip, and one output inverter's net. The cells under it were lane 2's
+and lane 3's result registers, their output inverters and a port buffer,
+about 64% of the rows in the strip's last 5 um, against 1 to 3% further west.
+The bus turns north into the east strip there, on M2, among the inverters'
+pins. A placement blockage of 6 x 4 um under lane 3's corner while the top is
+placed (``south_corner_room``) keeps that corner free for the turn. Trials on
+the clean run's inputs, judged at global routing after repair:
+
+=========================================== =================
+Trial                                       Overflow (tracks)
+=========================================== =================
+none (clean run)                            1
+blockage 6 x 4 um under lane 3's corner     0
+blockage 25 x 3 um along the strip's top    0
+lane 2's results fenced in the east strip   818 (first route)
+=========================================== =================
+
+The partitions' overflow sat in single gcells at the SRAM edges on M6, where
+the power straps leave 2 to 8 tracks, and one M3 gcell in the lane's channel
+beside way 3. In the lane they carry the read data of ways 0 and 1 over the
+SRAM pair to the way select in that channel, and in the sequencer the wires
+between the queue and the ways over way 0. Three changes, each judged at
+global routing after repair:
+
+1. Every net routed globally again after repair (the route stage's fallback)
+   left 4 tracks on the lane and 8 on the sequencer. The router had ended its
+   rounds early, while overflow was still falling, so the fallback now runs
+   100 rounds without slack weights. That left 4 and 8 again in the flow,
+   where the critical nets keep their routes.
+2. The last global route keeps back less of M6 on the partitions
+   (``routed_layer_adjustments``): 15% instead of 25% on the lane and 10%
+   instead of 15% on the sequencer. No cell is added to a partition after
+   repair, so the reserve that repair needed is free by then. Both then
+   routed globally without overflow and in detail without a violation.
+3. Lowering all layers of the lane to 20% left 5 tracks: the overflow is
+   local to the strap rows, and only M6 matters.
+
+The partitions' sign-off figures moved little (run at the end of this record).
+
+Partition views
+---------------
+
+Path reports of both sessions for lane 0's ``scan_out[1]`` at FF:
+
+============================================= ========== ==========
+Point                                         Flat       Views
+============================================= ========== ==========
+Arrival at the lane's pin                     411.80 ps  419.56 ps
+Top wire to the first buffer                  26.79 ps   20.78 ps
+Slew at that buffer's input                   81.1 ps    67.6 ps
+That buffer's delay                           44.95 ps   41.68 ps
+Slack                                         236.66 ps  238.25 ps
+============================================= ========== ==========
+
+The lane drives ``scan_out[1]`` from a BUFx6f behind 342 ohm of its own wire.
+Lanes 0 and 1 stand R0 with their scan pins on the north edge, and the top
+runs their chain to the south strip over about 20 fF of wire. Lanes 2 and 3
+are mirrored, so the same pin faces the south strip and drives 13.1 and 6.6
+fF. The view is exact for a lumped load (the lane alone, timed with
+``set_load`` swept, matches its tables), but at the top the view's pin drives
+the wire's effective capacitance, 11.3 of 22 fF, with no resistance in front
+of it. The far end's slew then reads 13 to 15 ps low, worth 3.2 ps in the
+next buffer, and 1.4 ps of arrival: 4.7 ps optimistic at FF, 1.5 ps at SS.
+Derates, the port load of the views' constraints (0, 25 or 40 fF give the
+same tables), interpolation and the clock pin's slew were ruled out.
+
+No table of a lumped-load view can tell lanes 0 and 1 from lanes 2 and 3, so
+the grade's lane view takes 2 ps more on the late clock to output of
+``scan_out[1]`` at FF (flow/levels/fast/rdl_lane_views.tcl), on top of the
+3 ps of every arc. It must be at least 1.52 ps for lanes 0 and 1 and at most
+2.72 ps, since the unit's model carries it a second time on lane 3's chain.
+A layout fix was tried: the lane's scan output buffers placed at their pins.
+It moved the lane's clock tree by 11 ps and the top then missed port skew
+(52.8 ps against 45.45) and hold on lane 1's result registers, so it was
+taken out. Release 1.1's and 1.2's views do not change.
+
+Flat hold
+---------
+
+Flat timing's worst hold at FF is an input path, ``order1_data[121]`` to the
+top's ``g_lane[1].u_order_port.lane_order_data[121]``: two HB1xp67 cells,
+data at 273.9 ps against a required 270.0 ps. The port budgets count from the
+register nearest the mean clock arrival. Flat, that register is inside a
+partition, at 224.7 ps. With the partitions as views, as in the flow and the
+top's sign-off, it is one of the top's own result registers, at 230.9 ps. So
+every input path at a minimum delay of 0 reads about 6 ps worse flat than in
+the flow, which reads this path at +10.2 ps against +5.7 flat on the same
+cells. The grade's flow constraints repair hold on the order and update
+inputs for 6 ps more than their budget (constraints/fast/rdl_unit_flow.sdc).
+The sign-off's own constraints are unchanged.
+
+Figures at the release commit's flow
+------------------------------------
+
+The grade's three levels were laid out again with the flow of 7f6c42a in the
+working build, and their whole sign-off ran on them with ``--record`` (04:45
+to 05:25), before the bench of de04ce1 was merged, so the bench's rows were
+still open. Every other check passed, and ``levels`` of the top failed only
+because the partitions were not PASS:
+
+::
+
+  SIGNOFF OPEN rdl_lane_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+  SIGNOFF OPEN rdl_sequencer_fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+  SIGNOFF FAIL rdl_unit_fast (not signed off): 24 passed; failed: levels; open: bench, coverage, mutants, gatesim
+
+====================== ============ ============ ============ =============
+Figure                 Lane         Sequencer    Top          Before (top)
+====================== ============ ============ ============ =============
+Setup at SS            +65.6 ps     +52.6 ps     +40.6 ps     +32.8 ps
+Hold at FF             +6.7 ps      +4.1 ps      +17.6 ps     +15.2 ps
+Cells                  10,607       16,518       13,454       14,284
+Overflow at detailed   0            0            0            1
+routing
+Static IR              0.38%        0.71%        0.45%        0.78%
+====================== ============ ============ ============ =============
+
+The own checks of the top passed on the same layouts: flat timing +35.5 ps
+setup and +5.1 ps hold (inside the sequencer), boundary skew 26.0 ps at SS
+and 20.2 ps at FF, IR from bumps VDD 0.94% and VSS 1.78% (sensor 0.54% and
+0.59%), channel traffic north 49.1%, central 52.3%, middle 60.2%, keep-out
+4.036 um, 16 scan chains, four-state, abstract, same abstract, partition
+views (-6.5 to -0.1 ps) and the unit's model (-9.3 to -0.7 ps). Release
+1.1's and 1.2's layouts were rebuilt with this flow in the same build and
+kept their checksums (RELEASE 1.1 LAYOUTS UNCHANGED, RELEASE 1.2 LAYOUTS
+UNCHANGED). The partitions' hold at FF fell from +9.3 and +9.6 ps to +6.7 and
++4.1 ps with the last global route's new settings, and their setup rose.
+
 What failed or was not run
 --------------------------
 
-* The locked bench's ``test=directed`` at 909 ps, and ``test=sensor`` of the
-  alarm bench on the unit, as above. Coverage, mutants and the gate-level
-  runs were therefore not measured for the grade, and the grade's sign-off is
-  OPEN, and FAIL under ``--release``.
-* The ECO's first hold repair by delay cells, tried before the hold margin on
-  global routes, cost 28 ps of setup in the flow and was taken out again.
-* The IR figure from bumps stays under 1.9% on VSS (1.78%), so the
-  partitions' supply pins were not cut in their abstracts.
-* The partitions keep the kit's parasitics: flow and sign-off agree within
-  1.9% of the arrival on their worst paths.
-* The four-state run takes the design's default clock of 1.0 ns; it judges
-  the outputs after reset, which the period does not change.
-* The partition views check fails: the lane's view gives ``scan_out[1]``'s
-  clock to output at FF up to 1.6 ps earlier than flat timing of lanes 0 and
-  1 does, against the rule that a view is never optimistic. It was not
-  corrected in this release.
-* The grade's top does not repeat exactly between runs of the same inputs,
-  and no whole ``make signoff`` ran at 54536ef.
-* ``make check-faults`` was not run whole. The new same-abstract fault and
-  release 1.2's layout fault failed as they must.
+* The partitions' zero-overflow gate needed the reserve of M6 lowered in
+  their last global route; the fixed rounds alone left 4 and 8 tracks.
+* The lane's scan output buffers at their pins, tried as the layout fix for
+  the partition views check, moved the lane's clock tree and the top missed
+  port skew and hold, so the view takes a margin instead.
+* The grade's flat hold is +5.1 ps, inside the sequencer, whose own hold is
+  +4.1 ps.
+* The figures above rest on runs before the bench of de04ce1. The clean run
+  at the release commit measures the bench, coverage, mutants and the
+  gate-level runs on these layouts, and its record follows in the commit
+  after it.
+* ``make check-faults`` was not run whole.
 
 Bench with an asynchronous ring clock
 -------------------------------------
