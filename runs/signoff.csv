@@ -208,7 +208,7 @@ rdl_unit_fast,exceptions,8
 rdl_unit_fast,hold_slack_ns,0.017581
 rdl_unit_fast,max_delays_ns,0.909
 rdl_unit_fast,period_ns,0.909
-rdl_unit_fast,power_mw,6.61594
+rdl_unit_fast,power_mw,177.97
 rdl_unit_fast,setup_slack_ns,0.040628
 rdl_unit_fast,synth_cells,6986
 rdl_unit_fast,timed_endpoints,18080
