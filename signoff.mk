@@ -235,7 +235,9 @@ own_checks_rdl_sequencer_compact = $(own_checks_rdl_sequencer) placed-utilizatio
 own_checks_rdl_unit_compact = $(patsubst four-state,four-state-eco,$(own_checks_rdl_unit))
 own_checks_rdl_lane_fast = $(own_checks_rdl_lane_compact)
 own_checks_rdl_sequencer_fast = $(own_checks_rdl_sequencer_compact)
-own_checks_rdl_unit_fast = $(own_checks_rdl_unit_compact) same-abstract
+# The grade's group leaves the released layouts to the groups that build them:
+# running beside them, it read release 1.1's alarm ECO before that was built.
+own_checks_rdl_unit_fast = $(filter-out release-layouts,$(own_checks_rdl_unit_compact)) same-abstract
 
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
