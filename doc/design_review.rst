@@ -536,7 +536,7 @@ grade 1.1 GHz"). The faults found:
        partition's power from its own sign-off at 909 ps. The memories'
        power is the specification's, as the locked limits give it.
      - IR check from bumps; sign-off IR of each level
-     - passes (VDD 0.94%, VSS 1.78%, sensor 0.54% and 0.59%; lane 0.38%, sequencer 0.71%, top 0.45%)
+     - passes (VDD 0.94%, VSS 1.78%, sensor 0.54% and 0.59%; lane 0.38%, sequencer 0.71%, top 0.78%)
    * - The channel figures were counted with the lowered reserves, and leave
        out repeaters, the sensor's site and the strips.
      - moderate

@@ -596,7 +596,7 @@ What chip assembly must change to take the grade instead of the compact unit:
 * Clock insertion differs from the compact unit's (table below), so the
   chip's tree balances the unit's clock pins to the grade's reference
   registers.
-* The unit draws 177.9 mW at TT in the grade's top sign-off run (254 mA from
+* The unit draws 178.0 mW at TT in the grade's top sign-off at 0687250 (254 mA from
   VDD), against the compact unit's 168.5 mW. Its own drop is 0.78% over its
   M9 pins. Fed from 16 um bumps on a 50 um grid, the project's own analysis
   reads 0.94% on VDD and 1.78% on VSS, worst at the sequencer's pins, and

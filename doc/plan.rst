@@ -892,11 +892,11 @@ Level         SLVT share  Leakage    Clock tree Registers    Total
 ============= =========== ========== ========== ============ ==============
 rdl_lane      1.0%        0.52 mW    1.2 mW     1.4 mW       28.0, 29.4 mW
 rdl_sequencer 0.8%        0.91 mW    1.8 mW     2.9 mW       50.6, 53.8 mW
-rdl_unit      0.5%        under      2.0 mW     3.0 mW       168.5, 177.9 mW
+rdl_unit      0.4%        under      2.0 mW     3.0 mW       168.5, 178.0 mW
               (own cells) 0.01 mW
 ============= =========== ========== ========== ============ ==============
 
-The unit draws 9.4 mW more than the compact unit, 5.6%, against the 10% that
+The unit draws 9.5 mW more than the compact unit, 5.6%, against the 10% that
 the clock alone would add to switching power: the memories, most of the
 unit's power, are held at their specified figures. The compact levels had
 0.3%, 0.5% and 0.4% SLVT.

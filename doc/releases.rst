@@ -13,9 +13,20 @@ three configurations (rdl_lane_fast, rdl_sequencer_fast, rdl_unit_fast)
 include the grade's locked limits. Release 1.1's and 1.2's layouts are
 rebuilt from the same checkout and keep their committed checksums.
 
-It landed first at 54536ef without sign-off, and was completed at the release
-commit that the README names, with a clean ``make signoff
-SIGNOFF_RUN_OPTIONS=--release`` at that commit.
+It landed first at 54536ef without sign-off, and was completed at 0687250.
+One ``make signoff SIGNOFF_RUN_OPTIONS=--release`` from a clean checkout at
+0687250 with an empty build folder (06:07 to 08:45, three groups side by
+side) gave SIGNOFF PASS on release 1.1's four and release 1.2's three
+configurations and on the grade's two partitions, every layout at its
+committed checksum and the grade's at the working build's. The grade's top
+passed every check but its ``record`` item, which compared the unit's power
+with a figure that a working-build run had recorded for the top's own cells
+alone. The records commit d3c1437 corrects that figure, and the top's
+``signoff run --release`` at d3c1437 on the same layouts gave SIGNOFF PASS.
+Every own check passed but one, which the grade's group ran on release 1.1's
+layouts before the release group had built them; d7cb2af leaves that check to
+the groups that build the layouts, and no whole run has followed it. CI
+passed at 0687250 with an empty HOME on an idle machine, 22 steps in 594 s.
 
 What the completion changed:
 

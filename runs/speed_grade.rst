@@ -421,7 +421,9 @@ The grade's three levels were laid out again with the flow of 7f6c42a in the
 working build, and their whole sign-off ran on them with ``--record`` (04:45
 to 05:25), before the bench of de04ce1 was merged, so the bench's rows were
 still open. Every other check passed, and ``levels`` of the top failed only
-because the partitions were not PASS:
+because the partitions were not PASS. The top's run counted its own cells
+alone for power and IR, having run beside its partitions' runs, and the IR
+below is the clean run's:
 
 ::
 
@@ -437,7 +439,7 @@ Hold at FF             +6.7 ps      +4.1 ps      +17.6 ps     +15.2 ps
 Cells                  10,607       16,518       13,454       14,284
 Overflow at detailed   0            0            0            1
 routing
-Static IR              0.38%        0.71%        0.45%        0.78%
+Static IR              0.38%        0.71%        0.78%        0.78%
 ====================== ============ ============ ============ =============
 
 The own checks of the top passed on the same layouts: flat timing +35.5 ps
@@ -451,6 +453,47 @@ kept their checksums (RELEASE 1.1 LAYOUTS UNCHANGED, RELEASE 1.2 LAYOUTS
 UNCHANGED). The partitions' hold at FF fell from +9.3 and +9.6 ps to +6.7 and
 +4.1 ps with the last global route's new settings, and their setup rose.
 
+Release run at 0687250
+----------------------
+
+``make signoff SIGNOFF_RUN_OPTIONS=--release`` from a clean checkout at
+0687250 with an empty build folder ran the three groups side by side from
+06:07 to 08:45. Every layout of the grade came out with the working build's
+checksums (lane ``935abc1c...``, sequencer ``c589aede...``, top ``eco.def``
+``6842abe9...`` and ``eco.v`` ``d9d58aef...``), so the grade's layouts repeat
+between builds as well as between runs.
+
+::
+
+  SIGNOFF PASS rdl_lane: 29 passed
+  SIGNOFF PASS rdl_sequencer: 29 passed
+  SIGNOFF PASS rdl_unit: 30 passed
+  SIGNOFF PASS rdl_unit_eco: 31 passed
+  SIGNOFF PASS rdl_lane_compact: 29 passed
+  SIGNOFF PASS rdl_sequencer_compact: 29 passed
+  SIGNOFF PASS rdl_unit_compact: 30 passed
+  SIGNOFF PASS rdl_lane_fast: 29 passed
+  SIGNOFF PASS rdl_sequencer_fast: 29 passed
+  SIGNOFF FAIL rdl_unit_fast (not signed off): 29 passed; failed: record
+          fail power_mw: 177.97, recorded as 6.6159 (within 0.132)
+  RELEASE 1.2 LAYOUTS UNCHANGED
+  RELEASE 1.1 LAYOUTS UNCHANGED
+  SIGNOFF FAILED: signoff:rdl_unit_fast rdl_unit_fast:release-layouts
+
+Two items failed, neither in the design:
+
+* The grade's top failed its ``record`` item on power, 177.97 mW against
+  6.62 mW recorded. The working build's sign-off of the top, which wrote that
+  figure with ``--record``, had run beside its partitions' runs, and counted
+  the top's own cells alone. The figure is corrected in d3c1437, a records
+  commit, and the top's ``signoff run --release`` at d3c1437 on the clean
+  build's layouts gave SIGNOFF PASS with 30 checks passed (runs/signoff_rdl_unit_fast_release.txt).
+* The grade's group ran the check of the released layouts, which reads
+  release 1.1's list, before the release group had built release 1.1's alarm
+  ECO (``build/rdl_unit/layout/alarm_eco.def: FAILED open or read``). The
+  release group's own check passed once it had built it. From d7cb2af the
+  grade's group leaves that check to the groups that build the layouts.
+
 What failed or was not run
 --------------------------
 
@@ -462,9 +505,12 @@ What failed or was not run
 * The grade's flat hold is +5.1 ps, inside the sequencer, whose own hold is
   +4.1 ps.
 * The figures above rest on runs before the bench of de04ce1. The clean run
-  at the release commit measures the bench, coverage, mutants and the
-  gate-level runs on these layouts, and its record follows in the commit
-  after it.
+  at 0687250 measured the bench, coverage, mutants and the gate-level runs
+  on the same layouts: 96.7% and 100%, 100% and 95%, 93.3% and 90% of the
+  mutants, and 100%, 98.3% and 98.8% of the lines.
+* No whole clean run followed d3c1437 and d7cb2af. The top's own
+  ``--release`` run covered the first; the second changes only which group
+  runs the released layouts check.
 * ``make check-faults`` was not run whole.
 
 Bench with an asynchronous ring clock
