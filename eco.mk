@@ -5,28 +5,34 @@
 # The copy's level folder build/rdl_unit is build/rdl_unit_eco here, so the
 # patched top lies beside the frozen one.
 ECO_SOURCE_DIR := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RELEASE_1_1_PATCHES := eco/01_sensor_alarm_rtl.patch eco/02_sensor_alarm_bench.patch
+ECO_PATCHES := $(RELEASE_1_1_PATCHES)
 ECO_LEVEL_DIR := build/rdl_unit_eco
 
 .PHONY: eco-sources synth-rdl_unit_eco equiv-rdl_unit_eco clean-eco
 
-# The copy is replaced only when its content changes. A patch must apply as
-# written, without fuzz or reversal, or the copy is not made.
+# $(call patched_copy,FOLDER,PATCHES,LINKS) copies the checkout and applies
+# the patches in order. The copy is replaced only when its content changes.
+# Each of LINKS, NAME=FOLDER, makes the copy's build/NAME a link to a folder
+# beside the checkout's, so that a new copy keeps the results there. A patch
+# must apply as written, without fuzz or reversal, or the copy is not made.
+patched_copy = rm -rf $(1).new && mkdir -p $(1).new/build && \
+  git ls-files -z | grep -zv '^eco' | xargs -0 cp --parents -t $(1).new && \
+  for patch in $(2); do \
+    echo "applying $$patch"; \
+    patch -d $(1).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --quiet < $$patch \
+      || { echo "$$patch does not apply to the checkout"; exit 1; }; \
+  done && \
+  $(foreach link,$(3),mkdir -p $(word 2,$(subst =, ,$(link))) && \
+    ln -s $(abspath $(word 2,$(subst =, ,$(link)))) $(1).new/build/$(word 1,$(subst =, ,$(link))) && ) \
+  if diff -r -q --no-dereference $(1).new $(1) > /dev/null 2>&1; then \
+    rm -rf $(1).new; \
+  else \
+    rm -rf $(1) && mv $(1).new $(1); \
+  fi
+
 eco-sources:
-	@rm -rf $(ECO_SOURCE_DIR).new
-	@mkdir -p $(ECO_SOURCE_DIR).new/build $(ECO_LEVEL_DIR)
-	@git ls-files -z | grep -zv '^eco' | xargs -0 cp --parents -t $(ECO_SOURCE_DIR).new
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(ECO_SOURCE_DIR).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --quiet < $$patch \
-	    || { echo "$$patch does not apply to the checkout"; exit 1; }; \
-	done
-	@ln -s $(abspath $(ECO_LEVEL_DIR)) $(ECO_SOURCE_DIR).new/build/rdl_unit
-	@if diff -r -q --no-dereference $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR) > /dev/null 2>&1; then \
-	  rm -rf $(ECO_SOURCE_DIR).new; \
-	else \
-	  rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR); \
-	fi
+	@$(call patched_copy,$(ECO_SOURCE_DIR),$(ECO_PATCHES),rdl_unit=$(ECO_LEVEL_DIR))
 
 # SYNTHESIS AND EQUIVALENCE OF THE PATCHED TOP
 synth-rdl_unit_eco: eco-sources
@@ -47,6 +53,8 @@ ALARM_ECO_DIR := $(call layout_dir,rdl_unit)
 .PHONY: alarm-eco
 alarm-eco: $(ALARM_ECO_DIR)/alarm_eco.gds
 
+# Release 1.4 copies the top of this ECO and merges its GDS in capacity.mk.
+ifneq ($(VARIANT),capacity)
 $(ALARM_ECO_DIR)/alarm_eco.odb: $(ALARM_ECO_DIR)/eco.odb $(ALARM_ECO_DIR)/eco.spef $(call stage_inputs,rdl_unit,eco_sensor_alarm,SS FF,\
   flow/eco_sensor_alarm.tcl $(BACKEND_SCRIPTS) $(foreach mode,func shift,$(call sdc_files,constraints/rdl_unit_$(mode).sdc)))
 	$(call stage,rdl_unit,eco_sensor_alarm)
@@ -58,6 +66,7 @@ $(ALARM_ECO_DIR)/alarm_eco.gds: $(ALARM_ECO_DIR)/alarm_eco.def $(GDS_CHECKSUMS_r
   $(call gds_inputs,rdl_unit,alarm_eco_gds)
 	$(call merge_gds,rdl_unit,alarm_eco_gds)
 	@$(call record_stage,rdl_unit,alarm_eco_gds)
+endif
 
 # The four-state run of the own checks takes the patched sources and bench.
 .PHONY: four-state-eco

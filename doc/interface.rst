@@ -209,16 +209,27 @@ An entry write with valid set for an ID that is not listed is placed in:
 1. the lowest way whose candidate slot is empty;
 2. else the lowest way whose candidate slot holds a deleted record (below) of
    another ID;
-3. else a free stash slot, if at least two stash slots are free before the
-   insert;
+3. else the lowest free stash slot, if at least two stash slots are free
+   before the insert;
 4. else the update waits at the head of the queue while relocation rounds run,
-   and is tried again after each round. When every stash entry is parked, it
-   is refused with "table full".
+   and is tried again after each round. When every listed stash entry is
+   parked, it is refused with "table full".
 
 A stash slot is free when it is empty or holds a deleted record. Rule 3 keeps
 one slot spare for relocation. Rule 4 applies only when the table is nearly
-full. The update then waits for rounds, so the 12-cycle bound does not hold for
-that insert.
+full, or when IDs collide in every way. The update then waits for rounds, and
+the updates queued behind it wait with it, so the 12-cycle bound holds for
+none of them. Each round raises one entry's round count by one, and only a
+round of two broadcasts frees a slot, so the insert is placed or refused
+within 3 x 256 = 768 rounds (96 in releases 1.1 to 1.3). Rounds while an insert
+waits start every 13 to 14 cycles, so that wait lasts up to about 10,800
+cycles.
+
+The table is rated at 950 instruments. In the reference model, 10,000 loads of
+950 random IDs under random H3 matrices, inserted back to back, met "table
+full" in none (release 1.4). With the limit of 32 rounds of releases 1.1 to 1.3,
+13.99% of such loads met it. A load that meets it has three stash entries
+parked.
 
 Deleted records
 ---------------
@@ -239,13 +250,14 @@ After that the ID has no history, and an entry write for it is a new insert.
 Relocation rounds
 -----------------
 
-When the sequencer is idle, the queue is empty (or holds only an insert that
-waits under rule 4) and a token is available, it runs a relocation round for the next unparked stash entry (round robin over the
-slots). A round reads the entry's four candidate slots in the master table. If
+When the sequencer is idle, the queue is empty or its head is an insert that
+waits under rule 4, and a token is available, it runs a relocation round for
+the next listed stash entry that is not parked (round robin over the slots).
+Updates queued behind a waiting insert abandon no round. A round reads the entry's four candidate slots in the master table. If
 one is empty or holds a deleted record, the entry is written there and its
 stash slot freed (two broadcasts). Otherwise a victim way is chosen (a rotating
 pointer), and three broadcasts follow in consecutive cycles: the victim is
-copied to the spare stash slot, the entry is written over the victim, and the
+copied to the lowest free stash slot (the spare), the entry is written over the victim, and the
 entry's stash slot is freed. Every instrument stays findable in every lane at
 every cycle. The victim pointer moves on to the next way after every round of
 three broadcasts, and a round of two broadcasts leaves it. A core reset sets it
@@ -253,16 +265,22 @@ to way 0 and the round robin to stash slot 0, and a clear leaves both where
 they are.
 
 The victim takes over the round count of the entry plus one. An entry whose
-round count reaches 32 is parked, and stays in the stash until the next delete
-or clear, which unparks every stash entry and sets the counts to 0. An entry
+round count reaches 256 is parked, and stays in the stash until the next delete
+of a listed entry (result "deleted") or clear, which unparks every stash entry
+and sets the counts to 0. Deletes that write nothing leave parking as it is. Releases
+1.1 to 1.3 park at 32 rounds. An entry
 that an update inserts into the stash, a revival included, starts with a count
 of 0 and unparked. A replace or change of an entry in the stash keeps its
 count, and a parked entry stays parked.
 
 A round whose write steps have not begun is abandoned when an update arrives
 at the sequencer. One whose first write has begun ends its steps before the
-update reads the master table, so the update is not delayed. An update that
-waits under rule 4 does not abandon rounds.
+update reads the master table, so the update is not delayed. For a round that
+starts at edge ``I``, an update accepted at the unit's port up to edge ``I + 2``
+abandons it, and one accepted from ``I + 3`` on finds its first write begun.
+An abandoned round moves the round robin on as if it had run, and leaves the
+entry's count and the victim pointer as they were. An update that waits under
+rule 4 does not abandon rounds.
 
 Round writes into the lane SRAMs are paced by a token bucket. It gains one
 token every 8 cycles, up to 4. Every SRAM write, by an update or a round,
@@ -292,7 +310,11 @@ Clear
 After every core reset, and when 1 is written to CONTROL.CLEAR, the sequencer
 empties the master table and writes an empty entry to every index of every way
 and to every stash slot of every lane (256 broadcasts). A clear from CONTROL
-waits until the queue is empty and the sequencer idle. ``order<n>_ready`` and
+waits until the queue is empty and the sequencer idle. For a CLEAR write
+performed at edge ``C``, a round can still start at ``C + 1``, and from
+``C + 2`` on no round starts while the clear waits, unless an insert waits
+under rule 4. That insert's rounds run on until it is placed or refused, so the
+clear can wait up to the 768 rounds given under "Placement". ``order<n>_ready`` and
 ``update_ready`` are low from the CLEAR write (or the reset) until the clear
 ends, and CONTROL.CLEAR reads 1 meanwhile. For a CLEAR write performed at edge
 ``C``, ``order<n>_ready`` is low from edge ``C + 2``. A write that sets ENABLE

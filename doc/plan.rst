@@ -211,8 +211,8 @@ rdl_unit       10,000    7,084     6,603      3,406
 unit, flat     110,000   50,369    44,288     17,702
 ============== ========= ========= ========== ==========
 
-Four ways come nearer to the plan at every level, and they hold 950
-instruments against 690, so ``WAYS`` is 4. The design is about half the
+Four ways come nearer to the plan at every level, and they hold more
+instruments, so ``WAYS`` is 4. The design is about half the
 planned size: registers make up almost half of every level, and the logic
 between them is shallow (XOR trees for the hashes, one ID comparator per way
 and stash slot, and the verdict's compares). We
@@ -220,6 +220,42 @@ correct the planned sizes to 8,000 cells for a lane, 13,000 for the sequencer
 and 7,500 for the top, before scan, clock tree and repair, which layout adds
 (about 20% at the lane). The sign-off ceilings in the specification's limits
 (40,000 for each partition and 20,000 for the top) stay as they are.
+
+Capacity
+--------
+
+The table is rated at 950 instruments, 93% of the 1,024 way slots. The rating
+comes from the reference model's placement and relocation (``make capacity``):
+10,000 loads of random IDs under random H3 matrices, inserted back to back
+into an empty table with no deletes, and with rounds only while an insert
+waits, as with lookups disabled. A load fails when any insert is refused with
+"table full".
+
+=============================== ============== ============== ===============
+Rules                           950 IDs,       690 IDs,       longest chain
+                                ``WAYS`` = 4   ``WAYS`` = 3   (``WAYS`` = 4)
+=============================== ============== ============== ===============
+Releases 1.1 to 1.3, park at 32 13.99%         98.24%         32, parked
+Release 1.4, park at 256        0.00%          62.41%         114 rounds
+=============================== ============== ============== ===============
+
+With four ways the chains, not the table, were the limit. Without a limit,
+41.5% of the loads met a chain of 32 rounds or more, and none one of more than
+114 (run record "Relocation and capacity"). Release 1.4
+parks an entry at 256 rounds, over twice the longest chain seen. A load then
+takes about 6,900 cycles on average and 9,900 at most with lookups disabled
+(3.5 cycles an insert and 6 a round, fitted to six RTL runs of the load test).
+
+Three ways hold far less than the 690 that their slots suggest. The victim
+pointer is shared by the stash entries, and rounds take the entries in turn,
+so with three entries waiting each entry sees the pointer advance by three
+ways between its own rounds. With three ways that is the way it was just
+taken from, and the entry displaces the one that displaced it, round after
+round. Under release 1.4's rules three ways are rated at 320 instruments (6
+loads of 10,000 failed). A victim taken as the way after the one that the
+entry came from removes the cycle: in a trial copy of the model, not kept,
+3.2% of 2,000 loads of 690 failed. It is not built, because four ways do not
+need it.
 
 Floorplan
 ---------

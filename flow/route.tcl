@@ -88,6 +88,20 @@ if {[overflow_tracks $messages] > $routed_overflow_limit} {
   global_route -verbose -allow_congestion -congestion_iterations $reroute_rounds -critical_nets_percentage 0 \
     -congestion_report_file $layout_dir/groute_congestion.rpt
   set messages [utl::teeStringEnd]
+
+  # The new routes can move the clock's arrival at short paths. A level that
+  # sets hold_repair_after_reroute repairs hold once more on them, and routes
+  # the nets that the repair changed.
+  if {[info exists hold_repair_after_reroute] && $hold_repair_after_reroute} {
+    check_overflow $messages $routed_overflow_limit
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    utl::teeStringBegin
+    global_route -end_incremental -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt
+    set messages [utl::teeStringEnd]
+  }
 }
 check_overflow $messages $routed_overflow_limit
 check_placement -verbose

@@ -109,6 +109,16 @@ step_aside early-rdl_unit_fast verdict signoff/rdl_unit_fast.toml build/ci/early
   --early build/rdl_unit_eco/synth/synth.v
 report_aside
 
+# RELEASE 1.4
+# The patched copy of the sources, its sequencer's netlist, and the bench and
+# design checks of both configurations.
+step synth-rdl_sequencer_capacity make synth-rdl_sequencer_capacity
+step_aside bench-rdl_sequencer_capacity verdict signoff/rdl_sequencer_capacity.toml \
+  build/ci/signoff-rdl_sequencer_capacity --only lock,design,bench -j 4
+step_aside bench-rdl_unit_capacity verdict signoff/rdl_unit_capacity.toml build/ci/signoff-rdl_unit_capacity \
+  --only lock,design,bench -j 4
+report_aside
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

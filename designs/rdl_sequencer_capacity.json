@@ -1,0 +1,97 @@
+{
+    "top": "rdl_sequencer",
+    "files": [
+        "build/capacity_src/rtl/rdl_pkg.sv",
+        "build/capacity_src/rtl/rdl_sram_256x128.sv",
+        "build/capacity_src/rtl/rdl_regfile_64x64.sv",
+        "build/capacity_src/rtl/rdl_clock_gate.sv",
+        "build/capacity_src/rtl/rdl_sequencer_config.sv",
+        "build/capacity_src/rtl/rdl_sequencer_decision.sv",
+        "build/capacity_src/rtl/rdl_sequencer_queue.sv",
+        "build/capacity_src/rtl/rdl_sequencer_record_check.sv",
+        "build/capacity_src/rtl/rdl_sequencer_stash.sv",
+        "build/capacity_src/rtl/rdl_sequencer_tokens.sv",
+        "build/capacity_src/rtl/rdl_sequencer.sv"
+    ],
+    "inc": [],
+    "clocks": [
+        {
+            "port": "clk",
+            "period_ns": 1.0,
+            "target_ns": 1.0
+        }
+    ],
+    "reset": {
+        "port": "rst",
+        "active": "high",
+        "sync": true
+    },
+    "more_resets": [],
+    "bench": {
+        "top": "rdl_unit_tb",
+        "files": [
+            "build/capacity_src/rtl/rdl_sync.sv",
+            "build/capacity_src/rtl/rdl_reset_sync.sv",
+            "build/capacity_src/rtl/droop_temp_sensor.sv",
+            "build/capacity_src/rtl/rdl_lane.sv",
+            "build/capacity_src/rtl/rdl_lane_config.sv",
+            "build/capacity_src/rtl/rdl_lane_select.sv",
+            "build/capacity_src/rtl/rdl_lane_stash.sv",
+            "build/capacity_src/rtl/rdl_lane_verdict.sv",
+            "build/capacity_src/rtl/rdl_lane_way.sv",
+            "build/capacity_src/rtl/rdl_order_port.sv",
+            "build/capacity_src/rtl/rdl_register_block.sv",
+            "build/capacity_src/rtl/rdl_result_port.sv",
+            "build/capacity_src/rtl/rdl_ring_bridge_core.sv",
+            "build/capacity_src/rtl/rdl_ring_bridge_ring.sv",
+            "build/capacity_src/rtl/rdl_ring_controller.sv",
+            "build/capacity_src/rtl/rdl_sensor_interface.sv",
+            "build/capacity_src/rtl/rdl_update_port.sv",
+            "build/capacity_src/rtl/rdl_write_broadcast.sv",
+            "build/capacity_src/rtl/rdl_unit.sv",
+            "build/capacity_src/tb/rdl_model_pkg.sv",
+            "build/capacity_src/tb/rdl_unit_tb.sv"
+        ],
+        "inc": [
+            "build/capacity_src/tb"
+        ],
+        "data": [],
+        "seconds": 40,
+        "plusargs": [
+            "+test=workload",
+            "+test=directed",
+            "+test=race",
+            "+test=load",
+            "+test=ring",
+            "+test=resets",
+            "+test=crossing",
+            "+test=sensor",
+            "+test=config",
+            "+test=random +seed=1",
+            "+test=random +seed=2",
+            "+test=random +seed=3"
+        ],
+        "instance": "dut.u_sequencer"
+    },
+    "spec": "doc/interface.rst",
+    "model": "build/capacity_src/tb/rdl_model_pkg.sv",
+    "macros": [
+        "fakeram_256x128",
+        "fakeregfile_64x64"
+    ],
+    "platform": "asap7",
+    "flow": {
+        "config": "flow/flow.mk",
+        "sdc": [
+            "constraints/rdl_sequencer_flow.sdc"
+        ]
+    },
+    "goal": {
+        "figure": "bench_lookups_per_cycle",
+        "claimed": null
+    },
+    "lineage": {
+        "kind": "own",
+        "documents": []
+    }
+}

@@ -1,0 +1,66 @@
+include = "signoff/rdl_sequencer.limits.toml"
+# Release 1.4: the sequencer of the patched copy of the sources, whose stash
+# entries park after 256 rounds, laid out again in release 1.1's outline.
+design = "designs/rdl_sequencer_capacity.json"
+
+[files]
+synth = "build/capacity/rdl_sequencer/synth/synth.v"
+def = "build/capacity/rdl_sequencer/layout/final.def"
+gds = "build/capacity/rdl_sequencer/layout/final.gds"
+
+# RELEASE 1.4
+# The top of release 1.1 takes the new sequencer unopened, so its pins and
+# outline are release 1.1's. The start is release 1.1's sequencer.
+[frozen]
+start = "build/rdl_sequencer/layout/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.4 replaces the sequencer in release 1.1's top, whose pins and outline it must keep"
+
+# PORT BUDGETS
+# Every port meets a register of the top, and the scan ports in shift mode meet
+# the top's scan pins, as derived in the constraints.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rdl_sequencer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdl_sequencer_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "droop_temp_sensor"
+lef = "views/droop_temp_sensor.lef"
+lib = { slow = "views/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor_ff.lib" }
+model = ["models/droop_temp_sensor.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout; the RTL ties the scan outputs low"
