@@ -176,6 +176,7 @@ include handoff.mk
 
 # RELEASE 1.1
 -include eco.mk
+-include capacity.mk
 
 # CONTINUOUS INTEGRATION
 # The placed netlist, without taps and fill, for the equivalence proof.

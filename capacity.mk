@@ -39,7 +39,8 @@ CAPACITY_TOP_FILES := place.odb final.odb eco.odb eco.def eco.v eco.spef alarm_e
 CAPACITY_TOP_DIR := build/capacity/rdl_unit/layout
 CAPACITY_GDS_PARTS := build/capacity/rdl_lane/layout/final.gds build/capacity/rdl_sequencer/layout/final.gds
 
-.PHONY: capacity-unit capacity-unit-copies four-state-capacity same-sequencer-abstract check-fault-same-sequencer-abstract
+.PHONY: capacity-unit capacity-unit-copies four-state-capacity same-sequencer-abstract check-fault-same-sequencer-abstract \
+  handoff-capacity
 
 capacity-unit-copies:
 	@mkdir -p build/capacity/rdl_lane/layout $(CAPACITY_TOP_DIR)
@@ -66,7 +67,7 @@ capacity-unit: capacity-unit-copies
 # The checks of the top run with VARIANT=capacity on the copies. Make must not
 # rebuild a copied layout or its views, whose records name release 1.1's
 # inputs, so they are taken as they stand.
-CAPACITY_KEPT := build/capacity/rdl_lane/layout/views/rdl_lane.parasitics \
+CAPACITY_KEPT := $(addprefix build/capacity/rdl_lane/layout/,final.odb final.def final.gds views/rdl_lane.parasitics) \
   build/capacity/rdl_sequencer/layout/views/rdl_sequencer.parasitics $(addprefix $(CAPACITY_TOP_DIR)/,eco.odb alarm_eco.odb)
 
 four-state-capacity: capacity-sources
@@ -90,3 +91,9 @@ check-fault-same-sequencer-abstract:
 	  $(call expect_failure,( bash -c '$(call same_sequencer_abstract,$(FAULTS_DIR)/same_sequencer_abstract/rdl_sequencer.lef,$(FAULTS_DIR)/same_sequencer_abstract/same.diff)' ),same sequencer abstract)
 
 check-faults: check-fault-same-sequencer-abstract
+
+# HAND-OFF
+# Release 1.1's set with release 1.4's sequencer, the merged GDS, and the
+# unit's models and clock latency timed with the new sequencer.
+handoff-capacity:
+	@$(MAKE) --no-print-directory handoff VARIANT=capacity UNIT_STAGE=alarm_eco $(addprefix -o ,$(CAPACITY_KEPT))

@@ -97,8 +97,10 @@ boundary-skew: flat-sessions
 # on M9 every 50 um.
 IR_BUMP_PITCH := 50
 IR_BUMP_SIZE := 16
-IR_PARTITIONS := $(foreach lane,$(LANE_INSTANCES),$(lane)=rdl_lane) u_sequencer=rdl_sequencer
-IR_PARTITION_REPORT ?= build/signoff/{level}$(if $(VARIANT),_$(VARIANT))/report.json
+# Release 1.4 takes release 1.1's lanes around its own sequencer.
+IR_PARTITIONS := $(foreach lane,$(LANE_INSTANCES),$(lane)=rdl_lane) \
+  u_sequencer=rdl_sequencer$(if $(filter capacity,$(VARIANT)),_capacity)
+IR_PARTITION_REPORT ?= build/signoff/{level}$(if $(filter-out capacity,$(VARIANT)),_$(VARIANT))/report.json
 
 # $(call sensor_ir,FOLDER,SOURCES[,PITCH]) reads the DEF beside the top's database.
 sensor_ir = rm -f $(1)/session.log && $(call level_files,rdl_unit,) && mkdir -p $(1) && \
@@ -221,10 +223,15 @@ check-faults: $(LAYOUT_FAULTS)
 # run takes the patched sources. The compact derivative is a second group that
 # runs beside release 1.1's, after the synthesis that both read, each group
 # with its own share of the threads, and the 1.1 GHz grade is a third.
-SIGNOFF_GROUPS := release compact fast
+# Release 1.4 reads release 1.1's layouts. Its group runs beside the others,
+# and each of its configurations waits for the release group's marker of what
+# it reads: its sequencer for release 1.1's sequencer, its top for the whole
+# release group.
+SIGNOFF_GROUPS := release compact fast capacity
 SIGNOFF_CONFIGS_release := rdl_lane rdl_sequencer rdl_unit rdl_unit_eco
 SIGNOFF_CONFIGS_compact := rdl_lane_compact rdl_sequencer_compact rdl_unit_compact
 SIGNOFF_CONFIGS_fast := rdl_lane_fast rdl_sequencer_fast rdl_unit_fast
+SIGNOFF_CONFIGS_capacity := rdl_sequencer_capacity rdl_unit_capacity
 
 own_checks_rdl_lane := check-rdl_lane scan-shift-rdl_lane
 own_checks_rdl_sequencer := check-rdl_sequencer scan-shift-rdl_sequencer
@@ -238,6 +245,8 @@ own_checks_rdl_sequencer_fast = $(own_checks_rdl_sequencer_compact)
 # The grade's group leaves the released layouts to the groups that build them:
 # running beside them, it read release 1.1's alarm ECO before that was built.
 own_checks_rdl_unit_fast = $(filter-out release-layouts,$(own_checks_rdl_unit_compact)) same-abstract
+own_checks_rdl_sequencer_capacity = $(own_checks_rdl_sequencer) same-sequencer-abstract equiv-rdl_sequencer_capacity
+own_checks_rdl_unit_capacity = $(patsubst four-state,four-state-capacity,$(own_checks_rdl_unit)) release-layouts
 
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
@@ -249,6 +258,11 @@ signoff_layout_rdl_unit_compact := $(signoff_layout_rdl_unit) VARIANT=compact
 signoff_layout_rdl_lane_fast := $(signoff_layout_rdl_lane) VARIANT=fast
 signoff_layout_rdl_sequencer_fast := $(signoff_layout_rdl_sequencer) VARIANT=fast
 signoff_layout_rdl_unit_fast := $(signoff_layout_rdl_unit) VARIANT=fast
+signoff_layout_rdl_sequencer_capacity := capacity-sequencer
+signoff_layout_rdl_unit_capacity := capacity-unit
+signoff_waits_rdl_sequencer_capacity := build/signoff/done_rdl_sequencer build/signoff/failed_release.txt
+signoff_waits_rdl_unit_capacity := build/signoff/failed_release.txt
+SIGNOFF_THREADS_capacity := 4
 
 check_settings_rdl_lane := CHECK_STAGE=final
 check_settings_rdl_sequencer := CHECK_STAGE=final
@@ -262,6 +276,8 @@ check_settings_rdl_unit_compact := CHECK_STAGE=eco VARIANT=compact ECO_SOURCE_DI
 check_settings_rdl_lane_fast := CHECK_STAGE=final VARIANT=fast
 check_settings_rdl_sequencer_fast := CHECK_STAGE=final VARIANT=fast
 check_settings_rdl_unit_fast := CHECK_STAGE=eco VARIANT=fast ECO_SOURCE_DIR=build/fast/eco/src
+check_settings_rdl_sequencer_capacity := CHECK_STAGE=final VARIANT=capacity
+check_settings_rdl_unit_capacity = CHECK_STAGE=alarm_eco VARIANT=capacity $(addprefix -o ,$(CAPACITY_KEPT))
 
 # Utilization of a partition once placed with scan, beside its figure at the
 # end of the flow, which the level's check list judges.
@@ -278,9 +294,10 @@ SIGNOFF_FAILURES = build/signoff/failed_$(1).txt
 # keeps the sign-off's own output in build/signoff/CONFIGURATION.txt, whole,
 # since the groups' outputs interleave.
 signoff_config = echo "== $(1)"; \
+  $(if $(signoff_waits_$(1)),until ls $(signoff_waits_$(1)) 2> /dev/null | grep -q .; do sleep 60; done;) \
   $(signoff_make) $(signoff_layout_$(1)) || { failed="$$failed layout:$(1)"; echo "$$failed" > $(call SIGNOFF_FAILURES,$(2)); exit 1; }; \
-  signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_OPTIONS) \
-    > build/signoff/$(1).txt 2>&1 || failed="$$failed signoff:$(1)"; \
+  signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(or $(SIGNOFF_THREADS_$(2)),$(SIGNOFF_THREADS)) $(SIGNOFF_RUN_OPTIONS) \
+    > build/signoff/$(1).txt 2>&1 || failed="$$failed signoff:$(1)"; touch build/signoff/done_$(1); \
   cat build/signoff/$(1).txt; \
   for check in $(own_checks_$(1)); do \
     echo "== $(1) $$check"; \
@@ -294,7 +311,8 @@ $(addprefix signoff-group-,$(SIGNOFF_GROUPS)):
 	echo "$$failed" > $(call SIGNOFF_FAILURES,$(patsubst signoff-group-%,%,$@))
 
 signoff:
-	@rm -f $(foreach g,$(SIGNOFF_GROUPS),$(call SIGNOFF_FAILURES,$(g))) && $(signoff_make) synth synth-rdl_unit_eco
+	@rm -f $(foreach g,$(SIGNOFF_GROUPS),$(call SIGNOFF_FAILURES,$(g))) build/signoff/done_* && \
+	  $(signoff_make) synth synth-rdl_unit_eco
 	@$(signoff_make) -j $(words $(SIGNOFF_GROUPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)); \
 	failed=""; for group in $(SIGNOFF_GROUPS); do \
 	  [ -f build/signoff/failed_$$group.txt ] || failed="$$failed group:$$group"; \

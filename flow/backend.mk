@@ -35,9 +35,9 @@ gds_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),flow/gds.py $
 # (UNIT_STAGE=alarm_eco, which CHECK_STAGE=alarm_eco implies), with its views
 # in a folder of their own and its own sign-off configuration.
 UNIT_STAGE ?= $(if $(filter alarm_eco,$(CHECK_STAGE)),alarm_eco,eco)
-SIGNOFF_NAME_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),rdl_unit_eco,rdl_unit)
+SIGNOFF_NAME_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),$(if $(filter capacity,$(VARIANT)),rdl_unit,rdl_unit_eco),rdl_unit)
 VIEWS_FOLDER_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),views_alarm_eco,views)
-signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))$(if $(VARIANT),_$(VARIANT))
+signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))$(if $(VARIANT),$(if $(filter $(1),$(REUSED_LEVELS)),,_$(VARIANT)))
 
 # VIEWS
 # A level's views come from its last stage, and the unit's model is written

@@ -147,7 +147,7 @@ proc place_pins_from_abstract {lef} {
       continue
     }
     if {[regexp {USE SIGNAL} $body]} {
-      if {![regexp {LAYER (\S+) ;\s+RECT (\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
+      if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $body -> layer x1 y1 x2 y2]} {
         error "floorplan: pin $name of $lef has no layer and shape"
       }
       place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \

@@ -31,6 +31,14 @@ $(foreach l,$(LEVELS),$(eval VARIANT_SOURCES_$(l) := flow/levels/compact/$(l).tc
 VARIANT_SOURCES_rdl_unit += flow/levels/compact/extraction.tcl
 PIN_ABSTRACT_rdl_unit := runs/rdl_unit_compact.lef
 endif
+# VARIANT=capacity lays out release 1.4's sequencer from the patched copy of
+# the sources (capacity.mk), in release 1.1's outline, in build/capacity.
+ifeq ($(VARIANT),capacity)
+LAYOUT_ROOT ?= build/capacity
+NETLIST_rdl_sequencer := build/capacity/rdl_sequencer/synth/synth.v
+PIN_ABSTRACT_rdl_sequencer := runs/rdl_sequencer.lef
+REUSED_LEVELS := rdl_lane
+endif
 CONSTRAINTS_DIR ?= constraints
 SIGNOFF_ROOT := $(if $(VARIANT),build/$(VARIANT),build)
 variant_settings = $(if $(VARIANT),flow/levels/$(VARIANT)/$(1).tcl $(VARIANT_SOURCES_$(1)))

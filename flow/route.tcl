@@ -97,6 +97,10 @@ if {[overflow_tracks $messages] > $routed_overflow_limit} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin
+    if {[info exists rebuffer_ports] && $rebuffer_ports} {
+      set buffered [buffer_bare_ports [ord::get_db_block] [clock_port_nets [ord::get_db_block]]]
+      puts "route: $buffered ports buffered again after hold repair"
+    }
     detailed_placement
     utl::teeStringBegin
     global_route -end_incremental -verbose -allow_congestion -congestion_report_file $layout_dir/groute_congestion.rpt

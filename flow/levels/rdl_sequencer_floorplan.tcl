@@ -1,4 +1,8 @@
 lassign [partition_core $target_utilization 1.0 $core_height] core_width core_height
+# A derivative that replaces the sequencer in an earlier top keeps its die.
+if {[info exists kept_die_width]} {
+  set core_width [expr {$kept_die_width - 2 * $core_margin}]
+}
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 initialize_floorplan -site $site \

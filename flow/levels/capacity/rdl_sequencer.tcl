@@ -7,15 +7,23 @@ set pin_abstract runs/rdl_sequencer.lef
 
 # ROUTING
 # Detailed routing starts only from a global route without overflow. The
-# overflow lies in the bottom gcell rows under the broadcast pins, where the
-# port buffers and the broadcast registers crowd the horizontal layers, as in
-# release 1.1, which routed with 17 tracks there. Once repair is done no cell
-# is added, so the last global route keeps back less of M2 to M6 (M5 carries
-# little there).
-set overflow_limit 40
+# overflow lies in the 6.5 um strip under the memories, east of the broadcast
+# pins, where the strip's horizontal tracks carry the broadcast and status
+# logic out from under the pins. The first global route, before repair, left
+# 120 tracks there (release 1.1 left 19 and routed with 17), so it is allowed
+# more. Once repair is done no cell is added, and the last global route keeps
+# back a twentieth of M2, M4 and M6, the horizontal layers, and a fifth of M3.
+# A tenth left 3 tracks at one gcell column east of the pins.
+set overflow_limit 200
 set routed_overflow_limit 0
-set routed_layer_adjustments {M2 0.15 M3 0.20 M4 0.15 M6 0.10}
+set routed_layer_adjustments {M2 0.05 M3 0.20 M4 0.05 M6 0.05}
 
-# The routes of that last global route left hold 18.8 ps short at FF, after
-# repair had met it on the first.
+# The last global route moves clock and data wires after hold repair, which
+# left 16 endpoints inside the 10 ps hold margin at FF (+0.7 ps at worst).
 set hold_repair_after_reroute 1
+
+# REPAIR
+# Ports that timing repair leaves without their buffer get one again. The
+# placer's repair left 12 configuration inputs feeding a gate beside their
+# new buffer.
+set rebuffer_ports 1
