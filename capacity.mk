@@ -11,7 +11,7 @@ CAPACITY_SOURCE_DIR := build/capacity_src
 
 capacity-sources:
 	@$(call patched_copy,$(CAPACITY_SOURCE_DIR),$(CAPACITY_PATCHES),capacity=build/capacity \
-	  rdl_sequencer=build/capacity/rdl_sequencer)
+	  rdl_sequencer=build/capacity/rdl_sequencer extraction=build/extraction)
 
 # SEQUENCER
 # The copy lays the sequencer out as VARIANT=capacity, whose layouts go to its
@@ -40,7 +40,7 @@ CAPACITY_TOP_DIR := build/capacity/rdl_unit/layout
 CAPACITY_GDS_PARTS := build/capacity/rdl_lane/layout/final.gds build/capacity/rdl_sequencer/layout/final.gds
 
 .PHONY: capacity-unit capacity-unit-copies four-state-capacity same-sequencer-abstract check-fault-same-sequencer-abstract \
-  handoff-capacity
+  handoff-capacity same-top check-fault-same-top
 
 capacity-unit-copies:
 	@mkdir -p build/capacity/rdl_lane/layout $(CAPACITY_TOP_DIR)
@@ -91,6 +91,22 @@ check-fault-same-sequencer-abstract:
 	  $(call expect_failure,( bash -c '$(call same_sequencer_abstract,$(FAULTS_DIR)/same_sequencer_abstract/rdl_sequencer.lef,$(FAULTS_DIR)/same_sequencer_abstract/same.diff)' ),same sequencer abstract)
 
 check-faults: check-fault-same-sequencer-abstract
+
+# The top's DEF, netlist and parasitics must be release 1.1's alarm ECO, by
+# the checksums of its release.
+same_top = grep ' build/rdl_unit/layout/alarm_eco\.' $(1) | sed 's| build/rdl_unit/layout/| $(CAPACITY_TOP_DIR)/|' \
+  | sha256sum --check --strict && echo "SAME TOP PASS"
+
+same-top:
+	@$(call same_top,$(RELEASE_1_1_LAYOUTS))
+
+# The list's first line of the three is given a checksum of zeros.
+check-fault-same-top:
+	@mkdir -p $(FAULTS_DIR)/same_top && grep ' build/rdl_unit/layout/alarm_eco\.' $(RELEASE_1_1_LAYOUTS) \
+	  | sed -f tests/cases/release_layouts_zero.sed > $(FAULTS_DIR)/same_top/layouts.sha256 && \
+	  $(call expect_failure,( $(call same_top,$(FAULTS_DIR)/same_top/layouts.sha256) ),same top)
+
+check-faults: check-fault-same-top
 
 # HAND-OFF
 # Release 1.1's set with release 1.4's sequencer, the merged GDS, and the

@@ -224,9 +224,9 @@ check-faults: $(LAYOUT_FAULTS)
 # runs beside release 1.1's, after the synthesis that both read, each group
 # with its own share of the threads, and the 1.1 GHz grade is a third.
 # Release 1.4 reads release 1.1's layouts. Its group runs beside the others,
-# and each of its configurations waits for the release group's marker of what
-# it reads: its sequencer for release 1.1's sequencer, its top for the whole
-# release group.
+# and each of its configurations waits until the release group has built what
+# it reads and started that layout's sign-off: its sequencer for release 1.1's
+# sequencer, its top for the alarm ECO, or until the release group has ended.
 SIGNOFF_GROUPS := release compact fast capacity
 SIGNOFF_CONFIGS_release := rdl_lane rdl_sequencer rdl_unit rdl_unit_eco
 SIGNOFF_CONFIGS_compact := rdl_lane_compact rdl_sequencer_compact rdl_unit_compact
@@ -246,7 +246,7 @@ own_checks_rdl_sequencer_fast = $(own_checks_rdl_sequencer_compact)
 # running beside them, it read release 1.1's alarm ECO before that was built.
 own_checks_rdl_unit_fast = $(filter-out release-layouts,$(own_checks_rdl_unit_compact)) same-abstract
 own_checks_rdl_sequencer_capacity = $(own_checks_rdl_sequencer) same-sequencer-abstract equiv-rdl_sequencer_capacity
-own_checks_rdl_unit_capacity = $(patsubst four-state,four-state-capacity,$(own_checks_rdl_unit)) release-layouts
+own_checks_rdl_unit_capacity = $(patsubst four-state,four-state-capacity,$(own_checks_rdl_unit)) release-layouts same-top
 
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
@@ -260,8 +260,8 @@ signoff_layout_rdl_sequencer_fast := $(signoff_layout_rdl_sequencer) VARIANT=fas
 signoff_layout_rdl_unit_fast := $(signoff_layout_rdl_unit) VARIANT=fast
 signoff_layout_rdl_sequencer_capacity := capacity-sequencer
 signoff_layout_rdl_unit_capacity := capacity-unit
-signoff_waits_rdl_sequencer_capacity := build/signoff/done_rdl_sequencer build/signoff/failed_release.txt
-signoff_waits_rdl_unit_capacity := build/signoff/failed_release.txt
+signoff_waits_rdl_sequencer_capacity := build/signoff/started_rdl_sequencer build/signoff/failed_release.txt
+signoff_waits_rdl_unit_capacity := build/signoff/started_rdl_unit_eco build/signoff/failed_release.txt
 SIGNOFF_THREADS_capacity := 4
 
 check_settings_rdl_lane := CHECK_STAGE=final
@@ -296,8 +296,9 @@ SIGNOFF_FAILURES = build/signoff/failed_$(1).txt
 signoff_config = echo "== $(1)"; \
   $(if $(signoff_waits_$(1)),until ls $(signoff_waits_$(1)) 2> /dev/null | grep -q .; do sleep 60; done;) \
   $(signoff_make) $(signoff_layout_$(1)) || { failed="$$failed layout:$(1)"; echo "$$failed" > $(call SIGNOFF_FAILURES,$(2)); exit 1; }; \
+  touch build/signoff/started_$(1); \
   signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(or $(SIGNOFF_THREADS_$(2)),$(SIGNOFF_THREADS)) $(SIGNOFF_RUN_OPTIONS) \
-    > build/signoff/$(1).txt 2>&1 || failed="$$failed signoff:$(1)"; touch build/signoff/done_$(1); \
+    > build/signoff/$(1).txt 2>&1 || failed="$$failed signoff:$(1)"; \
   cat build/signoff/$(1).txt; \
   for check in $(own_checks_$(1)); do \
     echo "== $(1) $$check"; \
@@ -311,7 +312,7 @@ $(addprefix signoff-group-,$(SIGNOFF_GROUPS)):
 	echo "$$failed" > $(call SIGNOFF_FAILURES,$(patsubst signoff-group-%,%,$@))
 
 signoff:
-	@rm -f $(foreach g,$(SIGNOFF_GROUPS),$(call SIGNOFF_FAILURES,$(g))) build/signoff/done_* && \
+	@rm -f $(foreach g,$(SIGNOFF_GROUPS),$(call SIGNOFF_FAILURES,$(g))) build/signoff/started_* && \
 	  $(signoff_make) synth synth-rdl_unit_eco
 	@$(signoff_make) -j $(words $(SIGNOFF_GROUPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)); \
 	failed=""; for group in $(SIGNOFF_GROUPS); do \
@@ -455,6 +456,7 @@ cell-counts:
 # the check reads release 1.2's list.
 RELEASED := $(if $(filter compact,$(VARIANT)),1.2,1.1)
 RELEASE_LAYOUTS := runs/release_$(subst .,_,$(RELEASED))_layouts.sha256
+RELEASE_1_1_LAYOUTS := runs/release_1_1_layouts.sha256
 release_layouts = sha256sum --check --strict --quiet $(1) && echo "RELEASE $(RELEASED) LAYOUTS UNCHANGED"
 
 .PHONY: release-layouts check-fault-release-layouts

@@ -66,8 +66,12 @@ puts "cts: [llength $macro_clocks] macro clock pins held back"
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 40
+set tree_options {}
+if {[info exists clock_sink_cluster_size]} {
+  lappend tree_options -sink_clustering_size $clock_sink_cluster_size
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Nets of the tree below a net that clock registers, through the buffers

@@ -1,11 +1,13 @@
 include = "signoff/rdl_unit.limits.toml"
 # The copy of the sources with release 1.1's and release 1.4's patches, which
-# make capacity-sources writes. The top's netlist and layout are release 1.1's.
+# make capacity-sources writes. The top's netlist is release 1.1's, and its
+# DEF the copy of release 1.1's that make capacity-unit writes, whose checksum
+# an own check holds to release 1.1's.
 design = "designs/rdl_unit_capacity.json"
 
 [files]
 synth = "build/rdl_unit_eco/synth/synth.v"
-def = "build/rdl_unit/layout/alarm_eco.def"
+def = "build/capacity/rdl_unit/layout/alarm_eco.def"
 gds = "build/capacity/rdl_unit/layout/alarm_eco.gds"
 
 # RELEASE 1.4

@@ -5,6 +5,14 @@
 set kept_die_width 172.8
 set pin_abstract runs/rdl_sequencer.lef
 
+# CLOCK TREE
+# Release 1.1's top was balanced to its sequencer's clock arrival. With sink
+# clusters filled up to the fanout limit, the tree of the new netlist took
+# leaf fanouts up to 41 and a sixth level, 242 to 253 ps of latency against
+# release 1.1's 199 to 227, and its port registers lay 54.9 ps from the unit's
+# mean arrival at SS. Release 1.1's leaves drive mostly 15 to 20 registers.
+set clock_sink_cluster_size 20
+
 # ROUTING
 # Detailed routing starts only from a global route without overflow. The
 # overflow lies in the 6.5 um strip under the memories, east of the broadcast
