@@ -655,3 +655,110 @@ the release:
      - ``make bad-inputs``
      - fixed
 
+
+Review of the relocation limit
+------------------------------
+
+Release 1.4 parks a stash entry after 256 rounds instead of 32 (plan, section
+Capacity). The specification's sections Placement, Deleted records,
+Relocation rounds and Clear and the plan's section Capacity were reviewed by
+reading those texts alone, trying to break the rules with concrete sequences
+of updates, rounds and edges: long and interleaved chains, parking and
+unparking, deletes and clears during a chain, and chains against the token
+floor. Each finding was settled in the text, by a bench case or by a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - An update queued behind an insert that waits under rule 4: the text
+       ran rounds only when the queue held nothing else, so both would wait
+       for good.
+     - major
+     - The text now says what the design does: rounds run while the head
+       waits, and the updates behind it wait with it and abandon no round.
+     - ``rule_four_wait_case`` (``test=directed``); bad input
+       queued_update_abandons
+     - fixed in the text
+   * - No bound on the wait under rule 4, and the 12-cycle bound claimed for
+       the updates behind it.
+     - major
+     - The text gives the bound, 768 rounds at 13 to 14 cycles each, and
+       takes the 12-cycle bound from every update queued behind the insert.
+     - ``rule_four_wait_case`` at ENABLE 0 and 1: 768 rounds in 10,012
+       cycles, every gap 13 cycles; bad input waiting_insert_skips_retry
+     - fixed in the text
+   * - A CLEAR written while an insert waits: the text did not say whether
+       rounds go on, which is a deadlock or an unbounded delay.
+     - major
+     - The text says that the waiting insert's rounds run on, that the
+       clear waits for it, and that no other round starts from ``C + 2`` on.
+       The first wording, "no round starts", was wrong for a round due at
+       ``C + 1``, which the design has started since release 1.0 and which
+       ``clear_rounds`` showed; the text was corrected to it.
+     - ``clear_wait_case`` (``test=directed``), ``test=clear_rounds``; bad
+       inputs clear_stops_waiting_rounds, clear_ignores_waiting_insert,
+       order_ready_while_clear_waits, clear_blocks_no_round
+     - fixed in the text
+   * - The plan's estimate of 6 cycles a round lay below the specification's
+       spacing of 8.
+     - major
+     - The estimate came from a fit to port acceptance edges, which the
+       queue decouples from the engine. The capacity script now takes the
+       engine's rates, an update every 4 cycles and a round every 13 while
+       an insert waits, as measured in the bench.
+     - ``make capacity``; ``rule_four_wait_case``
+     - fixed
+   * - The abandon window has no first edge for an update accepted just
+       before a round starts.
+     - minor
+     - None needed: an update that is in the queue before edge ``I`` stops
+       the round from starting, so the window of a round that starts at
+       ``I`` ends at ``I + 2`` only.
+     - ``round_offset_sweep`` covers ``I + 1`` to ``I + 6``; nothing checks
+       ``I - 2`` to ``I``
+     - open
+   * - Which deletes unpark was open.
+     - minor
+     - Only a delete of a listed entry (result "deleted") unparks; deletes
+       that write nothing leave parking.
+     - ``parking_case``; bad input stale_delete_unparks
+     - fixed in the text
+   * - Deleted records in the stash were not excluded from the round robin or
+       from "every stash entry is parked".
+     - minor
+     - The text says "listed stash entry" in both places.
+     - ``revival_case`` refuses an insert with a record in the stash; no bad
+       input shows a design that counts the record
+     - fixed in the text
+   * - A revival whose record is in the stash can be refused as "table full"
+       while its way slots are empty.
+     - minor
+     - None: the rule of releases 1.1 to 1.4, which the design and model
+       follow.
+     - ``revival_case``
+     - kept as specified
+   * - "Rule 4 applies only when the table is nearly full" is false for IDs
+       that collide in every way.
+     - minor
+     - The text names colliding IDs too.
+     - every colliding-ID case
+     - fixed in the text
+   * - The ways argument also applies to four ways with two entries taking
+       turns, and the rating's conditions were not stated.
+     - minor
+     - The plan states the conditions of the loads. Two entries taking turns
+       at four ways see every other way, which the figures at four ways
+       include.
+     - ``make capacity``
+     - fixed in the plan
+   * - The choice of the spare slot was open.
+     - minor
+     - The text says the lowest free slot, as the model takes it.
+     - chain counts of every chain case, indirectly
+     - fixed in the text

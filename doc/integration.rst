@@ -619,3 +619,43 @@ Reference registers of the 1.1 GHz grade:
 .. include:: integration_tables_fast.rst
    :start-after: .. begin references
    :end-before: .. end references
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.1's unit with a new sequencer, whose stash entries
+park after 256 relocation rounds instead of 32, so that the table holds its
+rated 950 instruments (plan, section Capacity). The top with its alarm ECO
+and the four lanes are release 1.1's, unopened: the unit's DEF, netlist and
+parasitics keep release 1.1's checksums. The sequencer keeps release 1.1's
+outline, memories, grid and every pin, and its abstract equals release 1.1's
+line for line. ``make handoff-capacity`` builds the set into
+build/handoff_alarm_eco_capacity/, and ``make integration-tables
+VARIANT=capacity UNIT_STAGE=alarm_eco`` writes the tables below from it.
+
+.. include:: integration_tables_capacity.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+What chip assembly must change against release 1.1:
+
+* Nothing of the unit's outline, pins, straps, constraints or abstract. Chip
+  assembly can swap the sequencer inside release 1.1's unit unopened: its
+  GDS, netlists, parasitics and views are new, and with them the unit's merged
+  GDS, timing models and clock latency report.
+* The sequencer's registers take their clock later than release 1.1's: its
+  port registers lie 46.8 ps from the unit's mean arrival at SS (19.8 ps in
+  release 1.1), within the 50 ps that the plan allows. The clock insertion
+  below is release 1.4's own.
+* The unit draws 169.1 mW at TT in release 1.4's top sign-off, the sequencer
+  50.7 mW of it. Fed from 16 um bumps on a 50 um grid, the project's own
+  analysis reads 0.94% on VDD and 1.80% on VSS, as for release 1.1.1.
+* An insert that waits for relocation rounds can now wait up to 768 rounds,
+  about 10,000 cycles, and the updates behind it and a clear written meanwhile
+  wait with it (interface specification, sections Placement and Clear).
+
+Clock insertion of release 1.4:
+
+.. include:: integration_tables_capacity.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks

@@ -242,17 +242,20 @@ Release 1.4, park at 256        0.00%          62.41%         114 rounds
 With four ways the chains, not the table, were the limit. Without a limit,
 41.5% of the loads met a chain of 32 rounds or more, and none one of more than
 114 (run record "Relocation and capacity"). Release 1.4
-parks an entry at 256 rounds, over twice the longest chain seen. A load then
-takes about 6,900 cycles on average and 9,900 at most with lookups disabled
-(3.5 cycles an insert and 6 a round, fitted to six RTL runs of the load test).
+parks an entry at 256 rounds, over twice the longest chain seen. At the
+engine's rates, an update every 4 cycles and a round every 13 while an insert
+waits, a load of 950 takes about 11,600 cycles on average and 18,000 at most
+with lookups disabled (11,600 and 17,000 with the released rules). No RTL run
+has timed a whole load.
 
 Three ways hold far less than the 690 that their slots suggest. The victim
 pointer is shared by the stash entries, and rounds take the entries in turn,
 so with three entries waiting each entry sees the pointer advance by three
 ways between its own rounds. With three ways that is the way it was just
 taken from, and the entry displaces the one that displaced it, round after
-round. Under release 1.4's rules three ways are rated at 320 instruments (6
-loads of 10,000 failed). A victim taken as the way after the one that the
+round. With four ways, two entries taking turns each see every other way,
+which the figures for four ways include. Under release 1.4's rules three ways
+are rated at 320 instruments (6 loads of 10,000 failed). A victim taken as the way after the one that the
 entry came from removes the cycle: in a trial copy of the model, not kept,
 3.2% of 2,000 loads of 690 failed. It is not built, because four ways do not
 need it.

@@ -1,6 +1,52 @@
 Reference-data unit: release history
 ====================================
 
+Release 1.4
+-----------
+
+Release 1.4 lets the table hold its rated 950 instruments. Loads of 950
+random instruments met "table full" in about one load in seven, because the
+sequencer parked a stash entry after 32 relocation rounds while such loads
+need chains of up to 114. The sequencer now parks at 256 rounds, and no load
+of 10,000 fails in the reference model (run record "Relocation and
+capacity"; plan, section Capacity). The change is a functional ECO of release
+1.1 made as patches of the frozen sources (eco/03 and eco/04, after release
+1.1's two), so releases 1.1 to 1.3 rebuild from the same checkout at their
+checksums.
+
+Only the sequencer is new. It is laid out from the patched sources in
+release 1.1's outline, with the same memories, grid, constraints and
+budgets, every pin at release 1.1's place and an abstract equal to release
+1.1's, and release 1.1's top with its alarm ECO and its lanes are reused
+unopened; chip assembly swaps the sequencer (integration notes, section
+Release 1.4). Its two configurations, rdl_sequencer_capacity and
+rdl_unit_capacity, include the locked limits of rdl_sequencer and rdl_unit
+unchanged, with the sequencer frozen in its pins and outline and the top in
+its logic, pins and outline.
+
+What changed:
+
+* The round counts of the master stash grow from 6 to 9 bits. The lanes, the
+  broadcast format, the sequencer's ports and the lookup latency stay.
+* The specification gives the rated capacity, the bound on an insert's wait
+  under rule 4 (768 rounds, about 10,000 cycles), and, where a review of its
+  sections found them silent, what the design does: rounds go on for an
+  insert that waits while updates queue behind it or a clear waits, only a
+  delete that writes unparks, and a round that starts at ``I`` is abandoned
+  by an update accepted up to ``I + 2``.
+* The bench derives its counts from the new limit and adds the cases that the
+  review asked for, each shown failing on a bad input.
+* ``make capacity`` measures the rules in the reference model, outside CI.
+* The flow can keep a partition's die (``kept_die_width``), repair hold once
+  more after the last global route, and limit the clock tree's sink clusters;
+  release 1.1's to 1.3's settings use none of these.
+
+In the working build at 4800c7c, rdl_sequencer_capacity gave SIGNOFF PASS and
+rdl_unit_capacity passed every item but a [frozen] table that the sign-off
+refuses for an unopened top, which was then removed; every own check passed
+(run record "Relocation and capacity"). No clean ``make signoff`` has run for
+release 1.4 yet.
+
 Release 1.3
 -----------
 

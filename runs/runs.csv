@@ -89,3 +89,6 @@ lane_scan_out_at_pins,62d21ac,rdl_unit_fast,eco,42.4,0.0,-6.9,0,,13745,84219,70.
 zero_overflow,7f6c42a,rdl_lane_fast,final,65.6,0.0,6.7,0,0,10607,10884,75.6
 zero_overflow,7f6c42a,rdl_sequencer_fast,final,52.6,0.0,4.1,0,0,16518,12519,74.9
 zero_overflow,7f6c42a,rdl_unit_fast,eco,40.6,0.0,17.6,0,0,13454,84219,70.5
+capacity_first_tree,425c8e6,rdl_sequencer_capacity,final,78.0,0.0,2.6,0,0,16719,16050,58.6
+capacity_cluster_20,4800c7c,rdl_sequencer_capacity,final,70.1,0.0,10.1,0,0,16889,16050,58.6
+capacity_cluster_20,4800c7c,rdl_unit_capacity,alarm_eco,74.9,0.0,7.9,0,0,14676,102746,73.4

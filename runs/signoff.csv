@@ -83,6 +83,27 @@ rdl_sequencer,setup_slack_ns,0.074098
 rdl_sequencer,synth_cells,12780
 rdl_sequencer,timed_endpoints,16398
 rdl_sequencer,wire_length_um,180071
+rdl_sequencer_capacity,bench_cycles,3840
+rdl_sequencer_capacity,bench_lookup_latency_cycles,6
+rdl_sequencer_capacity,bench_lookup_latency_spread_cycles,0
+rdl_sequencer_capacity,bench_lookups_per_cycle,3.501
+rdl_sequencer_capacity,bench_race_update_latency_cycles,11
+rdl_sequencer_capacity,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_sequencer_capacity,bench_update_latency_cycles,11
+rdl_sequencer_capacity,bench_workload_end_ns,6522
+rdl_sequencer_capacity,bench_workload_start_ns,2681
+rdl_sequencer_capacity,cell_area_um2,2673.69
+rdl_sequencer_capacity,core_area_um2,15480.5
+rdl_sequencer_capacity,die_area_um2,16049.7
+rdl_sequencer_capacity,excepted_endpoints,0
+rdl_sequencer_capacity,exceptions,2
+rdl_sequencer_capacity,hold_slack_ns,0.010135
+rdl_sequencer_capacity,period_ns,1
+rdl_sequencer_capacity,power_mw,50.685
+rdl_sequencer_capacity,setup_slack_ns,0.070128
+rdl_sequencer_capacity,synth_cells,12923
+rdl_sequencer_capacity,timed_endpoints,16518
+rdl_sequencer_capacity,wire_length_um,201589
 rdl_sequencer_compact,bench_cycles,3840
 rdl_sequencer_compact,bench_lookup_latency_cycles,6
 rdl_sequencer_compact,bench_lookup_latency_spread_cycles,0
@@ -147,6 +168,28 @@ rdl_unit,setup_slack_ns,0.074941
 rdl_unit,synth_cells,7082
 rdl_unit,timed_endpoints,18080
 rdl_unit,wire_length_um,268320
+rdl_unit_capacity,bench_cycles,3840
+rdl_unit_capacity,bench_lookup_latency_cycles,6
+rdl_unit_capacity,bench_lookup_latency_spread_cycles,0
+rdl_unit_capacity,bench_lookups_per_cycle,3.501
+rdl_unit_capacity,bench_race_update_latency_cycles,11
+rdl_unit_capacity,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_unit_capacity,bench_update_latency_cycles,11
+rdl_unit_capacity,bench_workload_end_ns,6522
+rdl_unit_capacity,bench_workload_start_ns,2681
+rdl_unit_capacity,cell_area_um2,2123.93
+rdl_unit_capacity,core_area_um2,101337
+rdl_unit_capacity,die_area_um2,102746
+rdl_unit_capacity,excepted_endpoints,332
+rdl_unit_capacity,exceptions,8
+rdl_unit_capacity,hold_slack_ns,0.007913
+rdl_unit_capacity,max_delays_ns,1
+rdl_unit_capacity,period_ns,1
+rdl_unit_capacity,power_mw,169.128
+rdl_unit_capacity,setup_slack_ns,0.074941
+rdl_unit_capacity,synth_cells,6986
+rdl_unit_capacity,timed_endpoints,18080
+rdl_unit_capacity,wire_length_um,268354
 rdl_unit_compact,bench_cycles,3840
 rdl_unit_compact,bench_lookup_latency_cycles,6
 rdl_unit_compact,bench_lookup_latency_spread_cycles,0

@@ -6,8 +6,9 @@ out=$3
 name=${4:-$level}                 # the sign-off configuration, where it is not the level's
 
 # The sign-off's own extraction is handed over once its report shows that it
-# read this DEF and annotated every net. Otherwise the extraction alone runs
-# again in a folder of the hand-off.
+# read this DEF, by content, and annotated every net. A copy of a released
+# layout counts as that layout. Otherwise the extraction alone runs again in
+# a folder of the hand-off.
 extracted_corners() {
   python3 - "$1/report.json" "$def" <<'EOF'
 import hashlib
@@ -20,7 +21,7 @@ except (OSError, ValueError):
     sys.exit(1)
 digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest()
 check = report.get("checks", {}).get("parasitics", {})
-if report.get("inputs", {}).get(sys.argv[2]) != digest or check.get("status") != "pass":
+if digest not in report.get("inputs", {}).values() or check.get("status") != "pass":
     sys.exit(1)
 print(" ".join(item["name"] for item in check["items"]))
 EOF

@@ -1,8 +1,7 @@
 include = "signoff/rdl_unit.limits.toml"
 # The copy of the sources with release 1.1's and release 1.4's patches, which
 # make capacity-sources writes. The top's netlist is release 1.1's, and its
-# DEF the copy of release 1.1's that make capacity-unit writes, whose checksum
-# an own check holds to release 1.1's.
+# DEF the copy of release 1.1's that make capacity-unit writes.
 design = "designs/rdl_unit_capacity.json"
 
 [files]
@@ -13,10 +12,9 @@ gds = "build/capacity/rdl_unit/layout/alarm_eco.gds"
 # RELEASE 1.4
 # Release 1.1's top with its alarm ECO, unopened, around the sequencer of
 # release 1.4. Only the merged GDS is new, with the new sequencer's layout.
-[frozen]
-start = "build/rdl_unit/layout/alarm_eco.def"
-keep = ["logic", "pins", "outline"]
-reason = "release 1.4 swaps the sequencer in release 1.1's top and changes nothing of the top"
+# The sign-off takes no frozen start equal to the final layout, which the top
+# is, so the own check same-top holds its DEF, netlist and parasitics to
+# release 1.1's checksums instead.
 
 # PORT BUDGETS
 # The specification's budgets are locked for mode func. These add the scan
