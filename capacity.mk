@@ -18,9 +18,12 @@ capacity-sources:
 # build/capacity, a link to the checkout's. Both trees then name every layout
 # of the release by the same path. The copy's build/rdl_sequencer, where its
 # netlist goes, is build/capacity/rdl_sequencer as well.
+# The netlist is made by a make of its own: the layout's make names it by the
+# path through build/capacity, where it has no rule, and make would not see it
+# appear there while it runs.
 capacity-sequencer: capacity-sources
-	$(MAKE) -C $(CAPACITY_SOURCE_DIR) VARIANT=capacity synth-rdl_sequencer final-rdl_sequencer gds-rdl_sequencer \
-	  views-rdl_sequencer
+	$(MAKE) -C $(CAPACITY_SOURCE_DIR) VARIANT=capacity synth-rdl_sequencer
+	$(MAKE) -C $(CAPACITY_SOURCE_DIR) VARIANT=capacity final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
 
 synth-rdl_sequencer_capacity: capacity-sources
 	$(MAKE) -C $(CAPACITY_SOURCE_DIR) synth-rdl_sequencer
