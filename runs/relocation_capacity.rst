@@ -202,6 +202,35 @@ all 20 bad inputs failing their own checks with passing controls, and the
 checks added for this release failed on their bad inputs (capacity,
 same-sequencer-abstract, same-top).
 
+Release run at bbe61ca
+----------------------
+
+``make signoff SIGNOFF_RUN_OPTIONS=--release`` from a clean checkout at
+bbe61ca with an empty build folder started at 13:05, four groups side by
+side. Release 1.4's group stopped at once: the copy's make for the
+sequencer's layout names the netlist through build/capacity, where no rule
+makes its checksum, and make did not see the file appear there while it
+ran (the working build had it from earlier runs). 715e23e synthesizes in a
+make of its own, and release 1.4's group ran again at 715e23e in the same
+build from 14:13 (``make signoff-group-capacity``), beside the other groups.
+The sequencer came out at the working build's checksum (``final.def``
+``4156d64d...``).
+
+::
+
+  SIGNOFF PASS rdl_lane: 29 passed
+  SIGNOFF PASS rdl_sequencer: 29 passed
+  SIGNOFF PASS rdl_unit: 30 passed
+  SIGNOFF PASS rdl_lane_compact: 29 passed
+  SIGNOFF PASS rdl_sequencer_compact: 29 passed
+  SIGNOFF PASS rdl_unit_compact: 30 passed
+  SIGNOFF PASS rdl_lane_fast: 29 passed
+  SIGNOFF PASS rdl_sequencer_fast: 29 passed
+  SIGNOFF PASS rdl_unit_fast: 30 passed
+  SIGNOFF PASS rdl_sequencer_capacity: 30 passed (at 715e23e)
+
+At 15:00 release 1.1's alarm ECO and release 1.4's top had not yet run.
+
 What failed or was not checked
 ------------------------------
 
