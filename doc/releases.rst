@@ -44,8 +44,19 @@ What changed:
 In the working build at 4800c7c, rdl_sequencer_capacity gave SIGNOFF PASS and
 rdl_unit_capacity passed every item but a [frozen] table that the sign-off
 refuses for an unopened top, which was then removed; every own check passed
-(run record "Relocation and capacity"). No clean ``make signoff`` has run for
-release 1.4 yet.
+(run record "Relocation and capacity").
+
+One ``make signoff SIGNOFF_RUN_OPTIONS=--release`` from a clean checkout at
+bbe61ca with an empty build folder (13:05 to 15:16, four groups side by side)
+gave SIGNOFF PASS on the ten configurations of releases 1.1 to 1.3 with every
+own check passing and their layouts at their committed checksums. Release
+1.4's group stopped at its first step on a make rule, fixed in 715e23e, and
+ran again at 715e23e in the same build (14:13 to 15:47): SIGNOFF PASS on
+rdl_sequencer_capacity (30 checks) and rdl_unit_capacity (30 checks, its
+recorded figures compared), every own check passing, and the sequencer at the
+working build's checksum. A whole clean run of all twelve configurations at
+one commit has not been made. CI passed at bbe61ca with an empty HOME on an
+idle machine, 25 steps in 942 s.
 
 Release 1.3
 -----------

@@ -227,9 +227,21 @@ The sequencer came out at the working build's checksum (``final.def``
   SIGNOFF PASS rdl_lane_fast: 29 passed
   SIGNOFF PASS rdl_sequencer_fast: 29 passed
   SIGNOFF PASS rdl_unit_fast: 30 passed
+  SIGNOFF PASS rdl_unit_eco: 31 passed
   SIGNOFF PASS rdl_sequencer_capacity: 30 passed (at 715e23e)
+  SIGNOFF PASS rdl_unit_capacity: 30 passed (at 715e23e)
 
-At 15:00 release 1.1's alarm ECO and release 1.4's top had not yet run.
+The run at bbe61ca ended at 15:16 with ``SIGNOFF FAILED:
+layout:rdl_sequencer_capacity`` and nothing else: every own check of
+releases 1.1 to 1.3 passed, and RELEASE 1.1 LAYOUTS UNCHANGED and RELEASE
+1.2 LAYOUTS UNCHANGED. Release 1.4's group at 715e23e ended at 15:47 with
+every own check passing, among them RELEASE 1.1 LAYOUTS UNCHANGED and SAME
+TOP PASS, and every figure equal to the working build's (sequencer setup
++70.1 ps, hold +10.1 ps; unit +74.9 and +7.9 ps, 169.1 mW; flat timing +55.2
+and +7.4 ps; boundary skew 46.8 ps at SS; IR from bumps 0.94% and 1.80%). Its
+``record`` items compared the figures that the working build recorded and
+passed. No single clean run at one commit has covered all twelve
+configurations.
 
 What failed or was not checked
 ------------------------------
