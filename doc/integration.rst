@@ -650,9 +650,11 @@ What chip assembly must change against release 1.1:
 * The unit draws 169.1 mW at TT in release 1.4's top sign-off, the sequencer
   50.7 mW of it. Fed from 16 um bumps on a 50 um grid, the project's own
   analysis reads 0.94% on VDD and 1.80% on VSS, as for release 1.1.1.
-* An insert that waits for relocation rounds can now wait up to 768 rounds,
-  about 10,000 cycles, and the updates behind it and a clear written meanwhile
-  wait with it (interface specification, sections Placement and Clear).
+* An insert that waits for relocation rounds can wait up to 768 rounds (about
+  10,800 cycles). The updates queued behind it wait with it, and a clear waits
+  for every update queued before it, so a clear can wait that long for each
+  such insert among them (interface specification, sections Placement and
+  Clear).
 
 Clock insertion of release 1.4:
 

@@ -191,9 +191,13 @@ For an update accepted at edge ``U`` that finds the queue empty:
   otherwise (a stash write, or no write) sees the table before it;
 - the entry is written into every lane at edge ``U + 11``.
 
-This is the update latency of 11 cycles against the bound of 12. Updates that
-wait in the queue take effect later, in order. Status records leave in the
-order of the updates, one for each update.
+This is the update latency of 11 cycles against the bound of 12. The
+sequencer takes an update in 5 edges before its status record leaves. An
+update accepted 2 or more edges after the update before it was taken in finds
+the queue empty. Otherwise its status record leaves 4 edges after the one
+before, or 5 when it was accepted in the edge after that one was taken in.
+Updates that wait in the queue take effect later, in order. Status records
+leave in the order of the updates, one for each update.
 
 A lookup and an update of one instrument therefore meet with a fixed outcome:
 the lookup sees either the whole entry before the update or the whole entry
@@ -242,8 +246,8 @@ Changes for a deleted ID return "unknown", and so does a delete with a newer
 version, which writes nothing. A deleted record is reclaimed when
 an insert of another ID takes its slot (rules 2 and 3 above), when a
 relocation round writes over it or takes it as its spare slot, or by a clear.
-A newer entry write for an ID whose deleted record is in the stash is an insert
-into the stash: it meets rule 3 with its own slot counted as free, and
+A newer entry write for an ID whose deleted record is in the stash is placed
+in its own slot if at least two stash slots, its own included, are free, and
 otherwise waits under rule 4.
 After that the ID has no history, and an entry write for it is a new insert.
 
@@ -253,9 +257,11 @@ Relocation rounds
 When the sequencer is idle, the queue is empty or its head is an insert that
 waits under rule 4, and a token is available, it runs a relocation round for
 the next listed stash entry that is not parked (round robin over the slots).
-Updates queued behind a waiting insert abandon no round. A round reads the entry's four candidate slots in the master table. If
-one is empty or holds a deleted record, the entry is written there and its
-stash slot freed (two broadcasts). Otherwise a victim way is chosen (a rotating
+Updates queued behind a waiting insert abandon no round. A round reads the
+entry's four candidate slots in the master table. If one is empty or holds a
+deleted record, the entry is written into the lowest way whose candidate slot
+is empty, else the lowest that holds a deleted record, and its stash slot is
+freed (two broadcasts). Otherwise a victim way is chosen (a rotating
 pointer), and three broadcasts follow in consecutive cycles: the victim is
 copied to the lowest free stash slot (the spare), the entry is written over the victim, and the
 entry's stash slot is freed. Every instrument stays findable in every lane at
@@ -278,15 +284,18 @@ at the sequencer. One whose first write has begun ends its steps before the
 update reads the master table, so the update is not delayed. For a round that
 starts at edge ``I``, an update accepted at the unit's port up to edge ``I + 2``
 abandons it, and one accepted from ``I + 3`` on finds its first write begun.
-An abandoned round moves the round robin on as if it had run, and leaves the
-entry's count and the victim pointer as they were. An update that waits under
-rule 4 does not abandon rounds.
+A round can start at the edge at which an update is accepted at the port or at
+the next one. That update abandons it. An abandoned round moves the round robin
+on as if it had run, and leaves the entry's count and the victim pointer as
+they were. An update that waits under rule 4 does not abandon rounds.
 
 Round writes into the lane SRAMs are paced by a token bucket. It gains one
 token every 8 cycles, up to 4. Every SRAM write, by an update or a round,
-spends one token, down to a floor of -8. An update never waits for a token,
-and a round starts only when at least one token is held. While CONTROL.ENABLE
-is 0 rounds start without tokens.
+spends one token, down to a floor of -8. A gain and a spend at one edge
+cancel. An update never waits for a token, and a round starts only when at
+least one token is held. While CONTROL.ENABLE is 0 rounds start without
+tokens. Rounds that start at ``A + 2`` or later see an ENABLE written at ``A``
+(see Ring timing).
 
 The bucket holds no token when the core domain leaves reset at edge ``R + 4``
 (see "Resets and the alarm"). It gains one at edge ``R + 11`` and at every
@@ -313,14 +322,19 @@ and to every stash slot of every lane (256 broadcasts). A clear from CONTROL
 waits until the queue is empty and the sequencer idle. For a CLEAR write
 performed at edge ``C``, a round can still start at ``C + 1``, and from
 ``C + 2`` on no round starts while the clear waits, unless an insert waits
-under rule 4. That insert's rounds run on until it is placed or refused, so the
-clear can wait up to the 768 rounds given under "Placement". ``order<n>_ready`` and
-``update_ready`` are low from the CLEAR write (or the reset) until the clear
-ends, and CONTROL.CLEAR reads 1 meanwhile. For a CLEAR write performed at edge
-``C``, ``order<n>_ready`` is low from edge ``C + 2``. A write that sets ENABLE
-and CLEAR together while ENABLE is 0 therefore raises ``order<n>_ready`` for
-the one cycle after edge ``C + 1``, and an order accepted at ``C + 2`` sees
-the table before the clear. ``update_ready`` is low from edge ``C + 3``. An
+under rule 4. That insert's rounds run on until it is placed or refused. A
+clear waits for every update queued before it, and each insert among them that
+waits under rule 4 can take up to 768 rounds (about 10,800 cycles). A CLEAR
+performed while a clear waits for the queue is part of it. One performed once
+its broadcasts have begun starts another clear when it ends.
+
+``order<n>_ready`` and ``update_ready`` are low from the CLEAR write (or the
+reset) until the clear ends, and CONTROL.CLEAR reads 1 meanwhile. When the
+clear ends, ``order<n>_ready`` rises one edge after ``update_ready``. For a
+CLEAR write performed at edge ``C``, ``order<n>_ready`` is low from edge
+``C + 2``. A write that sets ENABLE and CLEAR together while ENABLE is 0
+therefore raises ``order<n>_ready`` for the one cycle after edge ``C + 1``,
+and an order accepted at ``C + 2`` sees the table before the clear. ``update_ready`` is low from edge ``C + 3``. An
 update accepted at ``C + 3`` or earlier is in the queue, and updates in the
 queue are applied first, so an insert accepted there is gone after the clear.
 An update offered from ``C + 4`` on waits until the clear ends, at least its
@@ -334,12 +348,19 @@ Registers
 
 Registers are reached over the ring. Addresses are word addresses. A read or
 write of an address not listed gets an error response and changes nothing.
-Counters wrap, and a write of any value to a counter sets it to 0. A read
-changes no register, whatever the data field of the request holds. QUEUE
-counts the updates that were accepted 4 or more edges before the read is
-performed and that the sequencer has not yet taken in. The sequencer takes an
-update in 5 edges before its status record leaves, apart from an insert that
-waits under rule 4.
+Bits that the table does not list read 0 and ignore writes. A write to an RO
+register changes nothing and is answered normally. A read changes no register,
+whatever the data field of the request holds.
+
+Counters wrap, and a write of any value to a counter sets it to 0. A counter
+counts an event at the second edge after it (the order's or update's
+acceptance, or the edge at which the result leaves), so a read performed at
+``A`` counts the events up to ``A - 3``. A write that sets it to 0 at ``A``
+drops the events of ``A - 2``.
+
+QUEUE counts the updates that were accepted 4 or more edges before the read is
+performed and that the sequencer had not taken in 2 or more edges before it.
+While an insert waits under rule 4, QUEUE may count it or not.
 
 ======= ================ ==== ======= =============================================
 Address Name             Type Reset   Fields
@@ -351,9 +372,9 @@ Address Name             Type Reset   Fields
 0x003   SENSOR_READING   RO   0       [9:0] temperature; [17:10] droop; [18] alarm
 0x004   ALARM            W1C  0       [0] set at every edge before which the first
                                       alarm register is high (see Sensor)
-0x005   LOOKUP_COUNT     RO   0       orders accepted, all lanes
-0x006   REJECT_COUNT     RO   0       results with verdict bit 0 set, all lanes
-0x007   UPDATE_COUNT     RO   0       updates accepted
+0x005   LOOKUP_COUNT     WC   0       orders accepted, all lanes
+0x006   REJECT_COUNT     WC   0       results with verdict bit 0 set, all lanes
+0x007   UPDATE_COUNT     WC   0       updates accepted
 0x040   H3 way 0         RW   table   8 words; word k holds rows 4k to 4k+3,
   to                                  row 4k+j in bits [8j+7:8j]; way w at
 0x05F                                 0x040 + 8w
@@ -379,13 +400,15 @@ Way   Rows 0 to 31
 ===== ===============================================================================================
 
 Each matrix has rank 8. H3 matrices are written only while ENABLE is 0, and a
-clear follows. A lookup between an H3 write and the next clear can return
-"unknown" for a listed instrument, and never returns another instrument's
-entry.
+clear follows. A round in flight at an H3 write may use either set of
+matrices, so the victim pointer and the round robin after the clear are free.
+A lookup between an H3 write and the next clear can return "unknown" for a
+listed instrument, and never returns another instrument's entry.
 
 A write to a mask during traffic takes effect in all lanes at one edge. A
-lookup accepted before the write's response leaves the ring can see the old or
-the new mask; every lookup accepted after it sees the new one.
+lookup accepted before the write's response leaves the unit on ``ring_out``
+can see the old or the new mask; every lookup accepted after it sees the new
+one.
 
 Ring
 ----
@@ -476,6 +499,9 @@ ALARM clear               ring edge ``T + 1``          performed at the fourth  
 ``ring_clk``                                           third ``ring_clk`` edge
                                                        after it
 ``ring_rst_n`` into       fall of ``ring_rst_n``       ring registers reset at    the fourth
+``ring_clk``                                           the third ``ring_clk``
+                                                       edge after it
+``ring_rst_n`` into       rise of ``ring_rst_n``       a word is handled from     the fourth
 ``ring_clk``                                           the third ``ring_clk``
                                                        edge after it
 ``ring_rst_n`` into       fall of ``ring_rst_n``       core half of the bridge    the fourth

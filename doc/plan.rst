@@ -112,10 +112,10 @@ SRAM at edge 11 would meet the lookup accepted at edge 9, so the ready
 registers load at edge 8 from the first broadcast stage and refuse exactly that
 lookup. A stash write takes no lookup cycle.
 
-The sequencer is a serial engine: one update is in edges 1 to 6 at a time, so
-the master read of an update always sees the master write of the one before,
-and no bypass is needed. The engine takes the queue head, or a relocation round
-when the queue is empty.
+The sequencer is a serial engine. It takes in one update every 4 edges at
+most, so the master read of an update (edge 3) comes at least one edge after
+the master write of the one before (edge 6), and no bypass is needed. The
+engine takes the queue head, or a relocation round when the queue is empty.
 
 Throughput
 ----------

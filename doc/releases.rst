@@ -29,7 +29,7 @@ What changed:
 * The round counts of the master stash grow from 6 to 9 bits. The lanes, the
   broadcast format, the sequencer's ports and the lookup latency stay.
 * The specification gives the rated capacity, the bound on an insert's wait
-  under rule 4 (768 rounds, about 10,000 cycles), and, where a review of its
+  under rule 4 (768 rounds, about 10,800 cycles), and, where a review of its
   sections found them silent, what the design does: rounds go on for an
   insert that waits while updates queue behind it or a clear waits, only a
   delete that writes unparks, and a round that starts at ``I`` is abandoned
