@@ -527,7 +527,9 @@ A core reset alone (``rst_n``):
 - empties every core pipeline; lookups and updates accepted before it give no
   result or status record;
 - holds ``order<n>_ready`` and ``update_ready`` low, and ``result<n>_valid``
-  and ``status_valid`` low, through the reset and the clear that follows;
+  and ``status_valid`` low, through the reset and the clear that follows.
+  ``order<n>_ready`` and ``update_ready`` are low after edge ``S + 3`` (see
+  "Resets and the alarm"), so no order or update is accepted at ``S + 4``;
 - sets every register to its reset value and clears the table;
 - writes nothing into the lanes' ways and stash slots after edge ``S + 4``
   (see "Resets and the alarm"), at which a write already broadcast can still

@@ -90,6 +90,12 @@ bad_input_test_clear_moves_victim := clear_rounds
 bad_input_message_clear_moves_victim := more rounds than the one due at edge
 bad_input_capacity_clear_moves_victim := yes
 
+# Core reset readies of release 1.5, after release 1.5's patches.
+BAD_INPUT_CASES += ready_reset_with_logic
+bad_input_test_ready_reset_with_logic := reset_ready
+bad_input_message_ready_reset_with_logic := accepted at edge S + 4 of a core reset
+bad_input_ready_ready_reset_with_logic := yes
+
 .PHONY: bad-inputs $(addprefix bad-input-,$(BAD_INPUT_CASES))
 
 bad-inputs: $(addprefix bad-input-,$(BAD_INPUT_CASES))
@@ -97,7 +103,8 @@ bad-inputs: $(addprefix bad-input-,$(BAD_INPUT_CASES))
 $(addprefix bad-input-,$(BAD_INPUT_CASES)): bad-input-%:
 	@rm -rf $(BAD_INPUT_DIR)/$* && mkdir -p $(BAD_INPUT_DIR)/$*/control
 	@git ls-files -z | grep -zv '^eco' | xargs -0 cp --parents -t $(BAD_INPUT_DIR)/$*/control
-	@for patch in $(if $(bad_input_eco_$*),$(ECO_PATCHES)) $(if $(bad_input_capacity_$*),$(CAPACITY_PATCHES)); do \
+	@for patch in $(if $(bad_input_eco_$*),$(ECO_PATCHES)) $(if $(bad_input_capacity_$*),$(CAPACITY_PATCHES)) \
+	  $(if $(bad_input_ready_$*),$(READY_PATCHES)); do \
 	  patch -d $(BAD_INPUT_DIR)/$*/control -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --quiet < $$patch \
 	    || { echo "bad input $*: $$patch does not apply"; exit 1; }; \
 	done
