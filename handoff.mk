@@ -2,13 +2,13 @@
 # Release 1.1 hands over the top from its alarm ECO (make handoff
 # UNIT_STAGE=alarm_eco), into folders of its own, so that the set of release
 # 1.0.1 can still be built beside it.
-handoff_suffix := $(if $(filter alarm_eco,$(UNIT_STAGE)),_alarm_eco)$(if $(VARIANT),_$(VARIANT))
+handoff_suffix := $(if $(filter $(ECO_STAGES),$(UNIT_STAGE)),_$(UNIT_STAGE))$(if $(VARIANT),_$(VARIANT))
 HANDOFF_DIR := build/handoff$(handoff_suffix)
 HANDOFF_WORK := build/handoff_work$(handoff_suffix)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 handoff_stage = $(if $(filter rdl_unit,$(1)),$(UNIT_STAGE),final)
-handoff_layout_target := $(if $(filter alarm_eco,$(UNIT_STAGE)),alarm-eco,eco-rdl_unit)
+handoff_layout_target := $(if $(filter alarm_eco,$(UNIT_STAGE)),alarm-eco,$(if $(filter ready_eco,$(UNIT_STAGE)),ready-eco,eco-rdl_unit))
 handoff_layout = $(call layout_dir,$(1))/$(call handoff_stage,$(1))
 handoff_libs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p)_SS.lib))
 
@@ -43,7 +43,7 @@ endef
 define handoff_constraints_rule
 $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(call handoff_layout,$(1)).odb $(HANDOFF_WORK)/$(1)/parasitics.txt $(PARTITION_CHECKSUMS_$(1)) \
   $(call handoff_inputs,$(HANDOFF_WORK)/$(1)/constraints_$(2).inputs.sha256,scripts/handoff_constraints.tcl \
-  scripts/read_cells.tcl $(call sdc_files,$(CONSTRAINTS_DIR)/$(1)_$(2).sdc) $(call sensor_lib,SS),$(1) $(2) $(PLATFORM_DIR) \
+  scripts/read_cells.tcl $(call sdc_files,$(CONSTRAINTS_DIR)/$(1)_$(2).sdc) $(call timing_sensor_lib,SS),$(1) $(2) $(PLATFORM_DIR) \
   $(call handoff_libs,$(1)),$(call kit_libs,SS) $(KIT_MACRO_LIBS))
 	@$$(call handoff_run,scripts/handoff_constraints.tcl,$$(@D)/constraints_$(2).log,DATABASE=$$< \
 	  SPEF=$$(@D)/$(1)_SS.spef SDC=$(CONSTRAINTS_DIR)/$(1)_$(2).sdc OUT=$$@ CORNER=SS \
@@ -78,7 +78,7 @@ UNIT_LATENCY := $(HANDOFF_WORK)/rdl_unit/rdl_unit_clock_latency.rpt
 # The record covers the scripts that pick and time the levels' netlists and
 # the sensor's views at each corner.
 LATENCY_FILES = $(call sdc_files,$(FLAT_SDC_func)) $(addprefix scripts/,flat_timing.tcl read_cells.tcl level_files.sh \
-  export_level.tcl boundary_skew.py) $(SENSOR_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call sensor_lib,$(corner)))
+  export_level.tcl boundary_skew.py) $(SENSOR_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call timing_sensor_lib,$(corner)))
 LATENCY_SETTINGS = $(HANDOFF_CORNERS) $(CHECK_PLATFORM_DIR) $(CHECK_THREADS) $(TOP_STAGE) $(CHECK_LEFS)
 
 # A level without its finished layout is extracted anew, so the extraction's
@@ -100,7 +100,7 @@ UNIT_VIEWS_TARGET ?= views-rdl_unit
 UNIT_MODELS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(call views_dir,rdl_unit)/rdl_unit_$(mode)_$(corner).lib))
 partition_views = $(call layout_dir,$(1))/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(call layout_dir,$(1))/views/$(1)_$(corner).lib)
-SENSOR_VIEWS := views/droop_temp_sensor.lef $(foreach corner,ss tt ff,views/droop_temp_sensor_$(corner).lib) \
+SENSOR_VIEWS := views/droop_temp_sensor.lef $(foreach corner,ss tt ff,views/timing/droop_temp_sensor_$(corner).lib) \
   models/droop_temp_sensor.sv
 
 # HAND-OFF SET

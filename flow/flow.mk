@@ -7,7 +7,12 @@ LEVELS := rdl_lane rdl_sequencer rdl_unit
 PARTITIONS := rdl_lane rdl_sequencer
 VIEW_CORNERS := SS TT FF
 SENSOR_LEF ?= views/droop_temp_sensor.lef
+# The layouts are made from the sensor's views in views/, as released, whose
+# outputs change 420 ps after the clock at the earliest too. Release 1.5's
+# ECO, every sign-off and the hand-off read those in views/timing, which give
+# 0 ps as the earliest time.
 sensor_lib = views/droop_temp_sensor_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
+timing_sensor_lib = views/timing/droop_temp_sensor_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
 
 # DERIVATIVES
 # VARIANT=compact lays out the compact derivative of release 1.2: the frozen
@@ -179,7 +184,7 @@ check_def = $(or $(2),$(call layout_dir,$(1))/$(CHECK_STAGE).def)
 check_log = $(dir $(call check_def,$(1),$(3)))check_$(2).log
 check = LEVEL=$(1) VARIANT=$(VARIANT) DEF=$(call check_def,$(1),$(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
   EXTRA_LEFS="$(EXTRA_LEFS_$(1))" PARTITION_ROOT=$(LAYOUT_ROOT) \
-  PARTITION_STAGE=$(if $(filter eco alarm_eco,$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
+  PARTITION_STAGE=$(if $(filter eco $(ECO_STAGES),$(CHECK_STAGE)),final,$(CHECK_STAGE)) \
   $(OPENROAD) -exit -no_init -no_splash scripts/check_$(2).tcl > $(call check_log,$(1),$(2),$(3)) 2>&1; \
   status=$$?; grep -v '^\[\|^read \|^generated-by' $(call check_log,$(1),$(2),$(3)); exit $$status
 

@@ -29,5 +29,5 @@ proc read_liberty_corner {platform_dir corner} {
   foreach macro {fakeram_256x128 fakeregfile_64x64} {
     read_liberty $library_dir/$macro.lib
   }
-  read_liberty views/droop_temp_sensor_[string tolower $corner].lib
+  read_liberty views/timing/droop_temp_sensor_[string tolower $corner].lib
 }

@@ -45,7 +45,7 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "droop_temp_sensor"
 lef = "views/droop_temp_sensor.lef"
-lib = { slow = "views/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor_ff.lib" }
+lib = { slow = "views/timing/droop_temp_sensor_ss.lib", typical = "views/timing/droop_temp_sensor_tt.lib", fast = "views/timing/droop_temp_sensor_ff.lib" }
 model = ["models/droop_temp_sensor.sv"]
 
 # SCAN
