@@ -177,6 +177,7 @@ include handoff.mk
 # RELEASE 1.1
 -include eco.mk
 -include capacity.mk
+-include ready.mk
 
 # CONTINUOUS INTEGRATION
 # The placed netlist, without taps and fill, for the equivalence proof.

@@ -1,6 +1,6 @@
 # SETTINGS
 # The own checks of release 1.1's alarm ECO keep their results apart.
-CHECKS_DIR := build/checks$(if $(filter alarm_eco,$(UNIT_STAGE)),/alarm_eco)$(if $(VARIANT),/$(VARIANT))
+CHECKS_DIR := build/checks$(if $(filter $(ECO_STAGES),$(UNIT_STAGE)),/$(UNIT_STAGE))$(if $(VARIANT),/$(VARIANT))
 CHECK_THREADS ?= 4
 CHECK_PLATFORM_DIR = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 SIGNOFF_LEVELS := rdl_lane rdl_sequencer rdl_unit
@@ -62,7 +62,7 @@ flat_session = mkdir -p $(4) && rm -f $(4)/slack.txt $(4)/arrivals.txt && \
 
 # TOP_STAGE times the top at an earlier stage (cts, route) against the
 # partitions' finished layouts, or at the alarm ECO of release 1.1.
-TOP_STAGE ?= $(filter alarm_eco,$(UNIT_STAGE))
+TOP_STAGE ?= $(filter $(ECO_STAGES),$(UNIT_STAGE))
 flat_inputs = $(call level_files,rdl_unit,) && $(call level_files,rdl_lane,LANE_) && \
   $(call level_files,rdl_sequencer,SEQUENCER_) && mkdir -p $(CHECKS_DIR)/flat && \
   python3 scripts/boundary_skew.py list --top-netlist $$NETLIST --partition-netlist $$LANE_NETLIST \
@@ -227,11 +227,13 @@ check-faults: $(LAYOUT_FAULTS)
 # and each of its configurations waits until the release group has built what
 # it reads and started that layout's sign-off: its sequencer for release 1.1's
 # sequencer, its top for the alarm ECO, or until the release group has ended.
+# Release 1.5's ECO of each top follows that top's configuration in its group.
+# The patched copies that its groups read are made before the groups start.
 SIGNOFF_GROUPS := release compact fast capacity
 SIGNOFF_CONFIGS_release := rdl_lane rdl_sequencer rdl_unit rdl_unit_eco
-SIGNOFF_CONFIGS_compact := rdl_lane_compact rdl_sequencer_compact rdl_unit_compact
-SIGNOFF_CONFIGS_fast := rdl_lane_fast rdl_sequencer_fast rdl_unit_fast
-SIGNOFF_CONFIGS_capacity := rdl_sequencer_capacity rdl_unit_capacity
+SIGNOFF_CONFIGS_compact := rdl_lane_compact rdl_sequencer_compact rdl_unit_compact rdl_unit_ready_compact
+SIGNOFF_CONFIGS_fast := rdl_lane_fast rdl_sequencer_fast rdl_unit_fast rdl_unit_ready_fast
+SIGNOFF_CONFIGS_capacity := rdl_sequencer_capacity rdl_unit_capacity rdl_unit_ready
 
 own_checks_rdl_lane := check-rdl_lane scan-shift-rdl_lane
 own_checks_rdl_sequencer := check-rdl_sequencer scan-shift-rdl_sequencer
@@ -247,6 +249,9 @@ own_checks_rdl_sequencer_fast = $(own_checks_rdl_sequencer_compact)
 own_checks_rdl_unit_fast = $(filter-out release-layouts,$(own_checks_rdl_unit_compact)) same-abstract
 own_checks_rdl_sequencer_capacity = $(own_checks_rdl_sequencer) same-sequencer-abstract equiv-rdl_sequencer_capacity
 own_checks_rdl_unit_capacity = $(patsubst four-state,four-state-capacity,$(own_checks_rdl_unit)) release-layouts same-top
+own_checks_rdl_unit_ready = $(patsubst four-state,four-state-ready,$(own_checks_rdl_unit)) equiv-rdl_unit_ready
+own_checks_rdl_unit_ready_compact = $(patsubst four-state,four-state-ready-compact,$(own_checks_rdl_unit)) equiv-rdl_unit_ready_compact
+own_checks_rdl_unit_ready_fast = $(own_checks_rdl_unit_ready_compact) same-abstract
 
 signoff_layout_rdl_lane := final-rdl_lane gds-rdl_lane views-rdl_lane
 signoff_layout_rdl_sequencer := final-rdl_sequencer gds-rdl_sequencer views-rdl_sequencer
@@ -260,6 +265,9 @@ signoff_layout_rdl_sequencer_fast := $(signoff_layout_rdl_sequencer) VARIANT=fas
 signoff_layout_rdl_unit_fast := $(signoff_layout_rdl_unit) VARIANT=fast
 signoff_layout_rdl_sequencer_capacity := capacity-sequencer
 signoff_layout_rdl_unit_capacity := capacity-unit
+signoff_layout_rdl_unit_ready := synth-rdl_unit_ready ready-unit VARIANT=capacity
+signoff_layout_rdl_unit_ready_compact := synth-rdl_unit_ready_compact ready-unit VARIANT=compact
+signoff_layout_rdl_unit_ready_fast := synth-rdl_unit_ready_compact ready-unit VARIANT=fast
 signoff_waits_rdl_sequencer_capacity := build/signoff/started_rdl_sequencer build/signoff/failed_release.txt
 signoff_waits_rdl_unit_capacity := build/signoff/started_rdl_unit_eco build/signoff/failed_release.txt
 SIGNOFF_THREADS_capacity := 4
@@ -278,6 +286,9 @@ check_settings_rdl_sequencer_fast := CHECK_STAGE=final VARIANT=fast
 check_settings_rdl_unit_fast := CHECK_STAGE=eco VARIANT=fast ECO_SOURCE_DIR=build/fast/eco/src
 check_settings_rdl_sequencer_capacity := CHECK_STAGE=final VARIANT=capacity
 check_settings_rdl_unit_capacity = CHECK_STAGE=alarm_eco VARIANT=capacity $(addprefix -o ,$(CAPACITY_KEPT))
+check_settings_rdl_unit_ready = CHECK_STAGE=ready_eco VARIANT=capacity $(addprefix -o ,$(CAPACITY_KEPT))
+check_settings_rdl_unit_ready_compact := CHECK_STAGE=ready_eco VARIANT=compact ECO_SOURCE_DIR=build/compact/eco/src
+check_settings_rdl_unit_ready_fast := CHECK_STAGE=ready_eco VARIANT=fast ECO_SOURCE_DIR=build/fast/eco/src
 
 # Utilization of a partition once placed with scan, beside its figure at the
 # end of the flow, which the level's check list judges.
@@ -313,7 +324,7 @@ $(addprefix signoff-group-,$(SIGNOFF_GROUPS)):
 
 signoff:
 	@rm -f $(foreach g,$(SIGNOFF_GROUPS),$(call SIGNOFF_FAILURES,$(g))) build/signoff/started_* && \
-	  $(signoff_make) synth synth-rdl_unit_eco
+	  $(signoff_make) synth synth-rdl_unit_eco synth-rdl_unit_ready synth-rdl_unit_ready_compact
 	@$(signoff_make) -j $(words $(SIGNOFF_GROUPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)); \
 	failed=""; for group in $(SIGNOFF_GROUPS); do \
 	  [ -f build/signoff/failed_$$group.txt ] || failed="$$failed group:$$group"; \

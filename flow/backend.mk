@@ -32,12 +32,16 @@ gds_inputs = $(call inputs_changed,$(call layout_record,$(1),$(2)),flow/gds.py $
 # TOP STAGE
 # The top's last stage, which its views, hand-off and own checks read, is the
 # ECO round of release 1.0.1. Release 1.1 reads the alarm ECO instead
-# (UNIT_STAGE=alarm_eco, which CHECK_STAGE=alarm_eco implies), with its views
-# in a folder of their own and its own sign-off configuration.
-UNIT_STAGE ?= $(if $(filter alarm_eco,$(CHECK_STAGE)),alarm_eco,eco)
+# (UNIT_STAGE=alarm_eco, which CHECK_STAGE=alarm_eco implies), and release 1.5
+# its ECO on release 1.4's, the compact unit's or the grade's top
+# (UNIT_STAGE=ready_eco with VARIANT=capacity, compact or fast), each with its
+# views in a folder of their own and its own sign-off configuration.
+ECO_STAGES := alarm_eco ready_eco
+UNIT_STAGE ?= $(or $(filter $(ECO_STAGES),$(CHECK_STAGE)),eco)
 SIGNOFF_NAME_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),$(if $(filter capacity,$(VARIANT)),rdl_unit,rdl_unit_eco),rdl_unit)
-VIEWS_FOLDER_rdl_unit = $(if $(filter alarm_eco,$(UNIT_STAGE)),views_alarm_eco,views)
-signoff_name = $(or $(SIGNOFF_NAME_$(1)),$(1))$(if $(VARIANT),$(if $(filter $(1),$(REUSED_LEVELS)),,_$(VARIANT)))
+SIGNOFF_FULL_NAME_rdl_unit = $(if $(filter ready_eco,$(UNIT_STAGE)),rdl_unit_ready$(if $(filter compact fast,$(VARIANT)),_$(VARIANT)))
+VIEWS_FOLDER_rdl_unit = $(if $(filter $(ECO_STAGES),$(UNIT_STAGE)),views_$(UNIT_STAGE),views)
+signoff_name = $(or $(SIGNOFF_FULL_NAME_$(1)),$(or $(SIGNOFF_NAME_$(1)),$(1))$(if $(VARIANT),$(if $(filter $(1),$(REUSED_LEVELS)),,_$(VARIANT))))
 
 # VIEWS
 # A level's views come from its last stage, and the unit's model is written

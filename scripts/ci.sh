@@ -109,13 +109,17 @@ step_aside early-rdl_unit_fast verdict signoff/rdl_unit_fast.toml build/ci/early
   --early build/rdl_unit_eco/synth/synth.v
 report_aside
 
-# RELEASE 1.4
-# The patched copy of the sources, its sequencer's netlist, and the bench and
-# design checks of both configurations.
+# RELEASE 1.4 AND 1.5
+# The patched copies of the sources, release 1.4's sequencer and release 1.5's
+# top synthesized from them, and the bench and design checks of the three
+# configurations.
 step synth-rdl_sequencer_capacity make synth-rdl_sequencer_capacity
+step synth-rdl_unit_ready make synth-rdl_unit_ready
 step_aside bench-rdl_sequencer_capacity verdict signoff/rdl_sequencer_capacity.toml \
   build/ci/signoff-rdl_sequencer_capacity --only lock,design,bench -j 4
 step_aside bench-rdl_unit_capacity verdict signoff/rdl_unit_capacity.toml build/ci/signoff-rdl_unit_capacity \
+  --only lock,design,bench -j 4
+step_aside bench-rdl_unit_ready verdict signoff/rdl_unit_ready.toml build/ci/signoff-rdl_unit_ready \
   --only lock,design,bench -j 4
 report_aside
 
