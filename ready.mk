@@ -56,8 +56,8 @@ STAGE_LIBS_rdl_unit_eco_ready = $(call timing_sensor_lib,SS) $(foreach p,$(PARTI
 $(READY_DIR)/ready_eco.odb: $(READY_DIR)/$(READY_START).odb $(READY_DIR)/$(READY_START).spef \
   $(call stage_inputs,rdl_unit,eco_ready,SS FF,flow/eco_ready.tcl $(BACKEND_SCRIPTS) \
   $(foreach mode,func shift,$(call sdc_files,$(CONSTRAINTS_DIR)/rdl_unit_$(mode).sdc)),$(CONSTRAINTS_DIR) $(READY_START))
-	ECO_START=$(READY_DIR)/$(READY_START).odb ECO_START_SPEF=$(READY_DIR)/$(READY_START).spef ECO_NAME=ready_eco \
-	  ECO_SDC_DIR=$(CONSTRAINTS_DIR) $(call stage,rdl_unit,eco_ready)
+	export ECO_START=$(READY_DIR)/$(READY_START).odb ECO_START_SPEF=$(READY_DIR)/$(READY_START).spef ECO_NAME=ready_eco \
+	  ECO_SDC_DIR=$(CONSTRAINTS_DIR) && $(call stage,rdl_unit,eco_ready)
 	@$(call record_stage,rdl_unit,eco_ready)
 
 $(READY_DIR)/ready_eco.def $(READY_DIR)/ready_eco.v $(READY_DIR)/ready_eco.spef: $(READY_DIR)/ready_eco.odb ;
