@@ -17,9 +17,7 @@ gds = "build/capacity/rdl_unit/layout/ready_eco.gds"
 [frozen]
 start = "build/capacity/rdl_unit/layout/alarm_eco.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-# Fill cells give way where the delay cells are placed.
-except = ["FILLER_*"]
-reason = "release 1.5 changes the ready registers' reset and the sensor's hold on the routed top of release 1.4; fill gives way to the delay cells"
+reason = "release 1.5 changes the ready registers' reset and the sensor's hold on the routed top of release 1.4"
 
 [[goal]]
 figure = "cells_removed"

@@ -13,9 +13,7 @@ gds = "build/compact/rdl_unit/layout/ready_eco.gds"
 [frozen]
 start = "build/compact/rdl_unit/layout/eco.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-# Fill cells give way where the delay cells are placed.
-except = ["FILLER_*"]
-reason = "release 1.5 changes the ready registers' reset and the sensor's hold on the compact unit's routed top; fill gives way to the delay cells"
+reason = "release 1.5 changes the ready registers' reset and the sensor's hold on the compact unit's routed top"
 
 [[goal]]
 figure = "cells_removed"
