@@ -653,7 +653,10 @@ samples ``rst_n`` low, and ``R`` the first at which it samples it high again.
 second at the latest, and ``R`` likewise after it rises (see Ring timing).
 The reset passes the two synchronizer registers and two pipeline registers,
 so the registers of the core domain take their reset values at ``S + 4`` and
-leave reset at ``R + 4``.
+leave reset at ``R + 4``. The ``order<n>_ready`` and ``update_ready``
+registers take the first pipeline register, so they are reset one edge
+earlier, at ``S + 3``, and leave reset at ``R + 3``, when the clear that
+follows the reset still holds them low.
 
 * A core reset alone sets the first alarm register, ALARM[0] and
   ``sensor_alarm`` to 0 at ``S + 4`` and holds them there until ``R + 4``. A
