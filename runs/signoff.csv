@@ -256,3 +256,47 @@ rdl_unit_fast,setup_slack_ns,0.040628
 rdl_unit_fast,synth_cells,6986
 rdl_unit_fast,timed_endpoints,18080
 rdl_unit_fast,wire_length_um,284904
+rdl_unit_ready_compact,bench_cycles,3840
+rdl_unit_ready_compact,bench_lookup_latency_cycles,6
+rdl_unit_ready_compact,bench_lookup_latency_spread_cycles,0
+rdl_unit_ready_compact,bench_lookups_per_cycle,3.501
+rdl_unit_ready_compact,bench_race_update_latency_cycles,11
+rdl_unit_ready_compact,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_unit_ready_compact,bench_update_latency_cycles,11
+rdl_unit_ready_compact,bench_workload_end_ns,6522
+rdl_unit_ready_compact,bench_workload_start_ns,2681
+rdl_unit_ready_compact,cell_area_um2,2076.31
+rdl_unit_ready_compact,core_area_um2,82943.2
+rdl_unit_ready_compact,die_area_um2,84218.7
+rdl_unit_ready_compact,excepted_endpoints,332
+rdl_unit_ready_compact,exceptions,8
+rdl_unit_ready_compact,hold_slack_ns,0.009528
+rdl_unit_ready_compact,max_delays_ns,1
+rdl_unit_ready_compact,period_ns,1
+rdl_unit_ready_compact,power_mw,168.563
+rdl_unit_ready_compact,setup_slack_ns,0.083444
+rdl_unit_ready_compact,synth_cells,6983
+rdl_unit_ready_compact,timed_endpoints,18080
+rdl_unit_ready_compact,wire_length_um,263057
+rdl_unit_ready_fast,bench_cycles,3840
+rdl_unit_ready_fast,bench_lookup_latency_cycles,6
+rdl_unit_ready_fast,bench_lookup_latency_spread_cycles,0
+rdl_unit_ready_fast,bench_lookups_per_cycle,3.501
+rdl_unit_ready_fast,bench_race_update_latency_cycles,11
+rdl_unit_ready_fast,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_unit_ready_fast,bench_update_latency_cycles,11
+rdl_unit_ready_fast,bench_workload_end_ns,5972
+rdl_unit_ready_fast,bench_workload_start_ns,2481
+rdl_unit_ready_fast,cell_area_um2,2055.52
+rdl_unit_ready_fast,core_area_um2,82943.2
+rdl_unit_ready_fast,die_area_um2,84218.7
+rdl_unit_ready_fast,excepted_endpoints,332
+rdl_unit_ready_fast,exceptions,8
+rdl_unit_ready_fast,hold_slack_ns,0.013101
+rdl_unit_ready_fast,max_delays_ns,0.909
+rdl_unit_ready_fast,period_ns,0.909
+rdl_unit_ready_fast,power_mw,177.971
+rdl_unit_ready_fast,setup_slack_ns,0.038496
+rdl_unit_ready_fast,synth_cells,6983
+rdl_unit_ready_fast,timed_endpoints,18080
+rdl_unit_ready_fast,wire_length_um,285530
