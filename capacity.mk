@@ -64,8 +64,11 @@ $(CAPACITY_TOP_DIR)/alarm_eco.gds: $(CAPACITY_TOP_DIR)/alarm_eco.def $(CAPACITY_
 	@$(call record_inputs,$(CAPACITY_TOP_DIR)/alarm_eco_gds.inputs.sha256)
 endif
 
+# The merge's make takes the copies as they stand: otherwise it lays the
+# copied lane out again for its GDS, whose records were not copied, which
+# gives the same layout but leaves it newer than its copied views.
 capacity-unit: capacity-unit-copies
-	@$(MAKE) --no-print-directory CAPACITY_MERGE=1 $(CAPACITY_TOP_DIR)/alarm_eco.gds
+	@$(MAKE) --no-print-directory CAPACITY_MERGE=1 $(addprefix -o ,$(CAPACITY_KEPT)) $(CAPACITY_TOP_DIR)/alarm_eco.gds
 
 # The checks of the top run with VARIANT=capacity on the copies. Make must not
 # rebuild a copied layout or its views, whose records name release 1.1's
