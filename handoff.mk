@@ -144,7 +144,7 @@ handoff: $(foreach p,$(PARTITIONS),final-$(p) gds-$(p) views-$(p)) $(handoff_lay
 # INTEGRATION TABLES
 # The pins, supply straps and clock insertion of the integration notes are
 # written from the hand-off set that make handoff left in its folder.
-INTEGRATION_TABLES := doc/integration_tables$(if $(VARIANT),_$(VARIANT)).rst
+INTEGRATION_TABLES := doc/integration_tables$(if $(filter ready_eco,$(UNIT_STAGE)),_ready)$(if $(VARIANT),_$(VARIANT)).rst
 integration_tables = python3 scripts/integration_tables.py --handoff $(1) --corners "$(HANDOFF_CORNERS)" --output $(2)
 
 .PHONY: integration-tables check-fault-integration-tables

@@ -182,7 +182,7 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def $(GDS_CHECKSUMS_rdl_unit) $(PARTITION_CHE
 # PICTURES
 # doc/images holds a picture of each level's last layout, written by
 # make picture-LEVEL (with VARIANT=compact for the derivative's).
-picture_name = doc/images/$(1)$(if $(VARIANT),_$(VARIANT)).png
+picture_name = doc/images/$(1)$(if $(filter ready_eco,$(UNIT_STAGE)),_ready)$(if $(VARIANT),_$(VARIANT)).png
 picture_def = $(call layout_dir,$(1))/$(call views_stage,$(1)).def
 picture_lefs = $(if $(filter rdl_unit,$(1)),$(foreach p,$(PARTITIONS),$(PARTITION_VIEWS_$(p))/$(p).lef))
 
