@@ -762,3 +762,63 @@ floor. Each finding was settled in the text, by a bench case or by a run:
      - The text says the lowest free slot, as the model takes it.
      - chain counts of every chain case, indirectly
      - fixed in the text
+
+Review of release 1.5
+---------------------
+
+Release 1.5 resets the port readies from the first core reset pipeline
+register and gives the sensor's outputs 0 ps as their earliest time. The
+change was reviewed from the requirements, the plan, the specification's
+sections Resets and "Resets and the alarm", the RTL and bench patches and
+the sensor's views, by working cases through them: a core reset at every
+phase of ``clk``, the reset's exit with ENABLE at 1 and the clear after it,
+a core reset during a CLEAR and together with a ring reset, the ready
+against ``accept_next`` and against the sequencer's own queue ready, scan,
+and the views under every check of the sign-off. The reviewer ran the
+bench's new test at 1.0 and 0.909 ns, a directed probe of every port
+through a core reset, and static timing of the views on a small netlist. No
+fault was found in the RTL change or its test. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - "Resets and the alarm" gave ``S + 4`` and ``R + 4`` for every core
+       register, which the readies no longer follow.
+     - minor
+     - The section gives ``S + 3`` and ``R + 3`` for the readies, which the
+       clear after the reset holds low.
+     - ``test=reset_ready``; ``test=resets +reset_ready`` in the sign-off's
+       bench: ready again at ``R + 263`` and ``R + 264``
+     - fixed in the text
+   * - The section Resets says results and status records are low "through
+       the reset", but an order accepted at ``S - 3`` gives a result after
+       ``S + 3``, and status records can leave up to ``S + 3``.
+     - minor
+     - None in this release: the wording is older than release 1.5, and no
+       change of the design is asked for.
+     - none
+     - open
+   * - The SS view kept 420 ps as the earliest time, and the sign-off times
+       hold at SS too. On a small netlist the SS hold of a reading register
+       missed by 20 ps with 0 ps there.
+     - minor
+     - The SS view gets the same two arcs, and the ECO repairs hold at SS
+       as well as FF. The released 1.0 GHz top misses at SS by 13.5 ps,
+       more than at FF.
+     - sign-off of every top at SS, TT and FF
+     - fixed
+   * - The two arcs are told apart by conditions on ``enable``. A case of 0
+       on that pin would leave only the 0 ps arc for setup, and a case of 1
+       only the 420 ps arc for hold.
+     - minor
+     - No constraint of the project sets a case there, and ``enable`` comes
+       from a register. The integration notes (section Sensor) tell chip
+       timing to set none.
+     - constraints as they stand
+     - stated

@@ -314,7 +314,10 @@ and 40 ns in mode shift. The clocks must run during the reset.
 
 After a core reset the sequencer clears the table with 256 broadcasts, and
 ``order<n>_ready`` and ``update_ready`` stay low until the clear ends, about
-270 cycles later. A ring reset alone leaves lookups and updates running, and a
+270 cycles later. From release 1.5 they are low from the fifth ``clk`` edge
+after the reset is first sampled (``S + 4``), so a source that sees ready
+high can rely on its transfer being taken before the reset acts. In earlier
+releases an order or update offered at that edge was accepted and lost. A ring reset alone leaves lookups and updates running, and a
 core reset alone leaves the ring forwarding words. What each reset does alone
 is given in the interface specification (section Resets).
 
@@ -413,6 +416,16 @@ the rule for clearing, under which the output stays high for at least 36
   patterns made for 1.0.x must be generated again for the 1.1 netlist.
 
 The sticky ALARM register and the readings are reached over the ring.
+
+The requirements give the outputs' latest time only. Until the analog team
+gives an earliest one, the views in the hand-off set give each output arc
+0 ps after the clock pin as its earliest time beside 420 ps as its latest,
+and release 1.5's hold figures on the 19 reading registers rest on that
+0 ps. The two times are two arcs of each output, told apart by conditions
+on ``enable``, so chip timing must set no case on the sensor's ``enable``
+pin, which would leave one of them. Releases 1.0 to 1.4 were signed off on
+views that gave 420 ps as the earliest time as well, and their tops miss
+hold on these registers with the new views (section Release 1.5).
 
 The sensor dissipates 0.3 mW, and its supply pins must see no more than 2% of
 drop. No cell of the unit lies within 4 um of it and no signal wire on M1 to
@@ -659,5 +672,70 @@ What chip assembly must change against release 1.1:
 Clock insertion of release 1.4:
 
 .. include:: integration_tables_capacity.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Release 1.5
+-----------
+
+Release 1.5 is one ECO of each routed top: release 1.4's, the compact
+unit's and the 1.1 GHz grade's. Each keeps its partitions, outline, pins,
+straps, clock tree and constraints, and no cell of its start moves. ``make
+handoff-ready VARIANT=capacity`` (or ``compact``, ``fast``) builds each set
+into build/handoff_ready_eco_VARIANT/.
+
+What chip assembly must change against the release that each ECO starts
+from:
+
+* The unit's GDS, netlist, parasitics, timing models and clock latency
+  report are new. Its outline, pins, partitions' views and constraints are
+  unchanged, and the grade's abstract still equals release 1.2's line for
+  line (own check same-abstract).
+* ``order<n>_ready`` and ``update_ready`` are low at ``S + 4`` (section
+  Resets), so a source that holds a transfer while ready is low loses
+  nothing to a core reset from that edge on.
+* The sensor's views in the set give its outputs 0 ps as their earliest
+  time (section Sensor). Each reading register has a delay cell in front of
+  it, and the top meets hold with that minimum:
+
+  ================== =================== =================== ==================
+  Figure             1.0 GHz, 950        Compact             1.1 GHz grade
+  ================== =================== =================== ==================
+  Start's hold on    -13.5 ps at SS      -1.4 ps at FF       -8.1 ps at FF
+  the sensor's
+  registers
+  Hold, worst corner +7.9 ps             +9.5 ps             +13.1 ps
+  Setup at SS        +71.6 ps            +83.4 ps            +38.5 ps
+  Power at TT        169.1 mW            168.6 mW            178.0 mW
+  Cells added        25                  25                  24
+  ================== =================== =================== ==================
+
+  The first row is the sign-off's reading of the released top with the new
+  views, the others the sign-off runs of the ECO layouts at 2a2aac7.
+
+The hand-off sets of release 1.5 and the tables below come from ``make
+handoff-ready`` at f321bfe (1.0 GHz) and 2a2aac7 (compact, grade), each from
+a clean tree. The pins and straps are those of the release that each ECO
+starts from. The clock insertion moves by 1.3 ps at most against the tables of those releases:
+
+.. include:: integration_tables_ready_capacity.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+Clock insertion of release 1.5's 1.0 GHz unit:
+
+.. include:: integration_tables_ready_capacity.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Of the compact unit:
+
+.. include:: integration_tables_ready_compact.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Of the 1.1 GHz grade:
+
+.. include:: integration_tables_ready_fast.rst
    :start-after: .. begin clocks
    :end-before: .. end clocks

@@ -1,6 +1,54 @@
 Reference-data unit: release history
 ====================================
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults that every earlier release has, by one ECO of
+each routed top: release 1.4's (the 1.0 GHz unit that holds 950
+instruments), the compact unit's and the 1.1 GHz grade's (run record
+"Release 1.5 ECO"). The partitions are those of the release that each ECO
+starts from, unopened, and no pin, outline or constraint moves.
+
+* At a core reset, ``order<n>_ready`` and ``update_ready`` were still high
+  at edge ``S + 4``, at which the registers behind them take their reset
+  values, so an order or update offered there was accepted and lost. The
+  ready registers now take the first reset pipeline register and are low
+  after ``S + 3`` (interface specification, section Resets). The RTL change
+  is eco/05 and the bench's test eco/06, after release 1.4's patches for the
+  1.0 GHz unit and after release 1.1's for the compact unit and its grade.
+  In the layout, the input of each ready gate that read the top reset reads
+  the first pipeline register, through repeaters.
+* The sensor's views gave 420 ps, the requirements' latest output time, as
+  the earliest time too, so hold into its 19 reading registers passed by
+  about 400 ps on any layout. views/timing gives 0 ps as the earliest time
+  at every corner, and every sign-off reads it. With it, the released tops
+  miss hold on those registers by up to 13.5 ps (release 1.1's top at SS),
+  1.4 ps (compact) and 8.1 ps (grade). The ECO puts a delay cell in front of
+  each reading register.
+
+The released layouts are rebuilt unchanged from the views they were made
+with, as the ECOs' starts, and signoff/pending lists their hold on the
+sensor's registers.
+
+One ``make signoff SIGNOFF_RUN_OPTIONS=--release`` at 2a2aac7 ran all
+fifteen configurations in a build whose layouts the same rules had made
+earlier that session. The partitions gave SIGNOFF PASS, and release 1.5's
+three tops passed every check but the record, which their first run had no
+row for, and every own check. With the rows of their ``--record`` runs
+committed, the compact and grade tops gave SIGNOFF PASS under the release
+bars at c312307. The 1.0 GHz top's record is still to come. The five released tops fail slack on the sensor's
+registers and their flat timing, and keep their layouts' checksums. On the
+ECO tops the flow reads the sensor's registers' hold at +11.8, +19.8 and
++12.0 ps, and the sign-off passes hold at every corner (run record "Release
+1.5 ECO").
+
+``make handoff-ready`` gave the three sets of 45 files each from clean
+trees, the 1.0 GHz one at f321bfe, after a fix that keeps ``make
+capacity-unit`` from laying out the copied lane again, which had left it
+newer than its copied views. CI passed at 2a2aac7 with an empty HOME, 27
+steps.
+
 Release 1.4
 -----------
 

@@ -92,3 +92,6 @@ zero_overflow,7f6c42a,rdl_unit_fast,eco,40.6,0.0,17.6,0,0,13454,84219,70.5
 capacity_first_tree,425c8e6,rdl_sequencer_capacity,final,78.0,0.0,2.6,0,0,16719,16050,58.6
 capacity_cluster_20,4800c7c,rdl_sequencer_capacity,final,70.1,0.0,10.1,0,0,16889,16050,58.6
 capacity_cluster_20,4800c7c,rdl_unit_capacity,alarm_eco,74.9,0.0,7.9,0,0,14676,102746,73.4
+ready_eco,62da6c1,rdl_unit_ready,ready_eco,68.6,0.0,8.5,0,0,,102746,
+ready_eco,62da6c1,rdl_unit_ready_compact,ready_eco,94.5,0.0,8.8,0,0,,84219,
+ready_eco,62da6c1,rdl_unit_ready_fast,ready_eco,38.5,0.0,12.0,0,0,,84219,
