@@ -256,6 +256,28 @@ rdl_unit_fast,setup_slack_ns,0.040628
 rdl_unit_fast,synth_cells,6986
 rdl_unit_fast,timed_endpoints,18080
 rdl_unit_fast,wire_length_um,284904
+rdl_unit_ready,bench_cycles,3840
+rdl_unit_ready,bench_lookup_latency_cycles,6
+rdl_unit_ready,bench_lookup_latency_spread_cycles,0
+rdl_unit_ready,bench_lookups_per_cycle,3.501
+rdl_unit_ready,bench_race_update_latency_cycles,11
+rdl_unit_ready,bench_stash_waiting_lookups_per_cycle,3.5
+rdl_unit_ready,bench_update_latency_cycles,11
+rdl_unit_ready,bench_workload_end_ns,6522
+rdl_unit_ready,bench_workload_start_ns,2681
+rdl_unit_ready,cell_area_um2,2126.06
+rdl_unit_ready,core_area_um2,101337
+rdl_unit_ready,die_area_um2,102746
+rdl_unit_ready,excepted_endpoints,332
+rdl_unit_ready,exceptions,8
+rdl_unit_ready,hold_slack_ns,0.007913
+rdl_unit_ready,max_delays_ns,1
+rdl_unit_ready,period_ns,1
+rdl_unit_ready,power_mw,169.14
+rdl_unit_ready,setup_slack_ns,0.071607
+rdl_unit_ready,synth_cells,6983
+rdl_unit_ready,timed_endpoints,18080
+rdl_unit_ready,wire_length_um,269088
 rdl_unit_ready_compact,bench_cycles,3840
 rdl_unit_ready_compact,bench_lookup_latency_cycles,6
 rdl_unit_ready_compact,bench_lookup_latency_spread_cycles,0
