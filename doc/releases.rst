@@ -37,8 +37,7 @@ earlier that session. The partitions gave SIGNOFF PASS, and release 1.5's
 three tops passed every check but the record, which their first run had no
 row for, and every own check. With the rows of their ``--record`` runs
 committed, the compact and grade tops gave SIGNOFF PASS under the release
-bars at c312307. The 1.0 GHz top's ``--record`` run gave SIGNOFF PASS, and
-its run under the release bars is still to come. The five released tops fail slack on the sensor's
+bars at c312307, and the 1.0 GHz top at 8fc5dcc. The five released tops fail slack on the sensor's
 registers and their flat timing, and keep their layouts' checksums. On the
 ECO tops the flow reads the sensor's registers' hold at +11.8, +19.8 and
 +12.0 ps, and the sign-off passes hold at every corner (run record "Release

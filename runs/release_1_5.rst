@@ -122,8 +122,8 @@ rdl_unit_ready_compact and rdl_unit_ready_fast were then run once with
 them, both gave SIGNOFF PASS under the release bars at c312307 (31 checks).
 A first ``--record`` run of rdl_unit_ready was stopped by the machine
 running out of memory with four sign-off runs side by side. Its second run
-gave SIGNOFF PASS (30 checks), and its rows were committed; it has not yet
-been run under the release bars with them.
+gave SIGNOFF PASS (30 checks), its rows were committed, and with them it
+gave SIGNOFF PASS under the release bars at 8fc5dcc (31 checks).
 
 The five released tops fail slack on the sensor's registers, as tabled
 above, and their flat timing, and release 1.1's and 1.2's layouts came out
