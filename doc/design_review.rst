@@ -800,10 +800,12 @@ fault was found in the RTL change or its test. The findings:
        the reset", but an order accepted at ``S - 3`` gives a result after
        ``S + 3``, and status records can leave up to ``S + 3``.
      - minor
-     - None in this release: the wording is older than release 1.5, and no
-       change of the design is asked for.
-     - none
-     - open
+     - The section's first bullet gives the edge: the core pipelines empty at
+       ``S + 4``, results and status records due at ``S + 3`` or earlier
+       leave as usual, and lookups and updates not answered by then give
+       none. No change of the design.
+     - none: a text change, with no test or run of its own
+     - fixed in the text
    * - The SS view kept 420 ps as the earliest time, and the sign-off times
        hold at SS too. On a small netlist the SS hold of a reading register
        missed by 20 ps with 0 ps there.

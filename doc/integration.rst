@@ -314,11 +314,12 @@ and 40 ns in mode shift. The clocks must run during the reset.
 
 After a core reset the sequencer clears the table with 256 broadcasts, and
 ``order<n>_ready`` and ``update_ready`` stay low until the clear ends, about
-270 cycles later. From release 1.5 they are low from the fifth ``clk`` edge
-after the reset is first sampled (``S + 4``), so a source that sees ready
+270 cycles later. From release 1.5 they are low at edge ``S + 4``
+(interface specification, section Resets), so a source that sees ready
 high can rely on its transfer being taken before the reset acts. In earlier
-releases an order or update offered at that edge was accepted and lost. A ring reset alone leaves lookups and updates running, and a
-core reset alone leaves the ring forwarding words. What each reset does alone
+releases an order or update offered at that edge was accepted and lost. A
+ring reset alone leaves lookups and updates running, and a core reset alone
+leaves the ring forwarding words. What each reset does alone
 is given in the interface specification (section Resets).
 
 Scan

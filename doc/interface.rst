@@ -524,8 +524,9 @@ the domains it resets. Each must stay low for at least 4 ``clk`` periods and
 
 A core reset alone (``rst_n``):
 
-- empties every core pipeline; lookups and updates accepted before it give no
-  result or status record;
+- empties every core pipeline at ``S + 4``: results and status records due at
+  ``S + 3`` or earlier leave as usual, and lookups and updates not answered by
+  then give none;
 - holds ``order<n>_ready`` and ``update_ready`` low, and ``result<n>_valid``
   and ``status_valid`` low, through the reset and the clear that follows.
   ``order<n>_ready`` and ``update_ready`` are low after edge ``S + 3`` (see
